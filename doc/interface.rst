@@ -3,7 +3,7 @@ Bidarka-ROP interface
 
 This page defines what can be seen at the ports of ``rop_backend`` and of its two
 partitions, ``mask_slice`` and ``fragment_writer``, and the control registers. It is
-written so that a testbench can be built from it alone. The plan (doc/plan.rst) gives the
+written so that a testbench can be built from it alone. The Bidarka-ROP plan gives the
 floorplan, budgets and clocking that sit behind these ports.
 
 Conventions

@@ -1,0 +1,172 @@
+Bidarka-ROP design review
+=========================
+
+The plan was reviewed before design work by engineers who had no part in it. They worked
+concrete cases through it, recomputed its budgets and reported the faults that they could
+show. Rows R1 to R13 come from the first review of the plan and S1 to S3 from a second one. Every fix below is in the Bidarka-ROP plan and the Bidarka-ROP interface. A row is
+marked covered only once its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 12 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A miss stalls all four slices. With one in-order dispatch queue and four credits a
+       slice, a miss in slice 0 blocks the queue head within about 16 cycles, and a fill
+       of 16 beats of 32 bits plus the L2 round trip limits cold traffic to 0.4 quads a
+       clock.
+     - serious
+     - A 16-entry dispatch queue for each slice after slot allocation, a 64-bit slice L2
+       port, fill first with the dirty victim parked in a write-back buffer. Throughput is
+       measured with a resident working set, and the plan states the rate for a given
+       miss rate.
+     - ``test=workload``, ``test=miss``, message model (``make model``)
+     - not yet run
+   * - R2
+     - The quad behind a miss compares a stale tag. Two quads of a new tile arrive back to
+       back, the second reads the tags before the fill, misses again and fills the tile
+       into the second way, so the tile is valid twice. A quad to the victim tile gets a
+       stale hit and merges into the wrong line.
+     - serious
+     - Quads behind a miss that have read the tags are squashed and issue again from the
+       slice's input queue after the fill.
+     - pipeline model (``make model``), ``test=miss`` with both orders
+     - not yet run
+   * - R3
+     - The slice-to-writer result path needs 140% of the period (40% in the slice, 60% in
+       the top, 40% in the writer). The writer's ``rop_`` outputs would leave the top
+       170 ps after the chip's 400 ps.
+     - serious
+     - A result station in the trunk (writer input in cycle 10 of 12). The writer sits at
+       the east edge, and its ``rop_`` budget is the chip's 0.40 ns plus 0.05 ns of top
+       wire, 0.55 ns inside.
+     - partition timing at each level, flat timing at SS and FF with the slice in all four
+       placements
+     - not yet run
+   * - R4
+     - The six output-queue macros hold only the 384 data bits, so the address, tag and
+       kind of 64 queued writes have nowhere to go.
+     - minor
+     - A 64-entry flop queue beside the macros, counted in the writer's size.
+     - ``test=backpressure``
+     - not yet run
+   * - R5
+     - A reset of ``clk`` alone leaves the L2 credits and the retire tags out of step with
+       neighbours that keep running. The top ends with more transmit credits than L2 has
+       room for, and stale acknowledges drive a reused scoreboard count below zero. The
+       8-bit tag has no spare bit for an epoch.
+     - serious
+     - An integration requirement to reset the L2 link partner's link state and the
+       render output's retire tracking with ``rst_n``. The backend ignores those inputs
+       while in reset, and the testbench models reset with ``rst_n``.
+     - ``test=reset_core``
+     - not yet run
+   * - R6
+     - Valid and dirty bits in the tag RAM are never reset. The four-state run reads
+       unknowns, a gate-level run from all ones evicts lines that were never written, and
+       a ``clk`` reset in mid-traffic leaves stale masks valid.
+     - serious
+     - Valid, dirty and LRU are flops reset with the core, and the tag RAM holds tags only.
+       A ``clk`` reset discards the cached masks, and FLUSH writes dirty lines back before
+       a planned reset.
+     - four-state run, gate-level runs from all ones, ``test=reset_core``
+     - not yet run
+   * - R7
+     - The register port can acknowledge during a core reset. The core raises its
+       acknowledge at one edge and ``rst_n`` falls 0.2 ns later, and in about one case in
+       five a ``reg_clk`` edge catches the acknowledge, so ``reg_ack`` rises with zero
+       data while the core is in reset.
+     - serious
+     - ``rst_n`` is also synchronized into ``reg_clk``. The register side drops an
+       acknowledge in flight and performs the pending access after the core leaves reset.
+     - ``test=reset_core``, ``test=reset_reg``
+     - not yet run
+   * - R8
+     - The latency figure grows with queue occupancy. Once the input queue has filled
+       after any stall, each quad waits its depth and the figure reads 13 or more.
+     - serious
+     - The 12-cycle bound and ``quad_latency_max`` count a quad that finds the queues
+       empty, hits and is not held. Queue wait is reported separately.
+     - ``test=workload``
+     - not yet run
+   * - R9
+     - The outline cannot be 400 x 210 um. Two slice rows and three 12 um channels need
+       226 um, 2:1 then needs about 450 um, and bumps that alternate east to west on a
+       50 um pitch repeat only every 100 um.
+     - serious
+     - 450 x 226 um, with each rail on its own 50 um bump grid and the two grids
+       staggered, so the pattern repeats every 50 um and the width is nine pitches.
+     - floorplan target script in CI, die-area goal at RTL freeze
+     - not yet run
+   * - R10
+     - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
+       select cells, more than the writer's 20,000-cell estimate.
+     - serious
+     - A result queue for each slice with credits and a slot-to-slice table written with
+       the color. Each slice works in order, so the writer merges four in-order streams.
+     - writer cell count at first synthesis, ``test=random``, ``test=miss``
+     - not yet run
+   * - R11
+     - A top share of 1.75% of the static drop is below what a measured case of the kit
+       gave at twice the bump density (1.3% to 2.7%).
+     - serious
+     - 2.0% for the top and 0.5% in each partition. Each rail has its own 50 um bump grid,
+       given to the drop analysis as pad-sized sources on the straps, and the mesh is
+       sized from the estimated current.
+     - static drop at each level, a first drop run at placement
+     - not yet run
+   * - R12
+     - The trunk fill was overstated as 55% of the tracks. A 12 um channel has about 530
+       usable tracks after the rails and the 25% derating, and the L2 and color paths run
+       about 480 and 420 um.
+     - minor
+     - The crossing is spread over the north trunk, the spine and the south trunk, and the
+       L2 and color paths get top stations. A recount with the real port widths gives
+       413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
+       (384, 344 and 384).
+     - first global route of the top (overflow and congestion map)
+     - not yet run
+   * - R13
+     - The mask RAM rate was misstated as half an access a cycle. It is about one in
+       eight, and the binding case is a same-location stream, which needs a read and a
+       write on one macro in each cycle.
+     - minor
+     - The write buffer coalesces back-to-back writes to one location, and the issue
+       stage passes the merged mask forward.
+     - ``test=same_location``
+     - not yet run
+   * - S1
+     - A tile waiting in the write-back buffer is refetched as stale data. A dirty tile is
+       evicted and parked, a quad touches it again, and its fill request reaches L2 ahead
+       of the parked write-back, so L2 returns the old line.
+     - serious
+     - A slice sends the write-back of a tile before any later fill request for it, the
+       top forwards each slice's messages in order, and L2 applies the messages of one
+       tile in arrival order.
+     - ``test=miss``, message model (``make model``)
+     - not yet run
+   * - S2
+     - Resets asserted asynchronously into flops that reset synchronously. The assertion
+       is a data change asynchronous to the clock, so some flops of a register take it at
+       one edge and others do not, and the register port can be left partly reset.
+     - serious
+     - Both edges of each reset pass two flops of each receiving domain before any use,
+       with a minimum pulse of three cycles of the slowest receiving clock (15 ns).
+     - crossing check at sign-off, ``test=reset_core``, ``test=reset_reg``, four-state
+       run
+     - not yet run
+   * - S3
+     - A core reset withdraws a ``reg_ack`` already given and repeats the completed
+       access. The requester sees ``reg_ack`` fall while ``reg_req`` is high, and a write
+       is applied a second time after the reset.
+     - serious
+     - ``reg_ack`` is held until ``reg_req`` falls, and only a request that was never
+       acknowledged at the port is performed again.
+     - ``test=reset_core``, ``test=regport``
+     - not yet run

@@ -1,0 +1,623 @@
+Bidarka-ROP plan
+================
+
+Bidarka-ROP is the 8x MSAA coverage-mask backend of one render-output partition of a
+desktop GPU, built in ASAP7 for 1.0 GHz at the slow corner. It takes one quad of 2 x 2
+pixels a clock, merges the quad's 32 bits of sample coverage into a stored 3-bit fragment
+index for each sample, decides whether the quad can be written with one color per pixel
+(compressed) or needs fragment slots (expanded), and sends one 384-bit write per quad to
+the render output in acceptance order. The GPU carries 32 copies side by side, so the
+outline, the pin sides and the power bumps are planned so that all copies see the same
+surroundings.
+
+This plan and the Bidarka-ROP interface together are the specification. The interface
+holds every port, protocol and register, and the outcome wherever requests meet on one
+address. This plan covers the design behind those ports and explains the interface's
+ordering and reset rules.
+
+Levels and memories
+-------------------
+
+The design has two hardened partitions and a top. Cell counts are estimates until the
+first synthesis.
+
+==================== ========================= ===================== =======================================
+level                instances                 own cells (estimate)  macros
+==================== ========================= ===================== =======================================
+``rop_backend``      1 (top)                   about 12,000          4 x fakeregfile_64x64 (color staging)
+``mask_slice``       4, ``u_slice0`` to        about 22,000 each     4 x fakeram_256x128 (masks),
+                     ``u_slice3``                                    1 x fakeram7_128x64 (tags)
+``fragment_writer``  1, ``u_writer``           about 20,000          6 x fakeregfile_64x64 (output queue)
+==================== ========================= ===================== =======================================
+
+Unique logic is about 54,000 cells, and the placed total about 120,000 cells with 30
+macros.
+
+=============== ================= ============== ==========================================================
+use             macro             count          word
+=============== ================= ============== ==========================================================
+fragment masks  fakeram_256x128   4 per slice    address ``{way, set}``, one macro for each quad position,
+                                                 one mask word as defined in the interface
+tags            fakeram7_128x64   1 per slice    one set, two 32-bit ways of tags only
+color staging   fakeregfile_64x64 4 in the top   one slot, one macro for each pixel (64-bit FP16 RGBA)
+output queue    fakeregfile_64x64 6 in writer    one 384-bit write across the six
+=============== ================= ============== ==========================================================
+
+Valid, dirty and LRU bits are flops beside the tag RAM, so a core reset clears them. Each
+macro is reached through a wrapper, one for each macro type, and so are the clock gate and
+the synchronizer. The kit ships no model for fakeram7_128x64 and a fakeregfile model with
+the wrong ports, so we write our own models, with plain writes (the kit's fakeram model ORs
+the new word into the old one). All macro views are typical only, so any figure here that
+depends on macro timing or power is an estimate.
+
+How a quad moves
+----------------
+
+A quad accepted on the west port is registered, queued and given a staging slot. Slots
+come from a 64-entry circular sequence in arrival order, so the slot number is also the
+quad's sequence number. The color goes east along the spine to the staging register files
+beside the writer, together with the slice that takes the quad. Coverage, tile, quad
+position and slot go to one slice, chosen by an XOR fold of the tile coordinates. For
+example ``tile_x[1:0] ^ tile_y[1:0]`` puts each horizontal and vertical neighbour of a
+tile in another slice. The choice is free at the ports. After slot allocation the top
+keeps a 16-entry dispatch queue for each slice with credits, so a slice that waits on a
+miss does not hold up the other three.
+
+The slice looks the tile up in its tags (two ways of 128 sets), reads the mask word of
+that tile and quad position, merges the new coverage, counts each pixel's fragments and
+steers the quad to the compressed or expanded path. Its result (slot, path, per-pixel
+fragment slot, scoreboard entry, tile and merged mask) goes to the writer. A slice works in
+order, so its results leave in slot order. Each quad costs one read and one write on the
+single-ported mask macro of its quad position. Writes wait in a small write buffer for
+each macro, which drains in cycles without a read and is bypassed to reads.
+
+On a miss the slice sends the fill request first and parks a dirty victim line (512 bits)
+in its write-back buffer, which it sends once the fill is in. Quads behind the miss that
+have already read the tags are squashed and issue again from the slice's input queue after
+the fill. The slice's L2 port is 64 bits each way, so a line takes eight beats. The top
+merges the four slice ports onto the 128-bit credit link to L2.
+
+The writer keeps a result queue for each slice (8 entries, credit based) and a 64-entry
+table of the slice that took each slot, written when the color is staged. It retires slots
+in order by taking the next result from the queue of that slot's slice, reads the color
+from staging, places the colors into the fragment slots that the slice chose, writes once
+each color that several pixels share, packs one 384-bit write and frees the slot. The
+output queue's six macros hold the data bits, and a 64-entry flop queue beside them holds
+each write's address, tag, kind and pixel fields.
+
+Latency
+-------
+
+The Bidarka-ROP interface (Latency) gives the bound as seen at the ports. The cycles go as
+follows for a quad that finds the queues empty, hits and is not held. Cycle 0 is the accept
+cycle.
+
+===== ============= ====================================================
+cycle place         step
+===== ============= ====================================================
+1     top, west     port register
+2     top, west     input queue head, tile hash, slot allocation
+3     top, trunk    dispatch register drives the slice's trunk
+4     slice         input register, issue decision, tag read
+5     slice         tag compare, mask read
+6     slice         merge, with bypass from the quads ahead
+7     slice         fragment count, steer, scoreboard check
+8     slice         result register drives the trunk
+9     top, trunk    result station
+10    writer        input register
+===== ============= ====================================================
+
+Ten cycles leave two of the allowed twelve spare, for a second mask-read cycle or another
+station if placement shows that either is needed. The writer's six cycles cover the
+in-order pick from the result queues, the staging read, color placement and the
+equal-color merge, packing, and the output queue with the render-output port register.
+Time spent waiting in a queue is not part of the figure and is reported separately, because
+once a queue has filled after any stall each quad would otherwise read its depth.
+
+The read-return bus has one station in the south trunk and one in the north trunk, so it
+takes two of its four allowed cycles.
+
+Throughput
+----------
+
+The backend takes one quad a clock on tile-interleaved traffic with the working set
+resident. At that rate each slice sees a quad every fourth cycle on average and each mask
+macro about one access in eight cycles. The binding case is a stream of quads to one tile
+and quad position at one a clock into one slice, which needs a read and a write on one
+macro in each cycle. It works because the write buffer coalesces back-to-back writes to one
+location and the issue stage passes the merged mask forward, so the macro is read only for
+the first quad of the stream.
+
+A miss holds its slice for about F = t_L2 + 20 cycles, where t_L2 is the time L2 takes
+from a fill request at the east pins to the first flit of its fill data. The 20 cycles are
+our estimate of the request's way out through the slice port and the top's stations (about
+4), the fill's way back (about 3), the nine beats of the fill on the slice port, and the
+reissue of the squashed quads (about 4). With m misses per quad, each quad costs its slice
+one issue cycle plus mF cycles of miss on average. A slice serves a quarter of the quads, so
+at r quads a clock it is busy for r(1 + mF)/4 of the cycles, and the sustained rate is about
+min(1, 4 / (1 + mF)) quads a clock. This holds while the other slices can keep working
+through one miss. They can for F up to about 60 cycles, because the 64 slots, the
+16-entry dispatch queues and the writer's result queues hold that much work. With
+t_L2 = 20 cycles (F = 40), the rate stays at one quad a clock up to a miss rate of 7.5%. A
+cold pass that touches each tile once with all four of its quads has m = 0.25 and runs at
+about 0.36 quads a clock. The miss run of the testbench prints the rate that it reaches with
+the L2 model's delay.
+
+Floorplan
+---------
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Partitions start at 52% utilization of the area outside their macros and halos. Until the
+first synthesis we take 0.13 um2 for the average cell. Each macro gets a 2 um halo on
+every side.
+
+================================= ======================== ================ =================
+item                              slice                    writer           top's own
+================================= ======================== ================ =================
+cells (estimate)                  22,000                   20,000           12,000
+cell area at 0.13 um2             2,860 um2                2,600 um2        1,560 um2
+free area at 52%                  5,500 um2                5,000 um2        3,000 um2
+macros with halos                 7,824 um2                2,373 um2        1,582 um2
+total                             13,324 um2               7,373 um2        4,582 um2
+planned shape                     140 x 95 um              about 80 x 95 um see below
+average cell area                 measured at first        measured at      measured at
+                                  synthesis: not yet       first synthesis: first synthesis:
+                                  measured                 not yet measured not yet measured
+================================= ======================== ================ =================
+
+With halos a fakeram_256x128 takes 20.72 x 88.0 um (1,823 um2), a fakeram7_128x64 20.72 x
+25.6 um (530 um2) and a fakeregfile_64x64 12.36 x 32.0 um (396 um2). The slice's four mask
+macros stand upright side by side with their pins facing the logic, so they need 88 um of
+height and 83 um of width. A few rows along the trunk edge keep room for the port
+registers, which gives a row height of 95 um, and 13,324 um2 over 95 um gives the 140 um
+width. The tag macro sits beside the mask macros.
+
+The writer's 7,373 um2 is planned as about 80 x 95 um. The top's logic outside the
+trunks (port register, input queue, hash, slot allocator, dispatch queues, retire router,
+register block and reset synchronizers) takes about two thirds of its cells, which is
+about 2,000 um2 at 52%, or 9 um over the die height. We give this west strip 20 um, because
+the dispatch queues (16 entries of 64 bits for each slice) are the top's largest unit and
+the least certain count. The rest of the top's logic is stations and repeaters in the
+trunks and the logic of the two east corners.
+
+Outline
+~~~~~~~
+
+The top routes on M1 to M7, and M7 is vertical, so the top can cross a partition only
+north to south. Each east-west top wire runs in one of three horizontal channels: a north
+trunk and a south trunk along the die edges and a spine between the two slice rows. Each is
+12 um wide and holds only repeaters and pipeline stations. Two slice rows and three
+channels give 12 + 95 + 12 + 95 + 12 = 226 um of height. An outline of about 2:1 then needs
+about 452 um, and we take 450 um, which is nine 50 um bump pitches. The die is 450 x 226 um
+(101,700 um2).
+
+Across the width we have the 20 um west strip, two slice columns of 140 um with a 12 um
+vertical channel east of each (304 um), and an east column of 126 um that takes the
+remaining width. The east column holds the staging macros in its north-east corner, the
+writer in the middle against the east edge, and the L2 link in its south-east corner. It has
+more room than it needs, because the outline is set by the slice rows and the aspect ratio
+and not by area. Planned die utilization is about 41% (15,600 um2 of cells and 26,300 um2
+of macros). The sketch is not to scale.
+
+::
+
+    +--------+-------------------------------------+--------------------+
+    |        | north trunk, bus station            |    staging (NE)    |
+    |        +-------------+----+-------------+----+--------------------+
+    |        | u_slice0    | ch | u_slice1    | ch |                    |
+    |        | R0          |    | MY          |    |                    |
+    |  west  +-------------+----+-------------+----+      u_writer      |
+    |  strip | spine (12 um), color and clock trunks      rop_* east    |
+    |  20 um +-------------+----+-------------+----+                    |
+    |        | u_slice2    | ch | u_slice3    | ch |                    |
+    |        | MX          |    | R180        |    |                    |
+    |        +-------------+----+-------------+----+--------------------+
+    |        | south trunk, bus station            |    L2 link (SE)    |
+    +--------+-------------------------------------+--------------------+
+       20          140       12      140       12           126 um
+
+The four slices are mirrored copies (R0, MY, MX, R180) of one abstract, with their signal
+pins on the edge that faces their trunk. The read-return bus crosses the slice array on M7
+in a band over the inner halves of the slices, with its stations in the north and south
+trunks beside the band. The L2 wires of the north-row slices continue over the writer on M7
+to the south-east corner.
+
+The copies are placed side by side from east to west. The height of 226 um is not a whole
+number of bump pitches, so a chip that also stacked copies north to south would need a row
+pitch of 250 um. This is an integration requirement.
+
+Pins
+~~~~
+
+============ ====================================================== ======
+edge         ports                                                  wires
+============ ====================================================== ======
+west         quad input, retire acknowledge, register port, clocks, about 490
+             resets, test
+east         render-output writes, L2 mask link                     706
+south        read-return bus in                                     528
+north        read-return bus out                                    528
+============ ====================================================== ======
+
+East and west pins are on M4 and M6, and north and south pins on M7.
+
+Channel fill
+~~~~~~~~~~~~
+
+A 12 um channel has 333 tracks on M2, 250 on M4 and 187 on M6. The cell rails take about
+44 M2 tracks, and the platform's 25% derating of what is left gives about 545. We plan with
+about 530 usable tracks, which leaves a few for pin access and via stacks.
+
+An early count gave about 310, 265 and 310 wires in the north trunk, spine and south trunk.
+Counted again with the port widths of the Bidarka-ROP interface (Partition ports), the wires
+that cross between the two slice columns are these:
+
+============ ================================================================ =====
+channel      signals                                                          wires
+============ ================================================================ =====
+north trunk  dispatch to slice 1 (66), results of slice 0 (186), L2 port of   413
+             slice 0 (132), retire, control, status, scan and reset of
+             slice 1 (29)
+spine        color, slot, slice and valid to staging (265), slot release,     286
+             writer status, writer scan and reset (21)
+south trunk  the same as the north trunk for slices 3 and 2                   413
+============ ================================================================ =====
+
+A dispatch is 66 wires (valid, 32 coverage, 24 tile, 2 quad, 6 slot, credit), a result 186
+(6 + 2 + 6 + 24 + 2 + 128 + 16 + valid + credit) and a slice's L2 port 132 (64 + 64 + two
+valids and two credits). The recount is a third over the early figures in the edge trunks,
+mostly because a result carries the whole 128-bit merged mask word and the tile. It would
+fill each edge trunk to 78% before repeaters, against the 50 to 60% first assumed, while the
+spine sits at 54%.
+
+The floorplan therefore splits the slice's pin edges. Retire, control, status, scan and
+reset pins (29 wires) go on the edge that faces the spine, next to the clock pin. That gives
+384, 344 and 384 wires, or 72%, 65% and 72%. The first global route of the top must confirm
+the fill. If an edge trunk still overflows, the next step is to send each slot's tile and
+quad to the writer with its color on the spine, which takes 26 wires off each result port.
+That changes the Bidarka-ROP interface and needs a new review. A channel is never widened
+past 12 um.
+
+The slice-to-writer runs are at most about 300 um, one cycle with repeaters. The L2 wires of
+slices 0 and 1 run about 480 um to the south-east corner and the color path about 420 um, so
+both get a pipeline station in the top.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's limits, each the delay outside the block.
+
+========================== ======== ==================================
+interface                  outside  ports
+========================== ======== ==================================
+quad input, retire         0.45 ns  ``quad_*``, ``ret_*``
+render-output writes       0.40 ns  ``rop_*``
+L2 mask link               0.55 ns  ``l2_*``
+read-return bus            0.50 ns  ``rrb_*``
+register port              2.0 ns   ``reg_*``, of the 5.0 ns period
+========================== ======== ==================================
+
+Paths that cross between ``clk`` and ``reg_clk``, and the asynchronous reset inputs, are
+bounded at 1.0 ns (see Clocks and modes).
+
+Every partition port is driven by a flop and received by a flop, clock, reset and scan
+aside, and no combinational path crosses a partition boundary. A port between a partition
+and a top register gets 40% of the period inside the partition (0.40 ns), and the top keeps
+0.60 ns for its wire.
+
+No path runs from one partition straight to another. Sending the slice results straight
+to the writer would ask for 40% in the slice, 60% in the top and 40% in the writer, or 140%
+of the period (Bidarka-ROP design review, R3). The results pass a station in the trunk
+instead, which costs one cycle of latency.
+
+The writer's ``rop_`` ports go straight to the east pins. Their outside budget is the chip's
+0.40 ns plus about 0.05 ns of top wire from the writer's edge to the pins, so the writer sees
+0.45 ns outside and keeps 0.55 ns. With the usual 40% inside, the top would have been left
+0.60 - 0.40 = 0.20 ns, less 30 ps of uncertainty, for buffers and wire after the chip's
+0.40 ns. ``rop_ready`` arrives with the same 0.45 ns and may drive only the output queue's
+pop and the port register's enable.
+
+``color_rd_data`` comes from the staging register files in the north-east corner. Their
+clock-to-output is about 0.22 ns, or 0.24 ns with the 10% derate on typical-only views, and
+a short wire to the writer's edge leaves that inside 0.60 ns. The writer's input therefore
+takes the normal split.
+
+================================================== ========= ========
+partition ports                                    inside    outside
+================================================== ========= ========
+slice, all ports (``disp_``, ``res_``, ``ret_``,   0.40 ns   0.60 ns
+``l2_``, ``cfg_``, ``stat_``, ``rst_n``)
+writer ``res_``, ``slot_``, ``color_``, ``stat_``, 0.40 ns   0.60 ns
+``rst_n``
+writer ``rop_*``                                   0.55 ns   0.45 ns
+scan ports in shift, both partitions               4.0 ns    6.0 ns
+================================================== ========= ========
+
+Flat timing at SS and FF, with extracted parasitics across both levels and the slice in all
+four placements, checks that the budgets add up.
+
+Clocks and modes
+----------------
+
+============ ======== ============ ============= ================================
+clock        pin      func period  shift period  relation
+============ ======== ============ ============= ================================
+``clk``      west     1.0 ns       10 ns         core, slices and writer
+``reg_clk``  west     5.0 ns       10 ns         asynchronous to ``clk``
+============ ======== ============ ============= ================================
+
+Partitions have ``clk`` only. Uncertainty is 30 ps for setup and 10 ps for hold in both
+modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates,
+early and late, on cells and nets and 10% on macros that have only a typical view. The two
+modes are ``func`` and ``shift``. In ``shift`` case analysis holds ``scan_en`` and
+``test_mode`` at 1, and in ``func`` at 0.
+
+The register port's request and the returned acknowledge each cross through a
+synchronizer. The address, write data and read data are held steady by the handshake and
+sampled directly, so they are bounded at 1.0 ns between the clocks rather than cut. The
+bound keeps them settled before the synchronized request or acknowledge that they travel
+with can be used, which is at least one full cycle of the receiving clock later. The
+asynchronous reset inputs get the same bound to their first synchronizer flop.
+
+Clock gates (ICG cells with their test enable on ``scan_en``) sit on the pipeline enables
+and on the staging and output queues.
+
+The clock enters at the west pin at the height of the spine. Its trunk runs east along the
+spine to a tap between the two slice columns and on to the writer's clock pin on its west
+edge, with leaves to the top's regions along the way. Each slice has its clock pin on
+its spine edge at the corner nearest the vertical channel between the columns. Because the
+copies are mirrored, the four clock pins sit symmetric about that tap and get branches of
+equal length. The top's trunk is balanced to the clock latency that the partitions' timing
+views give, so that port registers on both sides of a boundary see little skew. ``reg_clk``
+feeds only the register-port side in the west strip.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Every flop is a mux-D scan
+flop without an asynchronous reset, so all registers reset synchronously. Each reset
+therefore passes through two flops of each clock domain that receives it, on both edges,
+before any synchronous use. ``rst_n`` is synchronized into ``clk`` and into ``reg_clk``, so
+the register-port side knows when the core is in reset. ``reg_rst_n`` is synchronized into
+``reg_clk`` only. In ``test_mode`` the raw port drives the synchronized reset, so that ATPG
+controls it.
+
+Synchronizing only the release, and letting the assertion reach the logic at once, fails
+here (Bidarka-ROP design review, S2). Because the flops reset synchronously, that assertion
+is a data change asynchronous to the capturing clock. It would violate setup and hold at
+thousands of flops, so one edge could reset some bits of a register and not others, and
+the register port could be left partly reset (for example an acknowledge flop cleared and
+its request state not). The cost
+of synchronizing both edges is that the assertion takes effect two cycles late, which the
+reset rules of the Bidarka-ROP interface allow for.
+
+A reset pulse must last at least three cycles of the slowest clock that receives it, so
+that at least two of that clock's edges fall clearly inside it and each receiving domain
+sees it. ``reg_clk`` is the slowest, which gives 15 ns for both resets.
+
+The core reset reaches each partition as a synchronous ``rst_n``, registered in the top and
+given the same 0.40 ns and 0.60 ns split as a data port. A partition may register it once
+more before fanning it out. That partition then leaves reset one or two cycles after the
+top, which is harmless, because the first transfer into a partition comes at least three
+cycles after ``quad_ready`` rises. The read-return bus stations are not reset.
+
+Power
+-----
+
+Estimate
+~~~~~~~~
+
+The macros take 16 x 3.0 + 4 x 1.5 + 10 x 1.2 = 66 mW at the specification's figures. We
+estimate about 80 mW of logic at 1 GHz, which gives 146 mW, or about 210 mA at 0.7 V, and
+1.44 W/mm2 over the die. Both parts are estimates, the macro part because it rests on
+typical-only figures and the logic part until the workload's activity gives a measured
+figure.
+
+The static drop limit of 2.5% of each rail is shared out as 2.0% for the top's grid and
+0.5% inside each partition, because a cell in a partition sees the top's drop to the
+partition pin plus the partition's own drop from that pin.
+
+Bumps
+~~~~~
+
+Each rail has its own 50 um bump grid, and the two grids are staggered by 25 um in both
+directions. We place VDD bumps at x = 12.5 + 50i and y = 12.5 + 50j and VSS bumps 25 um
+further in each direction, with the chip's grid fixing the final offset. The pattern then
+repeats every 50 um, and since the 450 um width is a whole number of pitches all 32 copies
+see the same bumps. This follows the method of the bump-grid case study in the Fall 2015
+IEEE Solid-State Circuits Magazine, which sets a repeated block's width to a whole number
+of bump pitches. The die holds 9 columns of 4 or 5 bumps of each rail, about 40 a rail. Each
+bump is given to the static drop analysis as a pad-sized source on the M9 straps under it.
+
+Mesh
+~~~~
+
+The top carries an M8 and M9 mesh. We size it following the power-network planning
+reference (the power plan of an electronic-system authentication chip, section 2, on supply
+pads and the power ring). Its method counts the supply connections from the average power,
+the supply voltage and the current one connection can carry, then sizes the metal from the
+current with an adjustment factor k for the uncertainty of the estimate.
+
+For us the connections are fixed by the bump grid. About 40 bumps a rail carry about 5.1 mA
+each, far below what one bump can carry, so the drop and not the bump count sets the mesh.
+ASAP7 gives no current-density limit, so we take the strap width from the drop and use the
+reference's factor k = 2 as our margin.
+
+Each bump feeds its rail over a 50 x 50 um cell, which we treat as a disc of radius
+R = 50 / sqrt(pi) = 28.2 um, fed from a pad of radius r = 8 um (a 16 um pad) and drawing
+I = 5.1 mA. A mesh of sheet resistance Rs then drops about
+
+    V = I Rs (ln(R/r) - 1/2) / (2 pi) = 0.121 I Rs.
+
+Straps of width w at a pitch p for each rail on a layer of 0.4 ohm a square give
+Rs = 0.4 p / w, with M8 carrying the east-west current and M9 the north-south. The top's
+share is 2.0% of 0.7 V, or 14 mV, so Rs may be at most 14 / (0.121 x 5.1) = 22.6 ohm a
+square, or p / w up to 56. With k = 2, p / w must stay under 28.
+
+We run one strap of each rail through each bump row on M8 and through each bump column on
+M9, so p = 50 um and w must be at least 1.8 um. We take 2.0 um, which gives Rs = 10 ohm a
+square and about 6.2 mV (0.9%) at the top level, and costs each rail 4% of M8 and M9. M7
+straps of each rail every 10 um connect the mesh to the partitions' M6 strap pins and to via
+stacks down to the top's rails in the channels. These figures are a first estimate, and
+the static drop analysis at placement and at sign-off checks them.
+
+Partitions carry rails and M5 and M6 straps, with their M6 straps as pins. Their straps run
+east to west across the whole partition, so the top's vertical M7 straps cross each one of
+them in any of the four placements.
+
+Test
+----
+
+The design uses full scan with mux-D flops. The kit's scan flop (SDFH) has only an inverted
+output, so each stage of a chain inverts and the shift test allows for each chain's parity.
+Chains are stitched by location after the first global placement, one set at each level.
+Each chain stays in one clock domain, so no lockup latches are needed, and no chain ends on
+a synchronizer's first stage, whose value after a capture may be metastable and would go
+straight to ``scan_out``.
+
+=================== ====================== ==========================================
+level               chains                 top-level scan bits
+=================== ====================== ==========================================
+``mask_slice``      6 in each of 4 copies  ``scan_in[23:0]`` and ``scan_out[23:0]``,
+                                           slice k at ``[6k+5:6k]``
+``fragment_writer`` 8                      ``[31:24]``
+``rop_backend``     8                      ``[39:32]``, at least one of them for the
+                                           ``reg_clk`` flops
+=================== ====================== ==========================================
+
+Each chain stays under about 1,500 flops at the 100 MHz shift clock, so a load takes under
+15 us. The writer, with its result queues, flop output queue and slot table, is the largest
+at about 10,000 flops in 8 chains.
+
+Scoreboard depth
+----------------
+
+``SCOREBOARD_DEPTH`` is the number of entries in each slice's tile scoreboard. It is planned
+at 32 and accepted from 16 to 48, and it moves the slice's size more than anything else.
+Each entry holds a 24-bit tile, a count of unretired writes and a valid bit, and is compared
+with the quad's tile at the steer stage, so we expect about 90 cells an entry. Moving the
+depth by 16 then moves the slice by about 1,400 cells.
+
+The depth is set once, after the first synthesis, to the value in the range that brings the
+slice nearest 22,000 cells, and is not changed afterwards.
+
+================================ ============================== ==========================
+SCOREBOARD_DEPTH                 slice cells                    run
+================================ ============================== ==========================
+32 (planned)                     measured at first synthesis:   not yet run
+                                 not yet measured
+chosen: not yet set              measured at first synthesis:   not yet run
+                                 not yet measured
+================================ ============================== ==========================
+
+Ordering and reset decisions
+----------------------------
+
+The Bidarka-ROP interface states the rules. The reasons are these.
+
+*Fill first, victim parked.* A miss sends its fill request before the dirty victim's
+write-back, because the quads of the slice wait on the fill and not on the write-back. The
+victim waits in the write-back buffer and goes out once the fill is in.
+
+*Write-back before a later fill of the same tile.* A tile can be evicted, parked in the
+write-back buffer and then touched again before its write-back has left. If the slice sent
+the new fill request first, L2 would still hold the old line and return stale masks. The
+slice therefore sends a parked write-back of a tile before any later fill request for it,
+the top forwards each slice's messages whole and in order onto the link, and L2 applies the
+messages of one tile in arrival order. Serving the fill from the write-back buffer would
+also work but adds a second source of line data, while the chosen rule costs one line
+transfer in a rare case.
+
+*Squash and reissue after a fill.* A quad that read the tags before a fill completed may
+miss again and fill the same tile into the second way, or hit on the victim's stale tag.
+Quads behind a miss that have read the tags are squashed and issue again from the input
+queue, so no quad uses a tag word read before the fill.
+
+*Scoreboard hold at steer.* A write that changes a tile's layout makes the render output
+rearrange the colors that it holds for that tile, which is correct only once every earlier
+write of the tile has been applied there. A quad that changes the layout of a tile with
+unretired writes therefore waits for their acknowledges. The check sits at the steer stage,
+the first place where the layout change is known, and holds only that slice.
+
+*Valid, dirty and LRU in flops.* These bits must be cleared by a core reset, and an SRAM is
+not. Keeping them in flops also gives a known state in four-state and gate-level runs.
+
+*Neighbours reset with the core.* After a reset of ``clk`` alone, the backend's credit
+counts and scoreboard restart while L2 and the render output would keep theirs. L2 would
+then hold more credits than the backend's buffer has room for, and stale acknowledges would
+retire entries that had been given to new tiles. The 8-bit tag has no spare bit for an
+epoch, so the interface makes resetting both neighbours with ``rst_n`` an integration
+requirement.
+
+*A given acknowledge stays given.* Once ``reg_ack`` is high at the port, the requester may
+already have used the read data or counted the write as done. If a core reset withdrew the
+acknowledge and repeated the access, the requester would see ``reg_ack`` fall while
+``reg_req`` is still high, which breaks the four-phase handshake, and a repeated write
+would change a register that the reset had just restored (for example setting HOLD_INPUT
+again). The register-port side therefore holds a given acknowledge until ``reg_req``
+falls, and repeats only a request that was never acknowledged at the port. An acknowledge
+that the core had raised but that had not yet reached the port is dropped, and that access
+is performed again after the reset.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The reference model is the
+sequential machine of the Bidarka-ROP interface (Order), which takes quads one at a time in
+acceptance order and gives the expected mask words and render-output writes. The
+self-checking testbench drives the top and compares against the model. Its runs are these.
+
+======================= ============================================================
+run                     what it drives and checks
+======================= ============================================================
+``test=workload``       tile-interleaved quads at one a clock with the working set
+                        resident, prints ``FIGURE quads_per_kcycle``,
+                        ``FIGURE quad_latency_max`` and ``FIGURE bus_latency``, and
+                        gives the activity for power
+``test=random``         random coverage, tiles, colors, back-pressure and retire delays
+``test=same_location``  back-to-back quads to one tile and quad position at one a
+                        clock into one slice, with its rate printed
+``test=scoreboard``     layout changes on tiles with unretired writes, late retire
+                        acknowledges, all entries in use
+``test=miss``           cold tiles, dirty evictions, a tile touched again while its
+                        write-back is parked, quads of a new tile back to back in both
+                        orders, with the rate for its miss rate printed
+``test=backpressure``   ``rop_ready`` low until the output queue is full and then
+                        released, L2 credits withheld
+``test=regport``        all registers, unmapped addresses, FLUSH, HOLD_INPUT and
+                        FORCE_EXPANDED
+``test=reset_core``     ``rst_n`` alone in mid-traffic with credits, acknowledges and a
+                        register access outstanding, and an access in the first cycle
+                        after
+``test=reset_reg``      ``reg_rst_n`` alone in mid-traffic and in mid-access, and a
+                        request in the first ``reg_clk`` cycle after
+======================= ============================================================
+
+All runs together must stay under 40 seconds, because the gate-level and mutant checks
+repeat them many times.
+
+Other checks:
+
+* The protocol is model-checked in Murphi before the slice RTL is written (``make model``,
+  outside CI). One model covers the messages between a slice, the link and L2, and one the
+  slice pipeline cycle by cycle with its tags, write-back buffer, scoreboard and only the
+  stalls and bypasses stated here. Both run at the smallest size at which requests collide
+  and check ownership, data, order and deadlock. Each counterexample becomes a test in
+  tests/cases.
+* Each testbench run is repeated on the synthesized netlist and on the final netlist, from
+  random starting states and from all ones.
+* A short four-state simulation shows that no control output (``quad_ready``,
+  ``rop_valid``, ``l2_tx_valid``, ``l2_rx_credit``, ``reg_ack``) is unknown after reset.
+* A scan shift simulation passes a pattern through each chain.
+* Equivalence is proved between the RTL and the synthesized netlist in CI, and with the
+  final netlist at sign-off.
+* Flat timing covers both levels at SS and FF with the slice in all four placements.
+* A script in CI holds the placed design to the floorplan and scan targets of this plan
+  (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+
+Model-checking findings
+-----------------------
+
+The models have not been run yet, so there are no findings to report.
