@@ -157,8 +157,9 @@ bits        content
 
 A write-back and fill data each carry four data flits after the header, flit ``k`` being
 bits ``[128*k +: 128]`` of the 512-bit line. The line holds the tile's four mask words,
-quad ``q`` at ``[128*q +: 128]``. A fill request has no data. The flits of one message are
-contiguous. L2 must answer each fill request with fill data for that tile and slice, and
+quad ``q`` at ``[128*q +: 128]``. Types 2 and 3 carry data and type 1 does not. No flit of
+another message is sent between the flits of one message, although l2_tx_valid may be low
+between them. L2 must answer each fill request with fill data for that tile and slice, and
 must apply messages for one tile in the order that they arrive, so a write-back followed by
 a fill request of the same tile returns the written-back line. A slice sends the
 write-back of a tile before any later fill request for it.
@@ -199,7 +200,7 @@ reg_write         in  1     1 write, 0 read; held with reg_req
 reg_addr          in  12    byte address; bits [1:0] are ignored
 reg_wdata         in  32    write data; held with reg_req
 reg_ack           out 1     the access is done; held until reg_req falls
-reg_rdata         out 32    read data, valid while reg_ack is high
+reg_rdata         out 32    read data, valid while reg_ack is high after a read
 ================= === ===== ===============================================================
 
 The handshake has four phases: reg_req rises, reg_ack rises, reg_req falls, reg_ack falls.
@@ -323,6 +324,10 @@ stat_miss         out 1     pulse per miss
 stat_writeback    out 1     pulse per write-back
 stat_hold         out 1     pulse per held cycle
 ================= === ===== ===============================================================
+
+A slice raises stat_flush_busy within 14 cycles of cfg_flush and holds it until every dirty
+line has been sent. Credits for transmitted beats can return some cycles after the beat
+leaves, because the top frees two beats with each data flit.
 
 The slice port of L2 carries 64-bit beats. A header beat holds the type in [63:62] (as on
 the top link), the tile in [61:38] and zeros below. A write-back and fill data carry eight
