@@ -1,0 +1,218 @@
+# Paths, views and helpers shared by the layout stages
+
+set level $::env(LEVEL)
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build_dir $build_root/$level
+set db_dir $build_dir/db
+set report_dir $build_dir/reports
+file mkdir $db_dir $report_dir
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/platform.tcl
+
+# Hardened partitions that a level places as blocks
+set partition_names {}
+source $flow_dir/$level.tcl
+
+set partition_lefs [lmap name $partition_names { string cat $build_root/$name/views/$name.lef }]
+
+proc partition_libs {corner} {
+  global partition_names build_root
+  lmap name $partition_names { string cat $build_root/$name/views/${name}_$corner.lib }
+}
+
+proc read_timing_views {{corner SS}} {
+  global macro_libs
+  foreach file [concat [corner_libs $corner] $macro_libs [partition_libs $corner]] {
+    read_liberty $file
+  }
+}
+
+proc read_layout_views {} {
+  global tech_lef cell_lefs macro_lefs partition_lefs
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs $partition_lefs] {
+    read_lef $file
+  }
+}
+
+# Constraints, wire values and the cells that repair may use
+proc read_constraints {} {
+  global platform_dir dont_use_cells
+  read_sdc $::env(SDC)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc open_stage {db} {
+  read_timing_views
+  read_db $db
+  read_constraints
+}
+
+proc block {} {
+  ord::get_db_block
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[block] getDbUnitsPerMicron])}
+}
+
+# Scan twin of a plain flop master, or nothing
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+# Register stages of the synchronizer wrapper, which stay plain flops outside the chains
+proc is_synchronizer_flop {name} {
+  regexp {\.stage[12](\\?\[[0-9]+\\?\])?\$} $name
+}
+
+# Clock port that reaches a pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+proc write_stage {name} {
+  global db_dir
+  write_db $db_dir/$name.odb
+}
+
+# Floorplan helpers
+
+proc find_macros_of {master_name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macro_width {master_name} {
+  microns [[[ord::get_db] findMaster $master_name] getWidth]
+}
+
+proc macro_height {master_name} {
+  microns [[[ord::get_db] findMaster $master_name] getHeight]
+}
+
+# Standard-cell area as placed, with every plain flop counted as its scan twin
+proc netlist_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![is_synchronizer_flop [$inst getName]]} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Area of the macros with their halos on every side, which utilization leaves out
+proc macro_keepout_area {halo} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set area [expr {$area + ([microns [$master getWidth]] + 2 * $halo) * ([microns [$master getHeight]] + 2 * $halo)}]
+  }
+  return $area
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
+# Macro at a place relative to the core's lower left corner, snapped to sites and rows
+proc place_core_macro {name x y orientation} {
+  set core [[block] getCoreArea]
+  set x [expr {[microns [$core xMin]] + [snap_down $x 0.054]}]
+  set y [expr {[microns [$core yMin]] + [snap_down $y 0.27]}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[block] findInst $name] setPlacementStatus FIRM
+}
+
+proc signal_terms {} {
+  set terms {}
+  foreach term [[block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] in {clk reg_clk}} continue
+    lappend terms $term
+  }
+  return $terms
+}
+
+# Clock pin at the middle of its stretch of an edge, on a track of its layer
+proc place_clock_pin {name layer position edge} {
+  set die [[block] getDieArea]
+  switch $edge {
+    bottom { set location [list $position [microns [$die yMin]]] }
+    top { set location [list $position [microns [$die yMax]]] }
+    left { set location [list [microns [$die xMin]] $position] }
+    right { set location [list [microns [$die xMax]] $position] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+
+# Core of a partition whose height is given and whose width follows from the target utilization
+proc partition_core_box {cell_area height} {
+  global target_utilization macro_halo
+  set margin_x 0.432
+  set margin_y 0.54
+  set area [expr {$cell_area / $target_utilization + [macro_keepout_area $macro_halo]}]
+  set width [snap_up [expr {$area / $height}] 0.432]
+  list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]
+}
+
+# Settings of the layout tool itself come from a hook file that the make include names
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc hook {name} {
+  if {[info procs ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
+# Hardened partition at a place in the die, fixed
+proc place_block {name x y orientation} {
+  place_macro -macro_name $name -location [list [snap_down $x 0.054] [snap_down $y 0.27]] -orientation $orientation
+  [[block] findInst $name] setPlacementStatus FIRM
+}

@@ -1,0 +1,77 @@
+# Fragment writer: outline, macros, pins, grid and scan
+
+# Floorplan
+# The height leaves the north-east and south-east corners of the top's east column to the staging
+# macros and the L2 link, and the width follows from the area.
+set target_utilization 0.52
+set macro_halo 2.0
+set die_height 140.4
+
+# The output queue stands in two back-to-back columns of three register files, the west column facing
+# the packer and the east column facing the output port logic beside the render-output pins.
+set west_share 0.75
+
+proc place_level_macros {core_width} {
+  global macro_halo west_share
+  set queue [lsort -dictionary [lmap inst [find_macros_of fakeregfile_64x64] { $inst getName }]]
+  if {[llength $queue] != 6} {
+    error "fragment_writer expects 6 output queue macros, found [llength $queue]"
+  }
+  set width [macro_width fakeregfile_64x64]
+  set height [macro_height fakeregfile_64x64]
+  set core_height [microns [[[block] getCoreArea] dy]]
+
+  set logic [expr {$core_width - 2 * $width - 4 * $macro_halo}]
+  set west_column [expr {$logic * $west_share + $macro_halo}]
+  set east_column [expr {$west_column + $width + 2 * $macro_halo}]
+  set stack [expr {3 * $height + 4 * $macro_halo}]
+  set bottom [expr {($core_height - $stack) / 2}]
+
+  for {set row 0} {$row < 3} {incr row} {
+    set y [expr {$bottom + $row * ($height + 2 * $macro_halo)}]
+    place_core_macro [lindex $queue $row] $west_column $y R0
+    place_core_macro [lindex $queue [expr {$row + 3}]] $east_column $y MY
+  }
+  return [expr {[microns [[[block] getCoreArea] yMin]] + $core_height / 2}]
+}
+
+# Render-output pins on the east edge, all others on the west edge, the clock at the spine
+set pin_layers_horizontal {M4 M6}
+set clock_pin_layer M4
+
+proc place_level_pins {clock_y} {
+  global pin_layers_horizontal clock_pin_layer
+  place_clock_pin clk $clock_pin_layer $clock_y left
+  set east {}
+  set west {}
+  foreach term [signal_terms] {
+    if {[string match rop_* [$term getName]]} {
+      lappend east [$term getName]
+    } else {
+      lappend west [$term getName]
+    }
+  }
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $west -region left:*
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
+proc level_core_box {cell_area} {
+  global die_height
+  partition_core_box $cell_area [expr {$die_height - 2 * 0.54}]
+}
+
+# Power grid
+set strap_pitch 5.4
+set supply_pin_layers {M6}
+
+proc level_power_grid {} {
+}
+
+# Scan
+set scan_chain_count 8
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62

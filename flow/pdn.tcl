@@ -1,0 +1,35 @@
+# Power grid: rails, M5 and M6 straps, macro connections
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $db_dir/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# A partition's M6 straps are its supply pins, which the top joins from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM supply pins are M4 bars, joined by the M5 straps that cross them
+define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+level_power_grid
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_stage 3_pdn

@@ -1,0 +1,46 @@
+# ASAP7 views shared by synthesis and layout
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavors, RVT first because the first library sets the units
+set vt_flavors {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+
+proc corner_libs {corner} {
+  global lib_dir vt_flavors vt_names
+  set files {}
+  foreach flavor $vt_flavors {
+    set vt [dict get $vt_names $flavor]
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Macros of the design, typical views only
+set macro_names {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64}
+set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
+set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor $vt_flavors { string cat $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 and the latches have no scan twin. The fractional-drive cells are barred for pin access, as the platform does.
+set dont_use_cells {
+  DFFHQx4_ASAP7_75t_*
+  DFFLQx4_ASAP7_75t_*
+  DFFASRHQNx1_ASAP7_75t_*
+  DHLx*_ASAP7_75t_*
+  DLLx*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_*
+  *xp*_ASAP7_75t_*
+}
+
+# Scan flops come in by the swap after the floorplan, never from synthesis
+set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7_75t_*}]

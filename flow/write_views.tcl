@@ -1,0 +1,30 @@
+# Partition abstracts for the top: LEF, and one Liberty view per session and corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(VIEW_CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_timing_views $corner
+read_db $db_dir/5_place.odb
+
+# The port drivers of the SDC would count into every arc of the model, so the views are timed without them.
+set source [open $::env(SDC)]
+set lines [split [read $source] \n]
+close $source
+set copy [open $view_dir/$level.views.sdc w]
+foreach line $lines {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $copy
+read_sdc $view_dir/$level.views.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
