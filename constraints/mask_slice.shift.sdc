@@ -1,0 +1,45 @@
+# mask_slice, scan shift mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The mask and tag RAMs have a typical view only, so they take twice the derate of the cells.
+foreach macro {fakeram_256x128 fakeram7_128x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# Test controls
+# Shift selects the scan input of every flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+# Scan ports
+# The top keeps 60% of the shift period for its wires and the tester's share, as for the functional
+# ports, so scan_in arrives 6000 ps after the edge and scan_out is needed 6000 ps before the next one.
+set_input_delay {*}$clk_edge -max 6000 [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_edge -max 6000 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+
+# Ports to and from top registers
+# They keep their functional budgets of 600 ps outside the slice.
+set functional_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en scan_in*}]]
+set functional_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
+set_input_delay {*}$clk_edge -max 600 $functional_inputs
+set_input_delay {*}$clk_edge -min 0 $functional_inputs
+set_output_delay {*}$clk_edge -max 600 $functional_outputs
+set_output_delay {*}$clk_edge -min 0 $functional_outputs

@@ -1,0 +1,87 @@
+# rop_backend, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging register files have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Test controls
+# Functional operation keeps the scan muxes and the test-mode reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan data moves only in the shift mode, which times it at 100 MHz. Holding the scan ports here leaves
+# no functional path through them, and it still holds before the layout stitches the chains.
+set_case_analysis 0 [get_ports scan_in*]
+set_case_analysis 0 [get_ports scan_out*]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set reg_clk_edge [at_mean_arrival reg_clk]
+
+# Quad input and retire acknowledge, west
+set west_inputs [get_ports {quad_valid quad_cov* quad_addr* quad_color* ret_valid ret_tag*}]
+set_input_delay {*}$clk_edge -max 450 $west_inputs
+set_input_delay {*}$clk_edge -min 0 $west_inputs
+set_output_delay {*}$clk_edge -max 450 [get_ports quad_ready]
+set_output_delay {*}$clk_edge -min 0 [get_ports quad_ready]
+
+# Render-output writes, east
+set rop_inputs [get_ports -filter "direction == input" rop_*]
+set rop_outputs [get_ports -filter "direction == output" rop_*]
+set_input_delay {*}$clk_edge -max 400 $rop_inputs
+set_input_delay {*}$clk_edge -min 0 $rop_inputs
+set_output_delay {*}$clk_edge -max 400 $rop_outputs
+set_output_delay {*}$clk_edge -min 0 $rop_outputs
+
+# L2 mask link, east
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$clk_edge -max 550 $l2_inputs
+set_input_delay {*}$clk_edge -min 0 $l2_inputs
+set_output_delay {*}$clk_edge -max 550 $l2_outputs
+set_output_delay {*}$clk_edge -min 0 $l2_outputs
+
+# Read-return bus, south in and north out
+set_input_delay {*}$clk_edge -max 500 [get_ports rrb_in_*]
+set_input_delay {*}$clk_edge -min 0 [get_ports rrb_in_*]
+set_output_delay {*}$clk_edge -max 500 [get_ports rrb_out_*]
+set_output_delay {*}$clk_edge -min 0 [get_ports rrb_out_*]
+
+# Register port, west, on reg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_clk_edge -max 2000 $register_inputs
+set_input_delay {*}$reg_clk_edge -min 0 $register_inputs
+set_output_delay {*}$reg_clk_edge -max 2000 $register_outputs
+set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
+
+# Register-port crossings
+# The request and acknowledge levels pass two-flop synchronizers, and the held address, data and read
+# data are sampled only once the synchronized level has arrived, two cycles later. A bound of one clk
+# period keeps each held word settled before it is sampled. Hold is not checked, because the receiver
+# never samples a word in the cycle it changes.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Asynchronous resets
+# rst_n and reg_rst_n enter through two-flop synchronizers on both edges, so they need only a bound,
+# and no hold check, from the pin to the first stages.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

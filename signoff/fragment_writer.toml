@@ -1,0 +1,56 @@
+# Fragment writer partition, hardened once at the east edge of the top
+include = "signoff/fragment_writer.limits.toml"
+design = "designs/fragment_writer.json"
+
+[files]
+synth = "build/fragment_writer/synth/fragment_writer.v"
+def = "build/fragment_writer/final/fragment_writer.def"
+gds = "build/fragment_writer/final/fragment_writer.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fragment_writer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fragment_writer.shift.sdc"]
+
+# Port budgets
+# The render-output ports go straight to the top's east pins, so 0.40 ns of the chip and about
+# 0.05 ns of top wire lie outside the writer. Every other port runs between a writer flop and a top
+# flop or staging macro, and the writer gets 40% of the period. In shift, the scan ports follow the
+# same split of the 10 ns period.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rop_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Macros
+# The kit's fakeregfile_64x64 model has other ports than its Liberty and LEF.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains by location, so the RTL ties scan_out low"

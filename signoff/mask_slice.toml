@@ -1,0 +1,51 @@
+# Mask slice partition, hardened once and placed four times at the top
+include = "signoff/mask_slice.limits.toml"
+design = "designs/mask_slice.json"
+
+[files]
+synth = "build/mask_slice/synth/mask_slice.v"
+def = "build/mask_slice/final/mask_slice.def"
+gds = "build/mask_slice/final/mask_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mask_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mask_slice.shift.sdc"]
+
+# Port budgets
+# Every port runs between a slice flop and a top flop, and the slice gets 40% of the period. In shift,
+# the scan ports follow the same split of the 10 ns period.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Macros
+# The kit's fakeram_256x128 model ORs its writes and fakeram7_128x64 ships none.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains by location, so the RTL ties scan_out low"
