@@ -482,14 +482,15 @@ level               chains                 top-level scan bits
 =================== ====================== ==========================================
 ``mask_slice``      6 in each of 4 copies  ``scan_in[23:0]`` and ``scan_out[23:0]``,
                                            slice k at ``[6k+5:6k]``
-``fragment_writer`` 8                      ``[31:24]``
-``rop_backend``     8                      ``[39:32]``, at least one of them for the
+``fragment_writer`` 9                      ``[32:24]``
+``rop_backend``     8                      ``[40:33]``, at least one of them for the
                                            ``reg_clk`` flops
 =================== ====================== ==========================================
 
 Each chain stays under about 1,500 flops at the 100 MHz shift clock, so a load takes under
-15 us. The writer, with its result queues, flop output queue and slot table, is the largest
-at about 10,000 flops in 8 chains.
+15 us. The writer, with its result queues, flop output queue and slot table, is the largest.
+Its first synthesis gave about 12,350 flops, which is 1,545 a chain in eight chains, so the
+writer has nine.
 
 Scoreboard depth
 ----------------
@@ -620,4 +621,28 @@ Other checks:
 Model-checking findings
 -----------------------
 
-The models have not been run yet, so there are no findings to report.
+Two Murphi models (``make model``, outside CI) check the protocols at the smallest size at
+which requests collide: one holds the messages between a slice, the top's L2 link and L2
+together with the render-output write and retire rule, and the other holds the slice
+pipeline cycle by cycle. Both pass with no error and with liveness proved (3.3 million and
+1.0 million states, 98 s and 122 s in the run recorded in the model folder's README). What
+they leave out is listed there. Writing them fixed these rules of the slice:
+
+* The write-back buffer holds one line. A miss with a dirty victim waits until it is empty.
+* The write-back leaves once no requested fill is outstanding. It must not wait for a fill
+  that has not been requested yet, because that fill may be waiting for this very write-back
+  (the model deadlocked when it did).
+* A fill request for the tile held in the write-back buffer waits until the last beat of
+  that write-back has been sent. Without this rule the model found L2 returning the line from
+  before the write-back.
+* The victim is read only after the quads ahead of the miss have left the steer stage and the
+  mask write buffers have drained, because those quads may still merge into the victim.
+* A mask read does not see a write made at the same edge, so the merge bypass has two
+  sources, the quad in the steer stage and the result register, and the younger wins. The
+  model found a lost merge without the second source.
+* A scoreboard hold keeps the held quad in the steer stage, squashes the quads in the tag and
+  mask stages and issues them again from the input queue when the hold ends.
+* A miss squashes the missing quad and the quad issuing behind it. Issue stays blocked until
+  the fill is in, and the missing quad issues first.
+
+Each counterexample is a directed case of the bench's miss and same-location runs.
