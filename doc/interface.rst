@@ -218,8 +218,8 @@ reg_clk           in  1     register-port clock, 200 MHz, asynchronous to clk
 reg_rst_n         in  1     register-port reset, asynchronous, active low
 scan_en           in  1     scan shift enable
 test_mode         in  1     test mode: raw resets drive the synchronized ones
-scan_in           in  40    one bit per scan chain
-scan_out          out 40    one bit per scan chain; driven low until the chains are stitched
+scan_in           in  41    one bit per scan chain
+scan_out          out 41    one bit per scan chain; driven low until the chains are stitched
 ================= === ===== ===============================================================
 
 Each reset passes two flops of each clock that it reaches on both edges, so it must stay
@@ -341,7 +341,7 @@ port              dir width meaning
 ================= === ===== ===============================================================
 clk, rst_n        in  1
 scan_en           in  1
-scan_in, scan_out     8     eight chains
+scan_in, scan_out     9     nine chains
 res_valid         in  4     one result port per slice, slice ``i`` at bit ``i``
 res_slot          in  24    the slice ports' fields, packed by slice
 res_kind          in  8

@@ -7,8 +7,8 @@ module fragment_writer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [8:0]   scan_in,
+  output logic [8:0]   scan_out,
 
   input  logic [3:0]   res_valid,
   input  logic [23:0]  res_slot,
@@ -42,7 +42,7 @@ module fragment_writer (
 );
 
   // Chains are stitched in the layout.
-  assign scan_out = 8'd0;
+  assign scan_out = 9'd0;
 
   // result queues
   logic [3:0]        slice_pop;

@@ -4,9 +4,7 @@
 // slices' results pass a trunk station to the fragment writer, which restores quad order and
 // sends the render-output writes. The top also carries the slices' L2 link, the retire
 // acknowledge, the register port and the read-return bus stations.
-module rop_backend #(
-  parameter int SCOREBOARD_DEPTH = 32
-) (
+module rop_backend (
   // quad input
   input  logic         quad_valid,
   output logic         quad_ready,
@@ -59,11 +57,11 @@ module rop_backend #(
   input  logic         reg_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  // the top's own chains, scan_in[39:32], are stitched in the layout
+  // the top's own chains, scan_in[40:33], are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  scan_in,
+  input  logic [40:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0]  scan_out
+  output logic [40:0]  scan_out
 );
 
   // resets
@@ -331,9 +329,7 @@ module rop_backend #(
   );
 
   // mask slices
-  mask_slice #(
-    .SCOREBOARD_DEPTH (SCOREBOARD_DEPTH)
-  ) u_slice0 (
+  mask_slice u_slice0 (
     .clk             (clk),
     .rst_n           (partition_rst_n[1]),
     .scan_en         (scan_en),
@@ -372,9 +368,7 @@ module rop_backend #(
     .stat_hold       (stat_hold[0])
   );
 
-  mask_slice #(
-    .SCOREBOARD_DEPTH (SCOREBOARD_DEPTH)
-  ) u_slice1 (
+  mask_slice u_slice1 (
     .clk             (clk),
     .rst_n           (partition_rst_n[2]),
     .scan_en         (scan_en),
@@ -413,9 +407,7 @@ module rop_backend #(
     .stat_hold       (stat_hold[1])
   );
 
-  mask_slice #(
-    .SCOREBOARD_DEPTH (SCOREBOARD_DEPTH)
-  ) u_slice2 (
+  mask_slice u_slice2 (
     .clk             (clk),
     .rst_n           (partition_rst_n[3]),
     .scan_en         (scan_en),
@@ -454,9 +446,7 @@ module rop_backend #(
     .stat_hold       (stat_hold[2])
   );
 
-  mask_slice #(
-    .SCOREBOARD_DEPTH (SCOREBOARD_DEPTH)
-  ) u_slice3 (
+  mask_slice u_slice3 (
     .clk             (clk),
     .rst_n           (partition_rst_n[4]),
     .scan_en         (scan_en),
@@ -593,8 +583,8 @@ module rop_backend #(
     .clk            (clk),
     .rst_n          (partition_rst_n[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24]),
+    .scan_in        (scan_in[32:24]),
+    .scan_out       (scan_out[32:24]),
     .res_valid      (writer_res_valid),
     .res_slot       (writer_res_slot),
     .res_kind       (writer_res_kind),
@@ -712,6 +702,6 @@ module rop_backend #(
   );
 
   // The top's own chains are stitched in the layout, so their outputs stay low until then.
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[40:33] = 8'd0;
 
 endmodule
