@@ -100,8 +100,10 @@ marked covered only once its test or run exists and passes.
        226 um, 2:1 then needs about 450 um, and bumps that alternate east to west on a
        50 um pitch repeat only every 100 um.
      - serious
-     - 450 x 226 um, with each rail on its own 50 um bump grid and the two grids
-       staggered, so the pattern repeats every 50 um and the width is nine pitches.
+     - About 2:1 at 226 um high, with each rail on its own 50 um bump grid and the two
+       grids staggered, so the pattern repeats every 50 um and the width is a whole number
+       of pitches. The measured top logic then widened the die from 450 to 500 um (ten
+       pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
      - not yet run
    * - R10

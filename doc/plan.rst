@@ -174,13 +174,19 @@ height and 83 um of width. A few rows along the trunk edge keep room for the por
 registers, which gives a row height of 95 um, and 13,324 um2 over 95 um gives the 140 um
 width. The tag macro sits beside the mask macros.
 
-The writer's 7,373 um2 is planned as about 80 x 95 um. The top's logic outside the
-trunks (port register, input queue, hash, slot allocator, dispatch queues, retire router,
-register block and reset synchronizers) takes about two thirds of its cells, which is
-about 2,000 um2 at 52%, or 9 um over the die height. We give this west strip 20 um, because
-the dispatch queues (16 entries of 64 bits for each slice) are the top's largest unit and
-the least certain count. The rest of the top's logic is stations and repeaters in the
-trunks and the logic of the two east corners.
+The writer's 7,373 um2 is planned as about 80 x 95 um.
+
+The first synthesis and placement (the flow's first runs, recorded under runs/) gave larger
+cells than the 0.13 um2 we started from: 0.19 um2 on average in the slice, 0.25 um2 in the
+writer and 0.21 um2 in the top, because most of the design is flops and ASAP7's flops with
+their output inverters are large. The placed slice is 148 x 95 um and the writer 95 x 140 um
+at 52% (the writer stands upright beside the east edge). The top's own logic came to about
+20,000 cells and 6,300 um2 instead of 12,000 cells and 1,560 um2, and it needs about
+12,000 um2 at 52%. Its units other than the stations (port register, input queue, hash,
+slot allocator, dispatch queues, retire router, register block and reset synchronizers)
+take about 10,000 um2 of that, so the west strip must be about 50 um wide, not 20 um. The
+first placement with a 28 um strip put most of this logic into the trunks, and a trial
+global route of it overflowed on every horizontal layer over the slices.
 
 Outline
 ~~~~~~~
@@ -189,17 +195,15 @@ The top routes on M1 to M7, and M7 is vertical, so the top can cross a partition
 north to south. Each east-west top wire runs in one of three horizontal channels: a north
 trunk and a south trunk along the die edges and a spine between the two slice rows. Each is
 12 um wide and holds only repeaters and pipeline stations. Two slice rows and three
-channels give 12 + 95 + 12 + 95 + 12 = 226 um of height. An outline of about 2:1 then needs
-about 452 um, and we take 450 um, which is nine 50 um bump pitches. The die is 450 x 226 um
-(101,700 um2).
+channels give 12 + 95 + 12 + 95 + 12 = 226 um of height.
 
-Across the width we have the 20 um west strip, two slice columns of 140 um with a 12 um
-vertical channel east of each (304 um), and an east column of 126 um that takes the
-remaining width. The east column holds the staging macros in its north-east corner, the
-writer in the middle against the east edge, and the L2 link in its south-east corner. It has
-more room than it needs, because the outline is set by the slice rows and the aspect ratio
-and not by area. Planned die utilization is about 41% (15,600 um2 of cells and 26,300 um2
-of macros). The sketch is not to scale.
+Across the width we need the west strip (about 50 um), two slice columns of 148 um with a
+12 um vertical channel east of each (320 um), and an east column of about 110 um for the
+writer, the staging macros and the L2 link. That is about 480 um, and we take 500 um,
+which is ten 50 um bump pitches and gives the west strip about 70 um. The die is
+500 x 226 um (113,000 um2), an aspect ratio of 2.2. Planned die utilization is about 40%,
+because the outline is set by the slice rows, the channels and the bump pitch rather than
+by area. The sketch is not to scale.
 
 ::
 
@@ -210,19 +214,20 @@ of macros). The sketch is not to scale.
     |        | R0          |    | MY          |    |                    |
     |  west  +-------------+----+-------------+----+      u_writer      |
     |  strip | spine (12 um), color and clock trunks      rop_* east    |
-    |  20 um +-------------+----+-------------+----+                    |
+    |  70 um +-------------+----+-------------+----+                    |
     |        | u_slice2    | ch | u_slice3    | ch |                    |
     |        | MX          |    | R180        |    |                    |
     |        +-------------+----+-------------+----+--------------------+
     |        | south trunk, bus station            |    L2 link (SE)    |
     +--------+-------------------------------------+--------------------+
-       20          140       12      140       12           126 um
+       70          148       12      148       12           110 um
 
 The four slices are mirrored copies (R0, MY, MX, R180) of one abstract, with their signal
 pins on the edge that faces their trunk. The read-return bus crosses the slice array on M7
 in a band over the inner halves of the slices, with its stations in the north and south
 trunks beside the band. The L2 wires of the north-row slices continue over the writer on M7
-to the south-east corner.
+to the south-east corner. The top's logic is kept in the west strip and the two east corners
+by placement regions, so that the channels hold only stations and repeaters.
 
 The copies are placed side by side from east to west. The height of 226 um is not a whole
 number of bump pitches, so a chip that also stacked copies north to south would need a row
@@ -425,10 +430,10 @@ Bumps
 Each rail has its own 50 um bump grid, and the two grids are staggered by 25 um in both
 directions. We place VDD bumps at x = 12.5 + 50i and y = 12.5 + 50j and VSS bumps 25 um
 further in each direction, with the chip's grid fixing the final offset. The pattern then
-repeats every 50 um, and since the 450 um width is a whole number of pitches all 32 copies
+repeats every 50 um, and since the 500 um width is a whole number of pitches all 32 copies
 see the same bumps. This follows the method of the bump-grid case study in the Fall 2015
 IEEE Solid-State Circuits Magazine, which sets a repeated block's width to a whole number
-of bump pitches. The die holds 9 columns of 4 or 5 bumps of each rail, about 40 a rail. Each
+of bump pitches. The die holds 10 columns of 4 or 5 bumps of each rail, about 45 a rail. Each
 bump is given to the static drop analysis as a pad-sized source on the M9 straps under it.
 
 Mesh
@@ -440,14 +445,14 @@ pads and the power ring). Its method counts the supply connections from the aver
 the supply voltage and the current one connection can carry, then sizes the metal from the
 current with an adjustment factor k for the uncertainty of the estimate.
 
-For us the connections are fixed by the bump grid. About 40 bumps a rail carry about 5.1 mA
+For us the connections are fixed by the bump grid. About 45 bumps a rail carry about 4.7 mA
 each, far below what one bump can carry, so the drop and not the bump count sets the mesh.
 ASAP7 gives no current-density limit, so we take the strap width from the drop and use the
 reference's factor k = 2 as our margin.
 
 Each bump feeds its rail over a 50 x 50 um cell, which we treat as a disc of radius
 R = 50 / sqrt(pi) = 28.2 um, fed from a pad of radius r = 8 um (a 16 um pad) and drawing
-I = 5.1 mA. A mesh of sheet resistance Rs then drops about
+at most I = 5.1 mA, the figure of the first 450 um outline, which bounds the 4.7 mA above. A mesh of sheet resistance Rs then drops about
 
     V = I Rs (ln(R/r) - 1/2) / (2 pi) = 0.121 I Rs.
 
