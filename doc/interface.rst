@@ -127,7 +127,8 @@ Each slice keeps ``SCOREBOARD_DEPTH`` entries, one for each tile with unretired 
 A write takes its tile's entry, or a free one, and its tag names it. A quad that changes
 the layout of a tile with an unretired write is held until every such write has been
 acknowledged, so that write appears at the port only after those acknowledges. A quad to a
-tile with no entry waits while every entry is in use. Holds stall only that slice.
+tile with no entry waits while every entry is in use, and so does a quad whose tile
+already has 63 unretired writes. Holds stall only that slice.
 
 L2 mask link (east)
 ~~~~~~~~~~~~~~~~~~~
@@ -314,7 +315,8 @@ l2_tx_data        out 64
 l2_tx_credit      in  1     4 credits after reset
 l2_rx_valid       in  1     a 64-bit beat from L2
 l2_rx_data        in  64
-l2_rx_credit      out 1     returned for each beat taken; 9 credits after reset
+l2_rx_credit      out 1     one pulse per beat, sent once the fill has been written; 9
+                            credits after reset
 cfg_flush         in  1     one-cycle pulse: write back every dirty line
 cfg_force_exp     in  1     level: FORCE_EXPANDED
 stat_flush_busy   out 1     level

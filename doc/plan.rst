@@ -645,8 +645,8 @@ they leave out is listed there. Writing them fixed these rules of the slice:
 * A mask read does not see a write made at the same edge, so the merge bypass has two
   sources, the quad in the steer stage and the result register, and the younger wins. The
   model found a lost merge without the second source.
-* A scoreboard hold keeps the held quad in the steer stage, squashes the quads in the tag and
-  mask stages and issues them again from the input queue when the hold ends.
+* A scoreboard hold keeps the held quad in the steer stage, squashes every quad behind it
+  and issues them again from the input queue when the hold ends.
 * A miss squashes the missing quad and the quad issuing behind it. Issue stays blocked until
   the fill is in, and the missing quad issues first.
 
