@@ -40,15 +40,75 @@
     "rtl/rop_backend.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "rop_backend_tb", "files": [], "inc": [], "data": [], "plusargs": []},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rop_backend_tb",
+    "files": [
+      "tb/rop_ref_model.sv",
+      "tb/l2_model.sv",
+      "tb/rop_model.sv",
+      "tb/reg_master.sv",
+      "tb/rop_backend_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +variant=misses",
+      "+test=random +seed=4 +variant=slow_acks",
+      "+test=same_location",
+      "+test=scoreboard",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/rop_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_64x64", "mask_slice", "fragment_writer"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeregfile_64x64",
+    "mask_slice",
+    "fragment_writer"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rop_backend.tcl", "sdc": ["constraints/rop_backend.func.sdc"]},
+  "flow": {
+    "config": "flow/rop_backend.tcl",
+    "sdc": [
+      "constraints/rop_backend.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,8 +11,18 @@
     "rtl/fragment_writer.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rop_backend_tb",
     "files": [
@@ -44,18 +54,46 @@
       "rtl/top_register_port.sv",
       "rtl/top_control_registers.sv",
       "rtl/top_bus_station.sv",
-      "rtl/rop_backend.sv"
+      "rtl/rop_backend.sv",
+      "tb/rop_ref_model.sv",
+      "tb/l2_model.sv",
+      "tb/rop_model.sv",
+      "tb/reg_master.sv",
+      "tb/rop_backend_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_writer",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +variant=misses",
+      "+test=random +seed=4 +variant=slow_acks",
+      "+test=same_location",
+      "+test=scoreboard",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rop_ref_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fragment_writer.tcl", "sdc": ["constraints/fragment_writer.func.sdc"]},
+  "flow": {
+    "config": "flow/fragment_writer.tcl",
+    "sdc": [
+      "constraints/fragment_writer.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

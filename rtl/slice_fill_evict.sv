@@ -333,19 +333,19 @@ module slice_fill_evict (
   assign idle = state == IDLE && !fill_request && !writeback_valid && rx_count == 4'd0 && rx_return == 4'd0;
 
   property miss_finds_engine_idle;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       miss |-> state == IDLE;
   endproperty
   assert property (miss_finds_engine_idle);
 
   property fill_fits_buffer;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       rx_valid |-> rx_count != 4'd9;
   endproperty
   assert property (fill_fits_buffer);
 
   property credits_returned_before_fill;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (state == FILL_WRITE) |-> rx_return == 4'd0;
   endproperty
   assert property (credits_returned_before_fill);

@@ -168,7 +168,7 @@ module slice_issue (
 
   // The buffer room rule keeps every pending count within the two entries.
   property pending_within_buffer;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (pending[0] <= 3'd2) && (pending[1] <= 3'd2) && (pending[2] <= 3'd2) && (pending[3] <= 3'd2);
   endproperty
   assert property (pending_within_buffer);

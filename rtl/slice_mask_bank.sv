@@ -111,7 +111,7 @@ module slice_mask_bank (
 
   // The issue rule leaves an entry free for every write that does not replace one.
   property write_finds_entry;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       write |-> ((|write_match) || !(&entry_valid));
   endproperty
   assert property (write_finds_entry);

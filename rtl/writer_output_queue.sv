@@ -172,7 +172,7 @@ module writer_output_queue (
   assign rop_pix  = {port_pix[20:9], port_pix[8], 1'b0, port_pix[7:4], port_pix[3], 2'b00, port_pix[2:0]};
 
   // queue checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid |-> write_pointer + 6'd1 != load_pointer);
 
 endmodule

@@ -98,13 +98,13 @@ module writer_result_queue (
   assign {head_slot, head_kind, head_entry, head_tile, head_quad, head_mask, head_pix} = head_fields;
 
   // protocol checks
-  overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     input_valid |-> (write_pointer - read_pointer) < 4'd8);
 
-  empty_flag: assert property (@(posedge clk) disable iff (!rst_n)
+  empty_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_empty == (write_pointer == read_pointer));
 
-  pop_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -123,10 +123,10 @@ module writer_retire (
   end
 
   // protocol checks
-  slot_order: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retire |-> head_slot[current_slice] == retire_slot);
 
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_credits <= 7'd64);
 
 endmodule

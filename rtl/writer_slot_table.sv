@@ -91,10 +91,10 @@ module writer_slot_table (
   assign slots_held = staged_valid || |entry_valid;
 
   // protocol checks
-  slot_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     staged_valid |-> !entry_valid[staged_id]);
 
-  table_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+  table_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     current_valid == entry_valid[retire_slot]);
 
 endmodule

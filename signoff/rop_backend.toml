@@ -139,3 +139,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains by location, so the RTL ties scan_out low"
+
+# Activity for power: the steady window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,0 +1,65 @@
+# The project's own checks, beside sign-off: scan shift, four-state reset, flat timing and targets
+#   make scan-shift-LEVEL    a pattern through every chain of the level's netlist
+#   make four-state-LEVEL    no control output unknown after reset
+#   make flat-timing         both levels at SS and FF, func and shift, flat and by views
+#   make targets             the plan's targets that sign-off does not measure
+
+include tools/checks.mk
+
+CHECK_LEVELS := mask_slice fragment_writer rop_backend
+CHECK_PARTITIONS := mask_slice fragment_writer
+CHECK_BUILD := build
+CHECK_OUT := $(CHECK_BUILD)/checks
+CELL_MODELS := $(CHECK_OUT)/cells/asap7_cells.v
+MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_128x64.v models/fakeregfile_64x64.v
+
+# The final netlist once routing has written it, the placed one before
+check_netlist = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final/$(1).v $(CHECK_BUILD)/$(1)/db/5_place.v))
+check_netlists = $(foreach level,$(1) $(if $(filter rop_backend,$(1)),$(CHECK_PARTITIONS)),$(call check_netlist,$(level)))
+
+.PHONY: cell-models flat-timing targets
+
+cell-models:
+	@python3 scripts/cell_models.py --out $(CELL_MODELS)
+
+define check_rules
+.PHONY: scan-shift-$(1) four-state-$(1)
+
+scan-shift-$(1): cell-models
+	@python3 scripts/scan_shift.py --level $(1) --build $(CHECK_BUILD) --models $(CELL_MODELS)
+
+# The bench holds the resets as the interface gives them and fails on any unknown control output
+four-state-$(1): cell-models
+	@test -n "$$(call check_netlists,$(1))" || { echo "four-state $(1): no final or placed netlist"; exit 1; }
+	@mkdir -p $(CHECK_OUT)/four_state_$(1)
+	@echo "four-state $(1): $$(call check_netlists,$(1))"
+	@log=$(CHECK_OUT)/four_state_$(1)/run.log; \
+	$(FOUR_STATE_SIM) --top $(1)_four_state_tb tests/four_state/$(1)_tb.sv $$(call check_netlists,$(1)) \
+	  $(CELL_MODELS) $(MACRO_MODELS) > $$$$log 2>&1; status=$$$$?; \
+	grep -E '^(unknown|checked)' $$$$log | head -n 20; \
+	if [ $$$$status -eq 0 ] && [ "$$$$(tail -n 1 $$$$log)" = "FOUR-STATE PASS" ]; then \
+	  echo "four-state $(1): PASS"; \
+	else \
+	  echo "four-state $(1): FAIL (exit $$$$status, log $$$$log)"; tail -n 5 $$$$log; exit 1; \
+	fi
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
+
+# Each mode, corner and analysis in a session of its own, so that no corner's clock latency leaks
+# into another; then flat against views. Netlists and parasitics are sign-off's, unless
+# FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others.
+FLAT_OUT := $(CHECK_OUT)/flat_timing
+
+flat-timing:
+	@rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	@for mode in func shift; do for corner in SS FF; do for analysis in flat views; do \
+	  tag=$${analysis}_$${mode}_$${corner}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ANALYSIS=$$analysis FLAT_OUT=$(FLAT_OUT) BUILD_ROOT=$(CHECK_BUILD) \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$$tag.log 2>&1 \
+	    || { echo "flat timing: $$tag did not run (log $(FLAT_OUT)/$$tag.log)"; tail -n 5 $(FLAT_OUT)/$$tag.log; }; \
+	done; done; done
+	@tclsh scripts/flat_timing_summary.tcl $(FLAT_OUT)
+
+targets:
+	@python3 scripts/measure_targets.py --build $(CHECK_BUILD) --flat $(FLAT_OUT)
