@@ -4,7 +4,8 @@ Bidarka-ROP design review
 The plan was reviewed before design work by engineers who had no part in it. They worked
 concrete cases through it, recomputed its budgets and reported the faults that they could
 show. Rows R1 to R13 come from the first review of the plan and S1 to S3 from a second one. Every fix below is in the Bidarka-ROP plan and the Bidarka-ROP interface. A row is
-marked covered only once its test or run exists and passes.
+marked covered only once its test or run exists and passes. The statuses come from the
+bench and model runs of the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ marked covered only once its test or run exists and passes.
        measured with a resident working set, and the plan states the rate for a given
        miss rate.
      - ``test=workload``, ``test=miss``, message model (``make model``)
-     - not yet run
+     - open: the runs pass, but at a 7% miss rate the bench measured 484 quads per 1,000 cycles, below the plan's estimate
    * - R2
      - The quad behind a miss compares a stale tag. Two quads of a new tile arrive back to
        back, the second reads the tags before the fill, misses again and fills the tile
@@ -37,7 +38,7 @@ marked covered only once its test or run exists and passes.
      - Quads behind a miss that have read the tags are squashed and issue again from the
        slice's input queue after the fill.
      - pipeline model (``make model``), ``test=miss`` with both orders
-     - not yet run
+     - covered
    * - R3
      - The slice-to-writer result path needs 140% of the period (40% in the slice, 60% in
        the top, 40% in the writer). The writer's ``rop_`` outputs would leave the top
@@ -48,14 +49,14 @@ marked covered only once its test or run exists and passes.
        wire, 0.55 ns inside.
      - partition timing at each level, flat timing at SS and FF with the slice in all four
        placements
-     - not yet run
+     - budgets derived; flat timing not yet run
    * - R4
      - The six output-queue macros hold only the 384 data bits, so the address, tag and
        kind of 64 queued writes have nowhere to go.
      - minor
      - A 64-entry flop queue beside the macros, counted in the writer's size.
      - ``test=backpressure``
-     - not yet run
+     - covered
    * - R5
      - A reset of ``clk`` alone leaves the L2 credits and the retire tags out of step with
        neighbours that keep running. The top ends with more transmit credits than L2 has
@@ -66,7 +67,7 @@ marked covered only once its test or run exists and passes.
        render output's retire tracking with ``rst_n``. The backend ignores those inputs
        while in reset, and the testbench models reset with ``rst_n``.
      - ``test=reset_core``
-     - not yet run
+     - covered
    * - R6
      - Valid and dirty bits in the tag RAM are never reset. The four-state run reads
        unknowns, a gate-level run from all ones evicts lines that were never written, and
@@ -76,7 +77,7 @@ marked covered only once its test or run exists and passes.
        A ``clk`` reset discards the cached masks, and FLUSH writes dirty lines back before
        a planned reset.
      - four-state run, gate-level runs from all ones, ``test=reset_core``
-     - not yet run
+     - covered by the reset run and the four-state check of the placed netlists; gate-level runs from all ones not yet run
    * - R7
      - The register port can acknowledge during a core reset. The core raises its
        acknowledge at one edge and ``rst_n`` falls 0.2 ns later, and in about one case in
@@ -86,7 +87,7 @@ marked covered only once its test or run exists and passes.
      - ``rst_n`` is also synchronized into ``reg_clk``. The register side drops an
        acknowledge in flight and performs the pending access after the core leaves reset.
      - ``test=reset_core``, ``test=reset_reg``
-     - not yet run
+     - covered
    * - R8
      - The latency figure grows with queue occupancy. Once the input queue has filled
        after any stall, each quad waits its depth and the figure reads 13 or more.
@@ -94,7 +95,7 @@ marked covered only once its test or run exists and passes.
      - The 12-cycle bound and ``quad_latency_max`` count a quad that finds the queues
        empty, hits and is not held. Queue wait is reported separately.
      - ``test=workload``
-     - not yet run
+     - covered (latency 10)
    * - R9
      - The outline cannot be 400 x 210 um. Two slice rows and three 12 um channels need
        226 um, 2:1 then needs about 450 um, and bumps that alternate east to west on a
@@ -105,7 +106,7 @@ marked covered only once its test or run exists and passes.
        of pitches. The measured top logic then widened the die from 450 to 500 um (ten
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
-     - not yet run
+     - open: the outline moved to 500 x 226 um and is not yet built
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
        select cells, more than the writer's 20,000-cell estimate.
@@ -113,7 +114,7 @@ marked covered only once its test or run exists and passes.
      - A result queue for each slice with credits and a slot-to-slice table written with
        the color. Each slice works in order, so the writer merges four in-order streams.
      - writer cell count at first synthesis, ``test=random``, ``test=miss``
-     - not yet run
+     - covered (writer 24,315 cells at its unit synthesis)
    * - R11
      - A top share of 1.75% of the static drop is below what a measured case of the kit
        gave at twice the bump density (1.3% to 2.7%).
@@ -133,7 +134,7 @@ marked covered only once its test or run exists and passes.
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - not yet run
+     - open: a trial global route of the 450 um top overflowed
    * - R13
      - The mask RAM rate was misstated as half an access a cycle. It is about one in
        eight, and the binding case is a same-location stream, which needs a read and a
@@ -142,7 +143,7 @@ marked covered only once its test or run exists and passes.
      - The write buffer coalesces back-to-back writes to one location, and the issue
        stage passes the merged mask forward.
      - ``test=same_location``
-     - not yet run
+     - covered (1,000 quads per 1,000 cycles)
    * - S1
      - A tile waiting in the write-back buffer is refetched as stale data. A dirty tile is
        evicted and parked, a quad touches it again, and its fill request reaches L2 ahead
@@ -152,7 +153,7 @@ marked covered only once its test or run exists and passes.
        top forwards each slice's messages in order, and L2 applies the messages of one
        tile in arrival order.
      - ``test=miss``, message model (``make model``)
-     - not yet run
+     - covered
    * - S2
      - Resets asserted asynchronously into flops that reset synchronously. The assertion
        is a data change asynchronous to the clock, so some flops of a register take it at
@@ -162,7 +163,7 @@ marked covered only once its test or run exists and passes.
        with a minimum pulse of three cycles of the slowest receiving clock (15 ns).
      - crossing check at sign-off, ``test=reset_core``, ``test=reset_reg``, four-state
        run
-     - not yet run
+     - fixed in the RTL; the crossing check on the final netlist not yet run
    * - S3
      - A core reset withdraws a ``reg_ack`` already given and repeats the completed
        access. The requester sees ``reg_ack`` fall while ``reg_req`` is high, and a write
@@ -171,4 +172,4 @@ marked covered only once its test or run exists and passes.
      - ``reg_ack`` is held until ``reg_req`` falls, and only a request that was never
        acknowledged at the port is performed again.
      - ``test=reset_core``, ``test=regport``
-     - not yet run
+     - covered

@@ -128,20 +128,27 @@ macro in each cycle. It works because the write buffer coalesces back-to-back wr
 location and the issue stage passes the merged mask forward, so the macro is read only for
 the first quad of the stream.
 
-A miss holds its slice for about F = t_L2 + 20 cycles, where t_L2 is the time L2 takes
-from a fill request at the east pins to the first flit of its fill data. The 20 cycles are
-our estimate of the request's way out through the slice port and the top's stations (about
-4), the fill's way back (about 3), the nine beats of the fill on the slice port, and the
-reissue of the squashed quads (about 4). With m misses per quad, each quad costs its slice
-one issue cycle plus mF cycles of miss on average. A slice serves a quarter of the quads, so
-at r quads a clock it is busy for r(1 + mF)/4 of the cycles, and the sustained rate is about
-min(1, 4 / (1 + mF)) quads a clock. This holds while the other slices can keep working
-through one miss. They can for F up to about 60 cycles, because the 64 slots, the
-16-entry dispatch queues and the writer's result queues hold that much work. With
-t_L2 = 20 cycles (F = 40), the rate stays at one quad a clock up to a miss rate of 7.5%. A
-cold pass that touches each tile once with all four of its quads has m = 0.25 and runs at
-about 0.36 quads a clock. The miss run of the testbench prints the rate that it reaches with
-the L2 model's delay.
+A miss holds its slice for F cycles, from the tag compare that misses until the squashed
+quads issue again. With L2 answering 20 cycles after a request reaches it, the bench measured
+F at about 50 cycles for a single clean miss (the fill request reaches L2 11 cycles after the
+quad was accepted, and the write leaves about 60 cycles after it). A slice serves a quarter
+of the quads, so if the slices were independent the rate would be about min(1, 4 / (1 + mF))
+quads a clock at m misses per quad. They are not, because the writer retires in slot order:
+a miss also holds the slots of every later quad, and with 64 slots the other slices stop
+about 64 cycles after the miss. Misses in several slices overlap and add up. The rate that
+this specification states for a given miss rate is therefore the measured one:
+
+============================ ==================== ===================================
+traffic                      miss rate            quads per 1,000 cycles
+============================ ==================== ===================================
+working set resident         0                    1,000
+resident set plus new tiles  7%                   484
+1,536 random tiles           62%                 78
+============================ ==================== ===================================
+
+These figures come from the bench's workload and miss runs (the commit that last changed
+this table), with the L2 model answering 20 cycles after a request. More slots or
+hit-under-miss in the slice would raise the middle row; neither is planned.
 
 Floorplan
 ---------
