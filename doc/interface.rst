@@ -206,6 +206,8 @@ reg_rdata         out 32    read data, valid while reg_ack is high after a read
 
 The handshake has four phases: reg_req rises, reg_ack rises, reg_req falls, reg_ack falls.
 A new request may start once reg_ack is low. Accesses are performed in the ``clk`` domain.
+While the core runs, reg_ack rises at most 8 ``reg_clk`` cycles after the first edge that
+samples reg_req high, if reg_ack has been low for at least 4 ``reg_clk`` cycles by then.
 
 Clocks, resets and test (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,31 @@ load_ff = 10
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# Memories of the rest of the design, which the top's bench simulates around the writer
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# Outputs and inputs that the function leaves constant or unused
+[[allow]]
+what = "constant_output"
+names = ["rop_kind[1]"]
+reason = "render-output kinds 2 and 3 are not used, so the upper kind bit is always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["rop_pix[3]", "rop_pix[4]", "rop_pix[10]"]
+reason = "pixel 0 always takes colour entry 0 and pixel 1 entry 0 or 1, so these entry bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["res_slot"]
+reason = "the writer retires by its own slot pointer, and a slice's results arrive in slot order; the slot field is compared only by an assertion"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

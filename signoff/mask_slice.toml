@@ -43,6 +43,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
+# Memories of the rest of the design, which the top's bench simulates around the slice
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
