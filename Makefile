@@ -4,39 +4,58 @@ include tools/flow.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include model/model.mk
+include scripts/checks.mk
 
 LEVELS := mask_slice fragment_writer rop_backend
 PARTITIONS := mask_slice fragment_writer
 BUILD := build
 STAGE := flow/run_stage.sh
 
+# Views and cells of the kit for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT := klayout
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
+GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
+
 # The top is built with the partitions as black boxes, which are placed from their own views.
 BLACKBOXES_rop_backend := $(PARTITIONS)
 VIEW_LEVELS_rop_backend := $(PARTITIONS)
 
-design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+# The top's description is design.json, each partition's designs/NAME.json
+design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
 func_sdc = constraints/$(1).func.sdc
 view_files = $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_SS.lib)
 flow_shared = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(LAYOUT_HOOKS)
 layout_env = env LEVEL=$(1) SDC=$(call func_sdc,$(1)) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 EQUIV_STAGE ?= place
-equiv_netlist = $(if $(filter synth,$(EQUIV_STAGE)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/db/5_place.v)
+equiv_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(EQUIV_STAGE)),synth/$(1).v,$(if $(filter final,$(EQUIV_STAGE)),final/$(1).v,db/5_place.v))
 
-.PHONY: all synth place check-floorplan ci-place
+.PHONY: all synth place pictures check-floorplan ci ci-place
 all: place
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))
+RUNS_PICTURE_WIDTH := 3000
 
-# CI: the main partition through placement, held to its constraints, floorplan and scan targets
-ci-place: check-place-mask_slice check-floorplan-mask_slice
+# Landing checks, each step counted; the last line gives the passed and failed steps
+ci:
+	@THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/ci.sh
+
+# The main partition through placement, held to its constraints, macros and supplies
+ci-place: check-place-mask_slice
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-place-$(1) check-floorplan-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: check-place-$(1) check-floorplan-$(1) equiv-$(1)
 
 synth-$(1):
 	@$(STAGE) $(BUILD)/$(1)/stamps/synth $(BUILD)/$(1)/logs/synth.log "$(BUILD)/$(1)/synth/$(1).v" \
-	  $(SYNTH_SCRIPT) flow/platform.tcl designs/$(1).json $(call func_sdc,$(1)) $$(call design_files,$(1)) -- \
+	  $(SYNTH_SCRIPT) flow/platform.tcl $(call design_json,$(1)) $(call func_sdc,$(1)) $$(call design_files,$(1)) -- \
 	  env SYNTH_TOP=$(1) SYNTH_RTL="$$(call design_files,$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	  SYNTH_SDC=$(call func_sdc,$(1)) SYNTH_OUT=$(BUILD)/$(1)/synth THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 
@@ -65,6 +84,51 @@ place-$(1): scan-$(1)
 	  flow/picture.tcl flow/platform.tcl $(BUILD)/$(1)/db/5_place.def $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef) -- \
 	  env LEVEL=$(1) PARTITIONS="$(VIEW_LEVELS_$(1))" PICTURE_STAGE=5_place $(DRAW) flow/picture.tcl
 
+# Small placement picture for runs/, drawn large, then shrunk to 16 grey levels to keep it a few hundred kB
+picture-$(1): place-$(1)
+	@mkdir -p runs/$(1)
+	env LEVEL=$(1) PARTITIONS="$(VIEW_LEVELS_$(1))" PICTURE_STAGE=5_place PICTURE_WIDTH=$(RUNS_PICTURE_WIDTH) \
+	  PICTURE_OUT=$(BUILD)/$(1)/reports/5_place_small.png $(DRAW) flow/picture.tcl > $(BUILD)/$(1)/logs/picture_small.log 2>&1
+	convert $(BUILD)/$(1)/reports/5_place_small.png -resize 1200x -colors 16 runs/$(1)/place.png
+
+cts-$(1): place-$(1)
+	@$(STAGE) $(BUILD)/$(1)/stamps/cts $(BUILD)/$(1)/logs/6_1_cts.log "$(BUILD)/$(1)/db/6_1_cts.odb" \
+	  flow/cts.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/5_place.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/cts.tcl
+	@$(STAGE) $(BUILD)/$(1)/stamps/cts_repair $(BUILD)/$(1)/logs/6_2_cts_repair.log "$(BUILD)/$(1)/db/6_cts.odb" \
+	  flow/cts_repair.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/6_1_cts.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/cts_repair.tcl
+
+# Detailed routing starts only from a global route without overflow, which that stage enforces.
+route-$(1): cts-$(1)
+	@$(STAGE) $(BUILD)/$(1)/stamps/global_route $(BUILD)/$(1)/logs/7_1_groute.log "$(BUILD)/$(1)/db/7_1_groute.odb" \
+	  flow/global_route.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/6_cts.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/global_route.tcl
+	@$(STAGE) $(BUILD)/$(1)/stamps/detailed_route $(BUILD)/$(1)/logs/7_2_route.log "$(BUILD)/$(1)/db/7_route.odb" \
+	  flow/detailed_route.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/7_1_groute.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/detailed_route.tcl
+
+final-$(1): route-$(1)
+	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
+	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef" \
+	  flow/final.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/7_route.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/final.tcl
+
+# GDS: the final DEF with every placed cell filled from its own GDS; the kit's memories have none.
+gds-$(1): final-$(1) $(addprefix gds-,$(VIEW_LEVELS_$(1)))
+	@$(STAGE) $(BUILD)/$(1)/stamps/gds $(BUILD)/$(1)/logs/9_gds.log "$(BUILD)/$(1)/final/$(1).gds" \
+	  flow/stream_gds.py $(BUILD)/$(1)/final/$(1).def $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/final/$(name).gds) -- \
+	  $(KLAYOUT) -zz -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out_file=$(BUILD)/$(1)/final/$(1).gds \
+	  -rd tech_file=$(GDS_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lef_files="$(GDS_LEFS) $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef)" \
+	  -rd gds_files="$(GDS_CELLS) $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/final/$(name).gds)" \
+	  -r flow/stream_gds.py
+
 check-place-$(1): place-$(1)
 	@$(call layout_env,$(1)) $(PNR) flow/check_place.tcl > $(BUILD)/$(1)/logs/check_place.log 2>&1 || \
 	  { cat $(BUILD)/$(1)/logs/check_place.log; exit 1; }
@@ -79,8 +143,8 @@ check-floorplan-$(1): place-$(1)
 	  [ $$$$status -eq 0 ] || exit 1; \
 	done
 
-# The placed netlist by default; EQUIV_STAGE=synth proves the synthesized one
-equiv-$(1): $(if $(filter synth,$(EQUIV_STAGE)),synth-$(1),place-$(1))
+# The placed netlist by default; EQUIV_STAGE=synth or final proves the synthesized or the final one
+equiv-$(1): $(if $(filter synth,$(EQUIV_STAGE)),synth-$(1),$(if $(filter final,$(EQUIV_STAGE)),final-$(1),place-$(1)))
 	@$(STAGE) $(BUILD)/$(1)/stamps/equiv_$(EQUIV_STAGE) $(BUILD)/$(1)/logs/equiv_$(EQUIV_STAGE).log "" \
 	  $(EQUIV_RUN) $(call equiv_netlist,$(1)) $$(call design_files,$(1)) -- \
 	  $(EQUIV_RUN) $(1) $(call equiv_netlist,$(1)) $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv_$(EQUIV_STAGE) \
@@ -89,14 +153,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition abstracts for the top: LEF and one Liberty view per corner, each written in a session of its own
+# Partition abstracts for the top: LEF and one Liberty view per corner, each written in a session of its own.
+# They come from the final layout; VIEW_STAGE=5_place gives early views from the placement.
+VIEW_STAGE ?= 8_final
+view_inputs = $(BUILD)/$(1)/db/$(VIEW_STAGE).odb $(if $(filter 8_final,$(VIEW_STAGE)),$(BUILD)/$(1)/final/$(1).spef)
+
 define view_rules
 .PHONY: views-$(1)
-views-$(1): place-$(1)
+views-$(1): $(if $(filter 8_final,$(VIEW_STAGE)),final-$(1),place-$(1))
 	@$(STAGE) $(BUILD)/$(1)/stamps/views $(BUILD)/$(1)/logs/views.log \
 	  "$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib" \
-	  flow/write_views.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) $(BUILD)/$(1)/db/5_place.odb -- \
-	  sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$$$corner $(call layout_env,$(1)) $(PNR) flow/write_views.tcl || exit 1; done'
+	  flow/write_views.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) $(call view_inputs,$(1)) -- \
+	  sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(call layout_env,$(1)) $(PNR) flow/write_views.tcl || exit 1; done'
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))

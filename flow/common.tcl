@@ -50,6 +50,25 @@ proc open_stage {db} {
   read_constraints
 }
 
+# Slow and fast corners, for the stages from the clock tree on, which repair hold at both
+proc read_timing_corners {} {
+  global macro_libs
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [concat [corner_libs $corner] $macro_libs [partition_libs $corner]] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# A stage behind the clock tree: both corners, and port delays that count from the tree's mean arrival
+proc open_tree_stage {db} {
+  set ::clock_tree_built 1
+  read_timing_corners
+  read_db $db
+  read_constraints
+}
+
 proc block {} {
   ord::get_db_block
 }
@@ -205,14 +224,79 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
-proc hook {name} {
+proc hook {name args} {
   if {[info procs ::hook_$name] ne ""} {
-    ::hook_$name
+    return [::hook_$name {*}$args]
   }
+}
+
+# A hook whose answer the stage needs
+proc required_hook {name args} {
+  if {[info procs ::hook_$name] eq ""} {
+    error "no hook_$name in the hook file"
+  }
+  ::hook_$name {*}$args
 }
 
 # Hardened partition at a place in the die, fixed
 proc place_block {name x y orientation} {
   place_macro -macro_name $name -location [list [snap_down $x 0.054] [snap_down $y 0.27]] -orientation $orientation
   [[block] findInst $name] setPlacementStatus FIRM
+}
+
+# Clock tree leaves
+
+proc is_register {inst} {
+  regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]
+}
+
+# Nets behind a clock net through buffers alone, with no gate and no inversion, that reach register clock pins
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        incr registers
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf_net {root pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    error "no shape for the clock pin of [[$pin getInst] getName]"
+  }
+  set best "NULL"
+  set best_distance 0
+  foreach net [leaf_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf net of [$root getName] for [[$pin getInst] getName]"
+  }
+  return $best
 }

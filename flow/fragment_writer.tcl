@@ -35,24 +35,26 @@ proc place_level_macros {core_width} {
   return [expr {[microns [[[block] getCoreArea] yMin]] + $core_height / 2}]
 }
 
-# Render-output pins on the east edge, all others on the west edge, the clock at the spine
+# Render-output pins on the east edge, the staging read port on the north edge, which faces the staging
+# register files in the top's north-east corner, all others on the west edge, the clock at the spine
 set pin_layers_horizontal {M4 M6}
 set clock_pin_layer M4
 
 proc place_level_pins {clock_y} {
   global pin_layers_horizontal clock_pin_layer
   place_clock_pin clk $clock_pin_layer $clock_y left
-  set east {}
-  set west {}
+  set sides {east {} north {} west {}}
   foreach term [signal_terms] {
-    if {[string match rop_* [$term getName]]} {
-      lappend east [$term getName]
-    } else {
-      lappend west [$term getName]
+    set name [$term getName]
+    switch -glob $name {
+      rop_* { dict lappend sides east $name }
+      color_* { dict lappend sides north $name }
+      default { dict lappend sides west $name }
     }
   }
-  set_io_pin_constraint -pin_names $east -region right:*
-  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
+  set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+  set_io_pin_constraint -pin_names [dict get $sides west] -region left:*
   place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
 
@@ -69,9 +71,20 @@ proc level_power_grid {} {
 }
 
 # Scan
-set scan_chain_count 8
+set scan_chain_count 9
 
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# Clock tree and repair (ps)
+# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
+# margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
+set clock_max_skew 30
+set clock_max_slew 70
+set setup_margin 10
+set hold_margin 8
+# Every scan input and every port register needs hold padding, which passes the repair's default cap of
+# buffers at a fifth of the cells.
+set hold_buffer_percent 40

@@ -7,10 +7,12 @@ set macro_halo 2.0
 set die_height 95.04
 set band_shares {west 0.3 middle 0.4 east 0.3}
 
-# Signal pins face the slice's trunk, and the clock pin faces the spine.
+# Data pins face the slice's trunk. The clock and the low-rate pins (retire, control, status, scan and reset)
+# face the spine, so that the edge trunks carry 29 wires fewer for each slice.
 # Pins keep to M5 alone, because the mirrored copies can stay on the top's tracks of one layer only.
 set pin_layers_vertical {M5}
 set clock_pin_layer M5
+set spine_pin_patterns {ret_* cfg_* stat_* scan_* rst_n}
 
 # Power grid
 set strap_pitch 5.4
@@ -51,16 +53,36 @@ proc place_level_macros {core_width} {
   place_core_macro [lindex $banks 3] $x3 0 R0
   place_core_macro [lindex $tags 0] [expr {$x1 + $bank_width + 2 * $macro_halo}] 0 MY
 
-  # The clock pin sits in the middle band beside the tag macro
-  set tag_right [expr {$x1 + 2 * $bank_width + 4 * $macro_halo}]
-  return [expr {($tag_right + $x2 - $macro_halo) / 2}]
+  # The clock pin and the low-rate pins share the spine edge of the middle band, beside the tag macro
+  set core_x [microns [[[block] getCoreArea] xMin]]
+  set band_left [expr {$core_x + $x1 + 2 * $bank_width + 4 * $macro_halo}]
+  set band_right [expr {$core_x + $x2 - $macro_halo}]
+  return [list $band_left $band_right]
 }
 
-proc place_level_pins {clock_x} {
-  global pin_layers_vertical clock_pin_layer
-  place_clock_pin clk $clock_pin_layer $clock_x bottom
-  set signals [lmap term [signal_terms] { $term getName }]
-  set_io_pin_constraint -pin_names $signals -region top:*
+proc place_level_pins {band} {
+  global pin_layers_vertical clock_pin_layer spine_pin_patterns
+  lassign $band band_left band_right
+  place_clock_pin clk $clock_pin_layer [expr {($band_left + $band_right) / 2}] bottom
+
+  set spine {}
+  set trunk {}
+  foreach term [signal_terms] {
+    set name [$term getName]
+    set low_rate 0
+    foreach pattern $spine_pin_patterns {
+      if {[string match $pattern $name]} {
+        set low_rate 1
+      }
+    }
+    if {$low_rate} {
+      lappend spine $name
+    } else {
+      lappend trunk $name
+    }
+  }
+  set_io_pin_constraint -pin_names $spine -region bottom:[format %.2f-%.2f $band_left $band_right]
+  set_io_pin_constraint -pin_names $trunk -region top:*
   place_pins -hor_layers M4 -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 }
 
@@ -78,3 +100,14 @@ proc level_power_grid {} {
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# Clock tree and repair (ps)
+# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
+# margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
+set clock_max_skew 30
+set clock_max_slew 70
+set setup_margin 10
+set hold_margin 8
+# Every scan input and every port register needs hold padding, which passes the repair's default cap of
+# buffers at a fifth of the cells.
+set hold_buffer_percent 40

@@ -16,8 +16,15 @@ read_def $build_root/$level/db/$::env(PICTURE_STAGE).def
 
 # Cells and macros only, with a scale bar; the top needs more pixels for its cells to show
 set width [expr {[llength $::env(PARTITIONS)] ? 3600 : 1600}]
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set picture $build_root/$level/reports/$::env(PICTURE_STAGE).png
+if {[info exists ::env(PICTURE_OUT)]} {
+  set picture $::env(PICTURE_OUT)
+}
 set hidden {}
 foreach control {Layers/* Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/* Misc/Instances/*} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width $width {*}$hidden -display_option [list "Misc/Scale bar" true] $build_root/$level/reports/$::env(PICTURE_STAGE).png
+save_image -width $width {*}$hidden -display_option [list "Misc/Scale bar" true] $picture

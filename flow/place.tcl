@@ -4,7 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_stitch.tcl
 
 open_stage $db_dir/4_scan.odb
-hook place_settings
+hook repair_settings
+
+# Placement regions, where a level has them; they follow the scan swap, which makes the flops anew
+if {[info procs place_level_regions] ne ""} {
+  place_level_regions
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
@@ -24,6 +29,14 @@ foreach chain $chains {
 close $report
 
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -incremental
+
+# Standard cells that a level fixed for global placement are legalized with the rest, which moves them
+# off the tap cells by a site or two.
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Repair: slew, capacitance and fanout first (this builds the scan_en tree), then setup
 estimate_parasitics -placement

@@ -44,3 +44,16 @@ set dont_use_cells {
 
 # Scan flops come in by the swap after the floorplan, never from synthesis
 set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7_75t_*}]
+
+# Clock tree cells, LVT, which keep the insertion delay short at a modest leakage
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# Filler and decap cells for the gaps in the rows, in every flavor, because each flavor's implant must be
+# continued by a filler of its own
+set filler_cells {}
+foreach flavor $vt_flavors {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavor
+  }
+}

@@ -5,11 +5,11 @@ set partition_names {mask_slice fragment_writer}
 # Floorplan
 # Two rows of slices between a north trunk, the spine and a south trunk, each channel 12 um, with the
 # west strip for input, hash and registers and the east column for the writer, the staging macros and the
-# L2 link. The width is a whole number of 50 um bump pitches, and what is left over goes to the east column.
+# L2 link. The width is a whole number of 50 um bump pitches, and what is left over widens the west strip.
 # Channels are a whole number of rows under 12 um, so that the row grid keeps them under 12 um.
 set channel 11.88
 set bump_pitch 50.0
-set west_strip_least 25.0
+set west_strip_least 50.0
 set east_margin 4.0
 set macro_halo 2.0
 set core_margin {0.432 0.54}
@@ -79,31 +79,195 @@ proc place_level_macros {core_width} {
 }
 
 # Pins by interface: quad, retire, register port, clocks, resets and scan west; render output and L2 east;
-# the read-return bus south in and north out, over the inner halves of the slices
+# the read-return bus south in and north out, over the inner halves of the slices, five M7 tracks a bit
+set bus_pin_pitch 0.32
 proc place_level_pins {anchor} {
+  global bus_pin_pitch
   lassign $anchor die_height columns slice_width writer_y writer_height
   place_clock_pin clk M4 [expr {$die_height / 2}] left
   place_clock_pin reg_clk M4 [expr {$die_height / 2 - 20.0}] left
 
-  set bus_from [expr {[lindex $columns 0] + $slice_width / 2}]
-  set bus_to [expr {[lindex $columns 1] + $slice_width / 2}]
-  set groups {west {} rop {} l2 {} bus_in {} bus_out {}}
+  # Read-return bus: bit k enters and leaves at the same x, so that it runs straight up on M7
+  set bus_centre [expr {([lindex $columns 0] + [lindex $columns 1] + $slice_width) / 2}]
+  set bus_bits {}
+  for {set bit 0} {$bit < 512} {incr bit} {
+    lappend bus_bits data\[$bit\]
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend bus_bits ctl\[$bit\]
+  }
+  set first [expr {$bus_centre - ([llength $bus_bits] - 1) * $bus_pin_pitch / 2}]
+  set die_top [microns [[[block] getDieArea] yMax]]
+  foreach bit $bus_bits {
+    set x [expr {0.016 + 0.064 * round(($first - 0.016) / 0.064)}]
+    place_pin -pin_name rrb_in_$bit -layer M7 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name rrb_out_$bit -layer M7 -location [list $x $die_top] -force_to_die_boundary
+    set first [expr {$first + $bus_pin_pitch}]
+  }
+
+  set groups {west {} rop {} l2 {}}
   foreach term [signal_terms] {
     set name [$term getName]
     switch -glob $name {
+      rrb_* { }
       rop_* { dict lappend groups rop $name }
       l2_* { dict lappend groups l2 $name }
-      rrb_in_* { dict lappend groups bus_in $name }
-      rrb_out_* { dict lappend groups bus_out $name }
       default { dict lappend groups west $name }
     }
   }
   set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
   set_io_pin_constraint -pin_names [dict get $groups rop] -region right:[format %.2f-%.2f $writer_y [expr {$writer_y + $writer_height}]]
   set_io_pin_constraint -pin_names [dict get $groups l2] -region right:[format %.2f-%.2f 0 $writer_y]
-  set_io_pin_constraint -pin_names [dict get $groups bus_in] -region bottom:[format %.2f-%.2f $bus_from $bus_to]
-  set_io_pin_constraint -pin_names [dict get $groups bus_out] -region top:[format %.2f-%.2f $bus_from $bus_to]
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+}
+
+# Placement regions
+# The top's logic stays out of the channels, which carry the crossing wires: the front end, dispatch
+# queues, retire router, register block and reset synchronizers in the west strip, the staging logic in
+# the north-east corner and the L2 link in the south-east corner. Synthesis names registers by unit but
+# not the gates between them, so each gate takes the unit that most of its neighbours belong to. The
+# regions are inclusive, so that repair and clock buffers may still go anywhere.
+set region_units {
+  west_strip {u_input_queue u_slot_allocator u_dispatch u_retire_router u_register_port u_control_registers u_core_reset u_port_reset}
+  staging_corner {u_color_staging}
+  link_corner {u_l2_link}
+}
+set region_fanout_limit 40
+# The color station is the midpoint of the path from the port register to the staging register files,
+# so it stays free of the corner.
+set region_exceptions {u_color_staging.station_}
+
+# Unit of every standard cell: by name, then by its neighbours on nets of moderate fanout
+proc cell_units {} {
+  global region_units region_fanout_limit region_exceptions
+  set units {}
+  set free {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set unit ""
+    dict for {region prefixes} $region_units {
+      foreach prefix $prefixes {
+        if {[string match $prefix* [$inst getName]]} {
+          set unit $region
+        }
+      }
+    }
+    foreach prefix $region_exceptions {
+      if {[string match $prefix* [$inst getName]]} {
+        set unit ""
+      }
+    }
+    if {$unit ne ""} {
+      dict set units [$inst getName] $unit
+    } elseif {![regexp {\.} [$inst getName]]} {
+      lappend free $inst
+    }
+  }
+
+  while {[llength $free]} {
+    set found {}
+    set rest {}
+    foreach inst $free {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set neighbours [$net getITerms]
+        if {[llength $neighbours] > $region_fanout_limit} continue
+        foreach other $neighbours {
+          set name [[$other getInst] getName]
+          if {[dict exists $units $name]} {
+            dict incr votes [dict get $units $name]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend rest $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      lappend found [$inst getName] $best
+    }
+    if {[llength $found] == 0} break
+    foreach {name unit} $found {
+      dict set units $name $unit
+    }
+    set free $rest
+  }
+  return $units
+}
+
+proc place_level_regions {} {
+  set core [[block] getCoreArea]
+  foreach name {u_slice0 u_slice1 u_slice2 u_writer} {
+    set box [[[block] findInst $name] getBBox]
+    dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [dict get $boxes u_slice0] west0 south0 east0 north0
+  lassign [dict get $boxes u_slice1] west1 south1 east1 north1
+  lassign [dict get $boxes u_slice2] west2 south2 east2 north2
+  lassign [dict get $boxes u_writer] writer_west writer_south writer_east writer_north
+  set areas [list \
+    west_strip [list [$core xMin] [$core yMin] [expr {$west0 - [dbu 2.0]}] [$core yMax]] \
+    staging_corner [list $east1 $writer_north [$core xMax] [$core yMax]] \
+    link_corner [list $east1 [$core yMin] [$core xMax] $writer_south]]
+
+  set members {}
+  dict for {name unit} [cell_units] {
+    dict lappend members $unit [[block] findInst $name]
+  }
+  dict for {name area} $areas {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$area
+    set cells [expr {[dict exists $members $name] ? [dict get $members $name] : {}}]
+    foreach inst $cells {
+      $region addInst $inst
+    }
+    puts "regions: [llength $cells] cells in $name"
+  }
+
+  # The strip between the writer and the east edge holds only the render-output pins' wires. A cell there
+  # can be reached only over the writer, where the top has no horizontal layer.
+  odb::dbBlockage_create [block] $writer_east $writer_south [$core xMax] $writer_north
+
+  place_bus_stations [expr {[$core yMin] + ($south2 - [$core yMin]) / 2}] [expr {$north0 + ([$core yMax] - $north0) / 2}]
+}
+
+# Bus stations
+# Each bit's station flop sits in its edge trunk right over or under the bit's pins, in a few rows around
+# the trunk's middle, so that the bit runs straight from pin to flop to the other trunk with no jog.
+set station_rows 6
+
+proc place_bus_stations {south_middle north_middle} {
+  global station_rows
+  set row_height [dbu 0.27]
+  set site [dbu 0.054]
+  set placed 0
+  foreach row [[block] getRows] {
+    dict set orientations [[$row getBBox] yMin] [$row getOrient]
+  }
+  foreach {station port middle} [list u_bus_south rrb_in $south_middle u_bus_north rrb_out $north_middle] {
+    set first_row [expr {($middle / $row_height - $station_rows / 2) * $row_height}]
+    foreach term [[block] getBTerms] {
+      if {![regexp "^${port}_(data|ctl)\\\[(\[0-9\]+)\\\]\$" [$term getName] -> field bit]} continue
+      set flop [[block] findInst "$station.out_$field\\\[$bit\\\]\$_DFF_P_"]
+      if {$flop eq "NULL"} {
+        error "bus stations: no flop for [$term getName] in $station"
+      }
+      set box [[lindex [$term getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+      set x [expr {$x / $site * $site}]
+      set row [expr {($bit + ($field eq "ctl" ? 2 : 0)) % $station_rows}]
+      set y [expr {$first_row + $row * $row_height}]
+      $flop setOrient [dict get $orientations $y]
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "bus stations: $placed flops placed under their pins"
 }
 
 # Power grid
@@ -112,11 +276,20 @@ proc place_level_pins {anchor} {
 set strap_pitch 5.4
 set supply_pin_layers {M9}
 
+# Each rail's M8 strap runs through its bump row and its M9 strap through its bump column. VDD bumps sit at
+# 12.5 + 50i um from the die origin in both directions and VSS bumps 25 um further. A stripe's offset
+# counts from the core edge to the strap's centre line.
+set mesh_width 2.0
+set first_bump {VDD 12.5 VSS 37.5}
+
 proc level_power_grid {} {
-  global bump_pitch
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 11.7 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 11.7 -extend_to_boundary
+  global bump_pitch mesh_width first_bump core_margin
+  lassign $core_margin margin_x margin_y
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+  dict for {net bump} $first_bump {
+    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $bump_pitch -offset [expr {$bump - $margin_y}] -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $bump_pitch -offset [expr {$bump - $margin_x}] -extend_to_boundary
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -130,6 +303,20 @@ proc level_power_grid {} {
 set scan_chain_count 8
 
 # Placement
+# The top's logic is packed into its regions at a lower density than the partitions', so that hold and
+# clock buffers find room next to their registers. At 0.60 hold repair after global route found the rows
+# full where 431 of its fixes belonged.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+set place_density 0.45
+
+# Clock tree and repair (ps)
+# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
+# margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
+set clock_max_skew 30
+set clock_max_slew 70
+set setup_margin 10
+set hold_margin 8
+# Every scan input and every port register needs hold padding, which passes the repair's default cap of
+# buffers at a fifth of the cells.
+set hold_buffer_percent 40

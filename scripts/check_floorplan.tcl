@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # Targets by level
 set targets {
   mask_slice {utilization 52 layer M6 chains 6 macros {fakeram_256x128 4 fakeram7_128x64 1}}
-  fragment_writer {utilization 52 layer M6 chains 8 macros {fakeregfile_64x64 6}}
+  fragment_writer {utilization 52 layer M6 chains 9 macros {fakeregfile_64x64 6}}
   rop_backend {utilization {} layer M7 chains 8 macros {fakeregfile_64x64 4 mask_slice 4 fragment_writer 1}}
 }
 set target [dict get $targets $level]
@@ -45,10 +45,13 @@ proc planned_side {name} {
   global level
   switch $level {
     mask_slice {
-      return [expr {$name eq "clk" ? "bottom" : "top"}]
+      if {[regexp {^(clk|rst_n|scan_|ret_|cfg_|stat_)} $name]} { return bottom }
+      return top
     }
     fragment_writer {
-      return [expr {[string match rop_* $name] ? "right" : "left"}]
+      if {[string match rop_* $name]} { return right }
+      if {[string match color_* $name]} { return top }
+      return left
     }
     rop_backend {
       if {[regexp {^(rop_|l2_)} $name]} { return right }
@@ -78,10 +81,12 @@ proc pin_edge_faces_logic {inst halo} {
   return 0
 }
 
-# What a flop's scan output reaches through repair buffers and inverters: the next flop, a scan output port, or nothing
+# What a flop's scan output reaches through repair buffers and inverters: the next flop, a scan output port,
+# or nothing. The search walks up to 256 nets, because repair can build a tree of buffers behind a flop
+# whose output is also a port.
 proc scan_successor {net} {
   set pending [list $net]
-  for {set step 0} {$step < 16 && [llength $pending]} {incr step} {
+  for {set step 0} {$step < 256 && [llength $pending]} {incr step} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach port [$net getBTerms] {

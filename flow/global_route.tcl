@@ -1,0 +1,37 @@
+# Global route: routes, repair on the routed estimate, and the overflow verdict
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_tree_stage $db_dir/6_cts.odb
+hook repair_settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A route with overflow is kept for the congestion map and its timing, and the stage fails at its end.
+set congestion_report $report_dir/7_1_congestion.rpt
+file delete -force $congestion_report
+set overflow [catch {global_route -congestion_report_file $congestion_report -verbose} message]
+if {$overflow} {
+  puts "global route: $message"
+  global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+}
+
+# Repair on the routed estimate, only where the route has room; an overflowed route is reported as it is
+estimate_parasitics -global_routing
+if {!$overflow} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental
+}
+
+write_stage 7_1_groute
+
+estimate_parasitics -global_routing
+set stage 7_1_groute
+source $flow_dir/report_timing.tcl
+
+if {$overflow} {
+  error "global route: overflow left, see $congestion_report"
+}
