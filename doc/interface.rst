@@ -123,7 +123,7 @@ acknowledge for a tag with no unretired write is ignored.
 Scoreboard rule
 ~~~~~~~~~~~~~~~
 
-Each slice keeps ``SCOREBOARD_DEPTH`` entries, one for each tile with unretired writes.
+Each slice keeps ``SCOREBOARD_DEPTH`` entries (48), one for each tile with unretired writes.
 A write takes its tile's entry, or a free one, and its tag names it. A quad that changes
 the layout of a tile with an unretired write is held until every such write has been
 acknowledged, so that write appears at the port only after those acknowledges. A quad to a
@@ -278,7 +278,8 @@ address name         type reset    meaning
 0x020   HOLDS        RO   0        cycles that a slice spent held by its scoreboard
 ======= ============ ==== ======== ======================================================
 
-A flush waits for quads already in the slices, and lines stay valid and become clean.
+A flush waits for quads already in the slices, and lines stay valid and become clean. One
+write of FLUSH starts one flush, which writes back each dirty line exactly once.
 
 Partition ports
 ---------------

@@ -509,21 +509,25 @@ Scoreboard depth
 
 ``SCOREBOARD_DEPTH`` is the number of entries in each slice's tile scoreboard. It is planned
 at 32 and accepted from 16 to 48, and it moves the slice's size more than anything else.
-Each entry holds a 24-bit tile, a count of unretired writes and a valid bit, and is compared
-with the quad's tile at the steer stage, so we expect about 90 cells an entry. Moving the
-depth by 16 then moves the slice by about 1,400 cells.
+Each entry holds a 24-bit tile, a 6-bit count of unretired writes and a valid bit, and is
+compared with the quad's tile at the steer stage.
 
 The depth is set once, after the first synthesis, to the value in the range that brings the
-slice nearest 22,000 cells, and is not changed afterwards.
+slice nearest 22,000 cells, and is not changed afterwards. The slice's unit synthesis at the
+slow corner gave these counts:
 
-================================ ============================== ==========================
-SCOREBOARD_DEPTH                 slice cells                    run
-================================ ============================== ==========================
-32 (planned)                     measured at first synthesis:   not yet run
-                                 not yet measured
-chosen: not yet set              measured at first synthesis:   not yet run
-                                 not yet measured
-================================ ============================== ==========================
+================ ============= ===========================================================
+SCOREBOARD_DEPTH slice cells   run
+================ ============= ===========================================================
+16               13,929        unit synthesis of the slice RTL at its first full version
+32 (planned)     16,066        the same
+48 (chosen)      18,015        the same; the flow's synthesis of the committed slice gives
+                               18,899 cells at placement and 22,168 after routing
+================ ============= ===========================================================
+
+Each step of 16 entries adds about 2,000 cells, about 130 cells an entry. Even at 48 the
+slice stays below its 22,000-cell estimate, so the depth is 48 and the slice's planned size is
+about 18,000 cells at synthesis. The slice is not padded to reach the estimate.
 
 Ordering and reset decisions
 ----------------------------

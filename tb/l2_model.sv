@@ -200,6 +200,8 @@ module l2_model (
           link_events[sending.slice]++;
           filled_mark[sending.tile] = link_events[sending.slice];
           filled_slice[sending.tile] = sending.slice;
+          if (sending.line[511:448] != '0)
+            full_beat_fills[sending.slice]++;
           log_event(FILL_DATA, sending.slice, sending.tile);
         end
       end else begin

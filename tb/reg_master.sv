@@ -36,9 +36,28 @@ module reg_master (
     reg_wdata = '0;
   end
 
+  // Acknowledge bound, judged from the first edge that samples a request. The core must
+  // have run for a few reg_clk cycles, and reg_ack must have been sampled low on five
+  // edges, so that it has been low for four whole cycles.
+  localparam int ACK_BOUND = 8;
+  localparam int CORE_RUNNING = 4;
+  localparam int ACK_LOW_EDGES = 5;
+
+  int request_gap = 0;
+  int requests = 0;
+  int bound_checked = 0;
+  int ack_latency_max = -1;
+  int core_running_edges = 0;
+  int ack_low_edges = 0;
+  bit bound_armed = 0;
+  int bound_edges = 0;
+
   // Requests change at the falling edge, away from the port's sampling edge
   task automatic start(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    repeat (request_gap)
+      @(negedge reg_clk);
     @(negedge reg_clk);
+    requests++;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = write ? wdata : 32'(random64());
@@ -125,6 +144,30 @@ module reg_master (
     end else if (judging) begin
       judging_port = 1;
     end
+
+    // acknowledge bound
+    core_running_edges = rst_n ? core_running_edges + 1 : 0;
+    ack_low_edges = reg_ack === 1'b0 ? ack_low_edges + 1 : 0;
+    if (!reg_rst_n || !rst_n) begin
+      bound_armed = 0;
+    end else if (bound_armed) begin
+      bound_edges++;
+      if (reg_ack === 1'b1) begin
+        bound_armed = 0;
+        bound_checked++;
+        if (bound_edges - 1 > ack_latency_max)
+          ack_latency_max = bound_edges - 1;
+      end else if (bound_edges > ACK_BOUND) begin
+        bound_armed = 0;
+        fail($sformatf("reg_ack not high %0d reg_clk cycles after the request to %h was sampled",
+                       ACK_BOUND, reg_addr));
+      end
+    end else if (judging && reg_req === 1'b1 && req_before !== 1'b1 &&
+                 core_running_edges > CORE_RUNNING && ack_low_edges >= ACK_LOW_EDGES) begin
+      bound_armed = 1;
+      bound_edges = 0;
+    end
+
     ack_before = reg_ack;
     req_before = reg_req;
     write_before = reg_write;

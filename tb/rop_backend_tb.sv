@@ -69,8 +69,8 @@ module rop_backend_tb;
   logic [31:0]  reg_rdata;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [39:0]  scan_in = '0;
-  logic [39:0]  scan_out;
+  logic [40:0]  scan_in = '0;
+  logic [40:0]  scan_out;
 
   rop_backend dut (
     .clk          (clk),
@@ -409,6 +409,47 @@ module rop_backend_tb;
     ctrl_value = '0;
   endtask
 
+  // Tiles of each slice, learned from rop_tag: one fully covered quad 0 to each new tile
+  tile_t slice_tiles [4][$];
+
+  task automatic learn_slices(input int per_slice);
+    tile_t batch [$];
+    for (int round = 0; round < 24; round++) begin
+      int fewest;
+      fewest = slice_tiles[0].size();
+      for (int s = 1; s < 4; s++)
+        if (slice_tiles[s].size() < fewest)
+          fewest = slice_tiles[s].size();
+      if (fewest >= per_slice)
+        return;
+      batch.delete();
+      for (int i = 0; i < 64; i++) begin
+        batch.push_back(fresh_tile());
+        send(batch[i], 2'd0, 32'hFFFF_FFFF);
+      end
+      drain("slice learning");
+      foreach (batch[i])
+        if (tile_slice.exists(batch[i]))
+          slice_tiles[tile_slice[batch[i]]].push_back(batch[i]);
+    end
+    fail($sformatf("fewer than %0d tiles of some slice in 1536 new tiles (%0d %0d %0d %0d)", per_slice,
+                   slice_tiles[0].size(), slice_tiles[1].size(), slice_tiles[2].size(),
+                   slice_tiles[3].size()));
+  endtask
+
+  // Waits until the writes of a slice reach a number, and fails naming the step otherwise
+  task automatic wait_slice_writes(input int slice, input int count, input int limit,
+                                   input string what);
+    for (int waited = 0; slice_writes[slice] < count; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: slice %0d sent %0d writes, %0d expected", what, slice,
+                       slice_writes[slice], count));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // Tests
   // Workload: a resident working set of 128 tiles, tile-interleaved at one quad per clock
   task automatic test_workload();
@@ -629,25 +670,162 @@ module rop_backend_tb;
     for (int i = 0; i < 300; i++)
       send(tile, 2'(i % 2), random_coverage(10, 20));
     drain("alternating quads");
+    fragment_slots();
     figure("held_quads", must_hold);
     flush_and_compare("same location");
     check_counters("same location");
+  endtask
+
+  // One slice at full depth: two writes to each of 48 tiles and one to a 49th, with no
+  // retire. The 49th must wait, and a layout-changing quad to each of the 48 must wait for
+  // its own tile's retires. Once all are retired, 48 new tiles must get in with no retire.
+  localparam int SCOREBOARD_DEPTH = 48;
+
+  task automatic full_scoreboard(input int slice, output int depth);
+    tile_t       tiles [$];
+    int          base;
+    logic [31:0] status;
+
+    depth = 0;
+    tiles = slice_tiles[slice];
+    if (tiles.size() < 2 * SCOREBOARD_DEPTH + 1) begin
+      fail($sformatf("only %0d tiles of slice %0d known", tiles.size(), slice));
+      return;
+    end
+    wait_acks();
+
+    // 48 tiles in use and the 49th waiting
+    ack_hold = 1;
+    ack_release.delete();
+    base = slice_writes[slice];
+    for (int i = 0; i < SCOREBOARD_DEPTH; i++) begin
+      send(tiles[i], 2'd1, 32'hFFFF_FFFF);
+      send(tiles[i], 2'd2, 32'hFFFF_FFFF);
+    end
+    send(tiles[SCOREBOARD_DEPTH], 2'd1, 32'hFFFF_FFFF);
+    wait_slice_writes(slice, base + 2 * SCOREBOARD_DEPTH, 5000, "full scoreboard");
+    run_cycles(200);
+    for (int entry = 0; entry < 64; entry++)
+      if (u_rop.tag_unacked[{2'(slice), 6'(entry)}] > 0)
+        depth++;
+    note($sformatf("slice %0d holds %0d tiles on %0d tags with no retire", slice,
+                   SCOREBOARD_DEPTH, depth));
+    if (slice_writes[slice] != base + 2 * SCOREBOARD_DEPTH)
+      fail($sformatf("slice %0d sent %0d writes for 48 tiles and a 49th with no retire, not 96",
+                     slice, slice_writes[slice] - base));
+    if (depth != SCOREBOARD_DEPTH)
+      fail($sformatf("slice %0d has 48 tiles outstanding on %0d tags", slice, depth));
+    if (slice == 0) begin
+      read_register(ADDR_STATUS, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS %h reads idle while quads wait on the scoreboard", status));
+    end
+
+    // layout changes to the 48 tiles queue behind the 49th, which takes the first freed entry
+    for (int i = 0; i < SCOREBOARD_DEPTH; i++)
+      send(tiles[i], 2'd1, all_partial());
+    ack_release[tiles[SCOREBOARD_DEPTH - 1]] = 1;
+    wait_slice_writes(slice, base + 2 * SCOREBOARD_DEPTH + 1, 2000, "49th tile after one retire");
+    for (int i = 0; i < SCOREBOARD_DEPTH - 1; i++) begin
+      run_cycles(24);
+      if (slice_writes[slice] != base + 2 * SCOREBOARD_DEPTH + 1 + i)
+        fail($sformatf("slice %0d sent a write while the layout change to tile %h waited",
+                       slice, tiles[i]));
+      ack_release[tiles[i]] = 1;
+      wait_slice_writes(slice, base + 2 * SCOREBOARD_DEPTH + 2 + i, 2000,
+                        "layout change after its tile retired");
+    end
+    wait_slice_writes(slice, base + 3 * SCOREBOARD_DEPTH + 1, 2000, "last layout change");
+    ack_hold = 0;
+    ack_release.delete();
+    drain("layout changes at full depth");
+    wait_acks();
+
+    // every entry free again
+    ack_hold = 1;
+    base = slice_writes[slice];
+    for (int i = 0; i < SCOREBOARD_DEPTH; i++)
+      send(tiles[SCOREBOARD_DEPTH + 1 + i], 2'd1, 32'hFFFF_FFFF);
+    wait_slice_writes(slice, base + SCOREBOARD_DEPTH, 5000, "48 new tiles after every retire");
+
+    // Each of these tiles in turn gets a burst of writes while its retires come back one
+    // to three cycles behind, so that a write and a retire meet on every entry.
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    for (int i = 0; i < SCOREBOARD_DEPTH; i++) begin
+      base = slice_writes[slice];
+      for (int quad = 0; quad < 20; quad++)
+        send(tiles[SCOREBOARD_DEPTH + 1 + i], 2'(1 + quad % 3), 32'hFFFF_FFFF);
+      wait_slice_writes(slice, base + 1, 2000, "burst to a tile with unretired writes");
+      ack_release[tiles[SCOREBOARD_DEPTH + 1 + i]] = 1;
+      wait_slice_writes(slice, base + 20, 2000, "burst to a tile with unretired writes");
+    end
+    ack_hold = 0;
+    ack_release.delete();
+    ack_delay_min = 10;
+    ack_delay_max = 40;
+    drain("write and retire bursts");
+    wait_acks();
+
+    // and free once more
+    ack_hold = 1;
+    base = slice_writes[slice];
+    for (int i = 0; i < SCOREBOARD_DEPTH; i++)
+      send(tiles[i], 2'd2, 32'hFFFF_FFFF);
+    wait_slice_writes(slice, base + SCOREBOARD_DEPTH, 5000, "48 tiles after the bursts");
+    ack_hold = 0;
+    drain("tiles after the bursts");
+    wait_acks();
+  endtask
+
+  // Sparse random coverage on every pixel of every quad position in every slice. Each
+  // location is walked on a copy of its reference mask word, so that the coverage can add
+  // fragments until every fragment slot has been chosen at every pixel.
+  task automatic fragment_slots();
+    int kinds;
+
+    learn_slices(1);
+    wait_acks();
+    foreach (slots_chosen[i])
+      slots_chosen[i] = '0;
+    count_slots = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      tile_t tile;
+      tile = slice_tiles[slice][0];
+      for (int quad = 0; quad < 4; quad++) begin
+        logic [127:0] word;
+        word = ref_mem[tile][128*quad +: 128];
+        for (int i = 0; i < 96; i++) begin
+          logic [31:0] coverage;
+          for (int p = 0; p < 4; p++) begin
+            coverage[8*p +: 8] = sparse_samples(word, p);
+            void'(merge_rule::pixel(word, p, coverage[8*p +: 8]));
+          end
+          send(tile, 2'(quad), coverage);
+        end
+      end
+    end
+    drain("fragment slots");
+    count_slots = 0;
+
+    kinds = 8;
+    foreach (slots_chosen[i])
+      if ($countones(slots_chosen[i]) < kinds)
+        kinds = $countones(slots_chosen[i]);
+    figure("free_index_kinds", kinds);
+    foreach (slots_chosen[i])
+      if (slots_chosen[i] != 8'hFF)
+        fail($sformatf("slice %0d quad %0d pixel %0d chose only fragment slots %b", i / 16,
+                       (i / 4) % 4, i % 4, slots_chosen[i]));
   endtask
 
   // Scoreboard: holds of layout-changing quads and a full scoreboard
   task automatic test_scoreboard();
     tile_t       tile;
     tile_t       pool [8];
-    tile_t       learned [$];
-    tile_t       slice_tiles [4][$];
-    int          slice;
-    int          base_writes;
-    int          taken;
-    int          in_use;
-    int          still_cycles;
+    int          depth_min;
     logic [31:0] holds_before;
     logic [31:0] holds_after;
-    logic [31:0] status;
 
     ack_delay_min = 10;
     ack_delay_max = 40;
@@ -699,61 +877,16 @@ module rop_backend_tb;
     if (must_hold < 20)
       fail($sformatf("only %0d quads had to be held", must_hold));
 
-    // learn the slices of 320 tiles
-    ack_delay_min = 10;
-    ack_delay_max = 40;
-    for (int i = 0; i < 320; i++) begin
-      tile = fresh_tile();
-      learned.push_back(tile);
-      send(tile, 2'd0, 32'hFFFF_FFFF);
+    // every entry of every slice
+    learn_slices(2 * SCOREBOARD_DEPTH + 1);
+    depth_min = SCOREBOARD_DEPTH;
+    for (int slice = 0; slice < 4; slice++) begin
+      int depth;
+      full_scoreboard(slice, depth);
+      if (depth < depth_min)
+        depth_min = depth;
     end
-    drain("slice learning");
-    wait_acks();
-    foreach (learned[i])
-      if (tile_slice.exists(learned[i]))
-        slice_tiles[tile_slice[learned[i]]].push_back(learned[i]);
-    slice = 0;
-    for (int s = 1; s < 4; s++)
-      if (slice_tiles[s].size() > slice_tiles[slice].size())
-        slice = s;
-    if (slice_tiles[slice].size() < 56) begin
-      fail($sformatf("no slice took 56 of 320 tiles (largest %0d)", slice_tiles[slice].size()));
-      return;
-    end
-
-    // 56 tiles of one slice with every acknowledge withheld
-    ack_hold = 1;
-    base_writes = writes_taken;
-    for (int i = 0; i < 56; i++)
-      send(slice_tiles[slice][i], 2'd1, 32'hFFFF_FFFF);
-    still_cycles = 0;
-    taken = 0;
-    for (int waited = 0; still_cycles < 300 && waited < 20000; waited++) begin
-      @(posedge clk);
-      if (writes_taken - base_writes == taken)
-        still_cycles++;
-      else
-        still_cycles = 0;
-      taken = writes_taken - base_writes;
-    end
-    in_use = 0;
-    for (int entry = 0; entry < 64; entry++)
-      if (u_rop.tag_unacked[{2'(slice), 6'(entry)}] > 0)
-        in_use++;
-    figure("scoreboard_depth", taken);
-    note($sformatf("slice %0d stopped after %0d tiles with %0d entries in use", slice, taken, in_use));
-    if (taken >= 56)
-      fail("slice took 56 tiles without a retire acknowledge");
-    if (taken < 16 || taken > 48)
-      fail($sformatf("scoreboard held %0d tiles, outside 16 to 48", taken));
-    if (in_use != taken)
-      fail($sformatf("%0d tiles outstanding on %0d tags", taken, in_use));
-    read_register(ADDR_STATUS, status);
-    if (status[1] !== 1'b0)
-      fail($sformatf("STATUS %h reads idle while quads wait on the scoreboard", status));
-    ack_hold = 0;
-    drain("full scoreboard");
-    wait_acks();
+    figure("scoreboard_depth", depth_min);
     figure("held_quads", must_hold);
     flush_and_compare("scoreboard");
     check_counters("scoreboard");
@@ -882,6 +1015,8 @@ module rop_backend_tb;
     longint start_accepts;
     int     start_fills;
     int     start_write_backs;
+    int     fills_before [4];
+    int     refetch_min;
 
     ack_delay_min = 20;
     ack_delay_max = 60;
@@ -1004,6 +1139,30 @@ module rop_backend_tb;
     figure("miss_quads_per_kcycle", (accepted_total - start_accepts) * 1000 / (cycle - first_cycle));
     figure("miss_write_backs", write_backs - start_write_backs);
     drain("miss stream");
+
+    // Refetched lines whose last data beat is not zero, in every slice. Quad 3 of 512 new
+    // tiles gets partial coverage on every pixel, which puts counts into the line's last
+    // beat, and a second pass in the same order finds many of them evicted and merges into
+    // the refetched words.
+    for (int slice = 0; slice < 4; slice++)
+      fills_before[slice] = full_beat_fills[slice];
+    pool = new[512];
+    foreach (pool[i]) begin
+      pool[i] = fresh_tile();
+      send(pool[i], 2'd3, all_partial());
+    end
+    foreach (pool[i])
+      send(pool[i], 2'd3, all_partial());
+    drain("refetches with a full last beat");
+    refetch_min = full_beat_fills[0] - fills_before[0];
+    for (int slice = 0; slice < 4; slice++) begin
+      if (full_beat_fills[slice] - fills_before[slice] < refetch_min)
+        refetch_min = full_beat_fills[slice] - fills_before[slice];
+      if (full_beat_fills[slice] - fills_before[slice] < 16)
+        fail($sformatf("slice %0d refetched %0d lines with a nonzero last beat, fewer than 16",
+                       slice, full_beat_fills[slice] - fills_before[slice]));
+    end
+    figure("full_last_beat_fills_min", refetch_min);
     flush_and_compare("miss");
     check_counters("miss");
   endtask
@@ -1112,9 +1271,17 @@ module rop_backend_tb;
     logic [31:0] holds_after;
     int          base;
     int          slice;
+    int          requests_before;
+    int          checked_before;
 
     ack_delay_min = 10;
     ack_delay_max = 50;
+
+    // Every access of this run leaves reg_ack low for five reg_clk cycles before its
+    // request, so each is held to the acknowledge bound.
+    u_reg.request_gap = 5;
+    requests_before = u_reg.requests;
+    checked_before = u_reg.bound_checked;
 
     // reset values
     expect_register(ADDR_ID, ID_VALUE, "ID");
@@ -1288,7 +1455,40 @@ module rop_backend_tb;
     if (count_events(FILL_REQUEST, base) != 0)
       fail("a tile of the flush-behind-traffic case missed, so the case does not hold");
     void'(compare_l2("flush behind traffic"));
+
+    // A flush in the middle of traffic to the same eight tiles. Nothing misses, so no line
+    // is evicted, and the one flush must write back each tile once: a line dirtied again
+    // behind the flush stays dirty until the next.
+    for (int i = 0; i < 400; i++)
+      send(hot[i % 8], 2'(random_below(4)), random_coverage(0, 20));
+    run_cycles(100);
+    base = l2_log.size();
+    write_register(ADDR_CTRL, CTRL_FLUSH);
+    value = CTRL_FLUSH;
+    while (value[0] === 1'b1)
+      read_register(ADDR_CTRL, value);
+    if (source.size() == 0)
+      fail("the traffic ended before the flush in traffic was done, so the case does not hold");
+    if (count_events(FILL_REQUEST, base) != 0)
+      fail("a tile missed during the flush in traffic, so the case does not hold");
+    for (int i = 0; i < 8; i++) begin
+      int count;
+      count = 0;
+      for (int e = base; e < l2_log.size(); e++)
+        if (l2_log[e].kind == WRITE_BACK && l2_log[e].tile == hot[i])
+          count++;
+      if (count != 1)
+        fail($sformatf("one flush in traffic wrote back tile %h %0d times", hot[i], count));
+    end
+    flush_and_compare("flush in traffic");
     check_counters("register port");
+
+    figure("reg_ack_latency_max", u_reg.ack_latency_max);
+    figure("reg_ack_bound_checks", u_reg.bound_checked - checked_before);
+    if (u_reg.bound_checked - checked_before != u_reg.requests - requests_before)
+      fail($sformatf("%0d of %0d register accesses were held to the acknowledge bound",
+                     u_reg.bound_checked - checked_before, u_reg.requests - requests_before));
+    u_reg.request_gap = 0;
   endtask
 
   // Reset of clk alone in mid-traffic, and register accesses across it

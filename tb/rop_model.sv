@@ -149,6 +149,7 @@ module rop_model (
 
     // entries in use in this write's slice
     slice = int'(rop_tag[7:6]);
+    slice_writes[slice]++;
     in_use = 0;
     for (int entry = 0; entry < 64; entry++)
       if (tag_unacked[{2'(slice), 6'(entry)}] > 0)
@@ -187,15 +188,16 @@ module rop_model (
         tile_unacked[ack_now.tile]--;
       end
 
-      // next cycle's acknowledge, in any order once due
+      // next cycle's acknowledge, in any order once due. While acknowledges are held, only
+      // the tiles that a test releases are retired.
       acked_now = 0;
-      if (!ack_hold) begin
+      begin
         int pick;
         int due;
         pick = -1;
         due = 0;
         foreach (acks[i])
-          if (acks[i].due <= cycle) begin
+          if (acks[i].due <= cycle && (!ack_hold || ack_release.exists(acks[i].tile))) begin
             due++;
             if (random_below(due) == 0)
               pick = i;

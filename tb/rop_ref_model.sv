@@ -121,6 +121,7 @@ package rop_ref_model;
   int  l2_delay_max = 40;
   int  l2_stall_percent = 0;
   bit  l2_hold_credits = 0;
+  bit  ack_release [tile_t];
   bit  l2_hold_fills = 0;
   bit  junk_inputs = 0;
   logic [7:0] spurious_tags [$];
@@ -130,6 +131,14 @@ package rop_ref_model;
   int writes_taken = 0;
   int fill_requests = 0;
   int write_backs = 0;
+
+  // Writes taken per slice, and fills per slice whose last data beat is not zero
+  int slice_writes [4] = '{0, 0, 0, 0};
+  int full_beat_fills [4] = '{0, 0, 0, 0};
+
+  // Fragment slots chosen for partial coverage, one bit per slot, by slice, quad and pixel
+  bit         count_slots = 0;
+  bit [7:0]   slots_chosen [64];
 
   // Render-output side state, kept by the render-output model
   int tile_unacked [tile_t];
@@ -144,6 +153,34 @@ package rop_ref_model;
   int  probe_latency = -1;
   bit  measure_latency = 0;
   int  stream_latency_max = 0;
+
+  // Merge one pixel's coverage into a mask word and give the fragment slot it takes
+  class merge_rule;
+    static function logic [2:0] pixel(inout logic [127:0] word, input int p,
+                                      input logic [7:0] samples);
+      logic [3:0] count;
+      logic [7:0] used;
+      logic [2:0] slot;
+      count = word[96 + 8*p +: 4];
+      used = '0;
+      if (samples != 8'hFF) begin
+        if (count == 0)
+          used[0] = 1'b1;
+        else
+          for (int s = 0; s < 8; s++)
+            if (!samples[s])
+              used[word[24*p + 3*s +: 3]] = 1'b1;
+      end
+      slot = 0;
+      while (used[slot])
+        slot++;
+      for (int s = 0; s < 8; s++)
+        if (samples[s])
+          word[24*p + 3*s +: 3] = slot;
+      word[96 + 8*p +: 8] = (samples == 8'hFF) ? 8'd1 : 8'($countones(used) + 1);
+      return slot;
+    endfunction
+  endclass
 
   // Merge one quad into the reference mask and build its write.
   // Returns 0 for a quad without coverage, which writes nothing.
@@ -171,9 +208,7 @@ package rop_ref_model;
     for (int p = 0; p < 4; p++) begin
       logic [7:0] samples;
       logic [3:0] count;
-      logic [7:0] used;
       logic [2:0] slot;
-      int         new_count;
       int         e;
 
       samples = coverage[8*p +: 8];
@@ -182,25 +217,13 @@ package rop_ref_model;
         continue;
 
       // fragment slot and count
-      used = '0;
+      slot = merge_rule::pixel(word, p, samples);
       if (samples != 8'hFF) begin
         expanded = 1;
-        if (count == 0)
-          used[0] = 1'b1;
-        else
-          for (int s = 0; s < 8; s++)
-            if (!samples[s])
-              used[word[24*p + 3*s +: 3]] = 1'b1;
+        if (count_slots && tile_slice.exists(tile))
+          slots_chosen[16*tile_slice[tile] + 4*quad + p][slot] = 1'b1;
       end
-      slot = 0;
-      while (used[slot])
-        slot++;
-      new_count = (samples == 8'hFF) ? 1 : $countones(used) + 1;
-      for (int s = 0; s < 8; s++)
-        if (samples[s])
-          word[24*p + 3*s +: 3] = slot;
-      word[96 + 8*p +: 8] = 8'(new_count);
-      if ((count >= 2) != (new_count >= 2))
+      if ((count >= 2) != (word[96 + 8*p +: 4] >= 2))
         write.layout_change = 1;
 
       // equal-color merge
@@ -324,6 +347,32 @@ package rop_ref_model;
       return samples;
     endfunction
 
+    // Few samples of one pixel, and half the time a single sample that shares its index
+    // with another, which adds a fragment. Such a walk reaches every fragment slot.
+    static function logic [7:0] sparse_samples(input logic [127:0] word, input int p);
+      logic [7:0] samples;
+      int         shared [$];
+      int         picks;
+      for (int s = 0; s < 8; s++)
+        for (int t = 0; t < 8; t++)
+          if (t != s && word[24*p + 3*s +: 3] == word[24*p + 3*t +: 3]) begin
+            shared.push_back(s);
+            break;
+          end
+      if (word[96 + 8*p +: 4] != 0 && shared.size() > 0 && random_source::below(2) == 0)
+        return 8'(1 << shared[random_source::below(shared.size())]);
+      case (random_source::below(8))
+        0, 1, 2, 3: picks = 1;
+        4, 5:       picks = 2;
+        6:          picks = 3;
+        default:    picks = 5;
+      endcase
+      samples = '0;
+      while ($countones(samples) < picks)
+        samples[random_source::below(8)] = 1'b1;
+      return samples;
+    endfunction
+
     static function logic [31:0] coverage(input int full_percent, input int empty_percent);
       logic [31:0] value;
       for (int p = 0; p < 4; p++) begin
@@ -389,6 +438,10 @@ package rop_ref_model;
 
   function automatic logic [31:0] random_coverage(input int full_percent, input int empty_percent);
     return stimulus::coverage(full_percent, empty_percent);
+  endfunction
+
+  function automatic logic [7:0] sparse_samples(input logic [127:0] word, input int p);
+    return stimulus::sparse_samples(word, p);
   endfunction
 
   function automatic logic [31:0] all_partial();
