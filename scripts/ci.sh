@@ -36,8 +36,8 @@ early() {
   $make $target && signoff run signoff/$level.toml -j $threads --early $database --out $out/early_$level
 }
 
-# Top: lock, design description, testbench and mutants
-step signoff_top signoff run signoff/rop_backend.toml -j 8 --only lock,design,bench,mutants --out $out/signoff_top
+# Top: lock, design description, testbench, coverage and mutants
+step signoff_top signoff run signoff/rop_backend.toml -j 8 --only lock,design,bench,coverage,mutants --out $out/signoff_top
 
 # Main partition through placement, its equivalence to the RTL, and its floorplan and scan targets
 step place_mask_slice $make ci-place
