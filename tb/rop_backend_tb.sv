@@ -1712,9 +1712,13 @@ module rop_backend_tb;
     fill_palette();
 
     // power-on resets, released at times unrelated to either clock
+    // The design's assertions stay off until the reset has passed its synchronizers, because
+    // runs from a random start hold random state for the first few edges.
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(31.3);
+    $asserton;
     reg_rst_n = 1'b1;
     #(9.1);
     rst_n = 1'b1;
