@@ -28,6 +28,7 @@ VIEW_LEVELS_rop_backend := $(PARTITIONS)
 design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
 func_sdc = constraints/$(1).func.sdc
+shift_sdc = constraints/$(1).shift.sdc
 view_files = $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_SS.lib)
 flow_shared = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(LAYOUT_HOOKS)
 layout_env = env LEVEL=$(1) SDC=$(call func_sdc,$(1)) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -96,10 +97,14 @@ cts-$(1): place-$(1)
 	  flow/cts.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/5_place.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/cts.tcl
-	@$(STAGE) $(BUILD)/$(1)/stamps/cts_repair $(BUILD)/$(1)/logs/6_2_cts_repair.log "$(BUILD)/$(1)/db/6_cts.odb" \
+	@$(STAGE) $(BUILD)/$(1)/stamps/cts_repair $(BUILD)/$(1)/logs/6_2_cts_repair.log "$(BUILD)/$(1)/db/6_2_repair.odb" \
 	  flow/cts_repair.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/6_1_cts.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/cts_repair.tcl
+	@$(STAGE) $(BUILD)/$(1)/stamps/shift_hold $(BUILD)/$(1)/logs/6_3_shift_hold.log "$(BUILD)/$(1)/db/6_cts.odb" \
+	  flow/shift_hold.tcl $(call flow_shared,$(1)) $(call shift_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/6_2_repair.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) SHIFT_SDC=$(call shift_sdc,$(1)) $(PNR) flow/shift_hold.tcl
 
 # Detailed routing starts only from a global route without overflow, which that stage enforces.
 route-$(1): cts-$(1)

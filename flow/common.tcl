@@ -37,9 +37,9 @@ proc read_layout_views {} {
 }
 
 # Constraints, wire values and the cells that repair may use
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
   global platform_dir dont_use_cells
-  read_sdc $::env(SDC)
+  read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 }
@@ -62,11 +62,11 @@ proc read_timing_corners {} {
 }
 
 # A stage behind the clock tree: both corners, and port delays that count from the tree's mean arrival
-proc open_tree_stage {db} {
+proc open_tree_stage {db {sdc ""}} {
   set ::clock_tree_built 1
   read_timing_corners
   read_db $db
-  read_constraints
+  read_constraints $sdc
 }
 
 proc block {} {

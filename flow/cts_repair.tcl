@@ -13,7 +13,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement -verbose
 
-write_stage 6_cts
+write_stage 6_2_repair
 
 estimate_parasitics -placement
 set stage 6_cts

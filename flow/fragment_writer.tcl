@@ -36,7 +36,9 @@ proc place_level_macros {core_width} {
 }
 
 # Render-output pins on the east edge, the staging read port on the north edge, which faces the staging
-# register files in the top's north-east corner, all others on the west edge, the clock at the spine
+# register files in the top's north-east corner, all others on the west edge, the clock at the spine.
+# Result ports on the north and south edges, nearer the trunks, crowded the top's corners and doubled the
+# top's overflow at global route.
 set pin_layers_horizontal {M4 M6}
 set clock_pin_layer M4
 

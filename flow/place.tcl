@@ -38,6 +38,44 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# A buffer on every port that switches, kept from later repair, which would take a buffer on a path that
+# it does not time back out. A port that meets only a partition's pin is served by the partition's own
+# port buffer, and a port that a tie cell drives does not switch. The tool's port buffering would also
+# pass over the ports that the functional constraints hold constant (scan and test controls).
+set index 0
+foreach term [[block] getBTerms] {
+  if {[$term getSigType] in {POWER GROUND} || [$term getName] in {clk reg_clk}} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      incr cells
+    }
+  }
+  if {$cells == 0} continue
+  if {[$term getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in_buffer -net_name port_in]
+    set buffer [[block] findInst [$buffer getName]]
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    # The port gets a net of its own, since its driver may also feed logic (the last flop of a chain).
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] port_out_buffer_$index]
+    set port_net [odb::dbNet_create [block] port_out_$index]
+    $term disconnect
+    $term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+}
+global_connect
+
 # Repair: slew, capacitance and fanout first (this builds the scan_en tree), then setup
 estimate_parasitics -placement
 repair_design

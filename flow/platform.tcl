@@ -45,6 +45,9 @@ set dont_use_cells {
 # Scan flops come in by the swap after the floorplan, never from synthesis
 set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7_75t_*}]
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
 # Clock tree cells, LVT, which keep the insertion delay short at a modest leakage
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

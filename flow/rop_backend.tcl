@@ -10,7 +10,10 @@ set partition_names {mask_slice fragment_writer}
 set channel 11.88
 set bump_pitch 50.0
 set west_strip_least 50.0
-set east_margin 4.0
+# The strip between the writer and the east edge carries only the render-output wires. It stays inside
+# the writer's 2 um halo, so that it has no rows: a cell there could be reached only over the writer, where
+# the top has no horizontal layer, and repair once put hold buffers there.
+set east_margin 2.0
 set macro_halo 2.0
 set core_margin {0.432 0.54}
 
@@ -99,6 +102,7 @@ proc place_level_pins {anchor} {
   set first [expr {$bus_centre - ([llength $bus_bits] - 1) * $bus_pin_pitch / 2}]
   set die_top [microns [[[block] getDieArea] yMax]]
   foreach bit $bus_bits {
+    # On the nearest M7 track (offset 0.016 um, pitch 0.064 um)
     set x [expr {0.016 + 0.064 * round(($first - 0.016) / 0.064)}]
     place_pin -pin_name rrb_in_$bit -layer M7 -location [list $x 0] -force_to_die_boundary
     place_pin -pin_name rrb_out_$bit -layer M7 -location [list $x $die_top] -force_to_die_boundary
@@ -109,7 +113,7 @@ proc place_level_pins {anchor} {
   foreach term [signal_terms] {
     set name [$term getName]
     switch -glob $name {
-      rrb_* { }
+      rrb_* { continue }
       rop_* { dict lappend groups rop $name }
       l2_* { dict lappend groups l2 $name }
       default { dict lappend groups west $name }
@@ -134,7 +138,8 @@ set region_units {
 }
 set region_fanout_limit 40
 # The color station is the midpoint of the path from the port register to the staging register files,
-# so it stays free of the corner.
+# so the placer chooses its place. Held in the spine, it drew the color path up the column channel and
+# doubled the overflow at global route.
 set region_exceptions {u_color_staging.station_}
 
 # Unit of every standard cell: by name, then by its neighbours on nets of moderate fanout
@@ -227,10 +232,6 @@ proc place_level_regions {} {
     }
     puts "regions: [llength $cells] cells in $name"
   }
-
-  # The strip between the writer and the east edge holds only the render-output pins' wires. A cell there
-  # can be reached only over the writer, where the top has no horizontal layer.
-  odb::dbBlockage_create [block] $writer_east $writer_south [$core xMax] $writer_north
 
   place_bus_stations [expr {[$core yMin] + ($south2 - [$core yMin]) / 2}] [expr {$north0 + ([$core yMax] - $north0) / 2}]
 }
