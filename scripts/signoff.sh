@@ -1,0 +1,52 @@
+#!/bin/sh
+# Release build: every level from a clean build folder to GDS, sign-off at each level, then the
+# project's own checks. Every step runs; the summary counts them and any failure fails the whole.
+
+cd "$(dirname "$0")/.." || exit 1
+make=${MAKE:-make}
+threads=${THREADS:-4}
+out=build/release
+mkdir -p $out
+
+passed=0
+failed=0
+missed=""
+
+step() {
+  name=$1
+  shift
+  echo "=== $name: $*"
+  start=$(date +%s)
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    missed="$missed $name"
+    verdict=FAIL
+    tail -n 20 $out/$name.log
+  fi
+  echo "=== $name: $verdict in $(( $(date +%s) - start )) s (log $out/$name.log)"
+}
+
+# Layout of every level, partitions first
+step layout $make gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
+
+# Sign-off, one whole run at a time, partitions before the top
+for level in mask_slice fragment_writer rop_backend; do
+  step signoff_$level signoff run signoff/$level.toml -j $threads
+done
+
+# The project's own checks
+for level in mask_slice fragment_writer rop_backend; do
+  step scan_shift_$level $make scan-shift-$level
+  step four_state_$level $make four-state-$level
+done
+step flat_timing $make flat-timing
+step targets $make targets
+
+if [ -n "$missed" ]; then
+  echo "failed:$missed"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
