@@ -288,7 +288,7 @@ Every partition port is driven by a flop and received by a flop, except clk, rst
 scan. ``rst_n`` of a partition is synchronous and active low.
 
 ``mask_slice`` (four instances, ``u_slice0`` to ``u_slice3``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================= === ===== ===============================================================
 port              dir width meaning

@@ -143,7 +143,7 @@ traffic                      miss rate            quads per 1,000 cycles
 ============================ ==================== ===================================
 working set resident         0                    1,000
 resident set plus new tiles  7%                   484
-1,536 random tiles           62%                 78
+1,536 random tiles           62%                  78
 ============================ ==================== ===================================
 
 These figures come from the bench's workload and miss runs (the commit that last changed
@@ -182,6 +182,26 @@ registers, which gives a row height of 95 um, and 13,324 um2 over 95 um gives th
 width. The tag macro sits beside the mask macros.
 
 The writer's 7,373 um2 is planned as about 80 x 95 um.
+
+Cell counts of the committed RTL (SCOREBOARD_DEPTH 48), from the flow's synthesis and placement
+reports of commit 8d0ee88, against the first estimates:
+
+=================== ========== ============ ============== ====================================
+level               estimate   synthesis    placement      corrected planned size
+=================== ========== ============ ============== ====================================
+``mask_slice``      22,000     18,200       19,407         about 18,000 at synthesis
+``fragment_writer`` 20,000     22,162       24,659         about 22,000 at synthesis
+``rop_backend``     12,000     19,744       32,803 with    about 20,000 at synthesis
+                                            stations,
+                                            repeaters and
+                                            tree
+total, placed       120,000                 135,090
+=================== ========== ============ ============== ====================================
+
+The total counts the slice four times. The writer and the top are larger than estimated because
+their queues are flops (the writer's result queues and flop output queue, the top's dispatch
+queues and bus stations), and the slice is smaller because even the deepest allowed scoreboard
+does not reach its estimate. Neither is padded or cut to reach an estimate.
 
 The first synthesis and placement (the flow's first runs, recorded under runs/) gave larger
 cells than the 0.13 um2 we started from: 0.19 um2 on average in the slice, 0.25 um2 in the

@@ -27,15 +27,15 @@ the cells.
 
 The cap is now 40% (``hold_buffer_percent`` in each level's settings). The repair then closed hold:
 
-======================= ============ ============
-fragment_writer at CTS  before       after
-======================= ============ ============
-hold WNS SS / FF        -55.9 / -34.1 +25.5 / +8.0 ps
-hold TNS                -14,068 ps    0
-hold buffers            5,290         6,525
-cells                   29,117        30,352
-setup WNS SS            +33.3 ps      +30.8 ps
-======================= ============ ============
+======================= ================ ================
+fragment_writer at CTS  before           after
+======================= ================ ================
+hold WNS SS / FF        -55.9 / -34.1 ps +25.5 / +8.0 ps
+hold TNS                -14,068 ps       0
+hold buffers            5,290            6,525
+cells                   29,117           30,352
+setup WNS SS            +33.3 ps         +30.8 ps
+======================= ================ ================
 
 A trial with the kit's delay cells (HB1xp67 to HB4xp67) freed for hold repair needed 5,021 cells
 instead of 6,525. The platform bars these cells for pin access, so they stay barred.
