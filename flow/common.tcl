@@ -238,6 +238,53 @@ proc required_hook {name args} {
   ::hook_$name {*}$args
 }
 
+# Top rows
+# M6 rows of a partition that the top routes over (top_rows, in um from the partition's south edge). The
+# partition's own signals stay out of them; its straps, which block only other nets, stay its supply pins.
+proc reserve_top_rows {} {
+  if {![info exists ::top_rows]} return
+  set layer [[[ord::get_db] getTech] findLayer M6]
+  set die [[block] getDieArea]
+  foreach row $::top_rows {
+    lassign $row low high
+    set obstruction [odb::dbObstruction_create [block] $layer [$die xMin] [dbu $low] [$die xMax] [dbu $high]]
+    $obstruction setExceptPGNetsObstruction
+  }
+}
+
+# The abstract blocks each used layer whole, M6 too, since it holds straps. Its M6 obstruction becomes
+# the rows between the top rows; the straps there stay blocked as the supply pins they are.
+proc open_top_rows {lef} {
+  if {![info exists ::top_rows]} return
+  set die [[block] getDieArea]
+  set width [format %g [microns [$die dx]]]
+  set height [format %g [microns [$die dy]]]
+  set rects {}
+  set low 0.0
+  foreach row [lsort -real -index 0 $::top_rows] {
+    lassign $row row_low row_high
+    if {$row_low > $low} {
+      lappend rects "     RECT  0 $low $width $row_low ;"
+    }
+    set low $row_high
+  }
+  if {$low < $height} {
+    lappend rects "     RECT  0 $low $width $height ;"
+  }
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set whole "    LAYER M6 ;\n     RECT  0 0 $width $height ;\n"
+  set at [string first $whole $text]
+  if {$at < 0} {
+    error "open_top_rows: no whole-layer M6 obstruction in $lef"
+  }
+  set text [string replace $text $at [expr {$at + [string length $whole] - 1}] "    LAYER M6 ;\n[join $rects \n]\n"]
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # Hardened partition at a place in the die, fixed
 proc place_block {name x y orientation} {
   place_macro -macro_name $name -location [list [snap_down $x 0.054] [snap_down $y 0.27]] -orientation $orientation

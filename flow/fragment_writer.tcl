@@ -41,9 +41,13 @@ proc place_level_macros {core_width} {
 # top's overflow at global route.
 set pin_layers_horizontal {M4 M6}
 set clock_pin_layer M4
+# West pins keep to the heights where the top has east-west room beside the writer: its spine and the
+# slices' open M6 rows on either side of it, 44.3 to 96.1 um up the writer as the top places it. Spread
+# over the whole edge, their wires overflowed 722 gcell edges in the top's column channel.
+set west_pin_band {44.5 96.0}
 
 proc place_level_pins {clock_y} {
-  global pin_layers_horizontal clock_pin_layer
+  global pin_layers_horizontal clock_pin_layer west_pin_band
   place_clock_pin clk $clock_pin_layer $clock_y left
   set sides {east {} north {} west {}}
   foreach term [signal_terms] {
@@ -56,7 +60,7 @@ proc place_level_pins {clock_y} {
   }
   set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
   set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
-  set_io_pin_constraint -pin_names [dict get $sides west] -region left:*
+  set_io_pin_constraint -pin_names [dict get $sides west] -region left:[join $west_pin_band -]
   place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
 
@@ -66,10 +70,17 @@ proc level_core_box {cell_area} {
 }
 
 # Power grid
-set strap_pitch 5.4
+# The rails are thin enough that a row end fed from one side dropped 3.9 mV at a 5.4 um M5 pitch, over
+# the writer's 3.5 mV share, so the M5 straps stand closer.
+set m5_strap_pitch 3.24
+set m6_strap_pitch 5.4
 set supply_pin_layers {M6}
 
+# The register files feed through 8 um M4 bars, which one or two core straps crossed: 7.4 mV at the
+# macros. Straps of their own cross each bar every 2.16 um.
 proc level_power_grid {} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 # Scan
@@ -81,12 +92,14 @@ set clock_layers M4-M6
 set place_density 0.62
 
 # Clock tree and repair (ps)
-# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
-# margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
+# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. Hold on the
+# routed, extracted writer came out 3 ps under the margin set on global-route wires, and flat timing reads
+# hold inside a partition another 4 to 6 ps worse. The margin covers most of both: at 16 ps, 9,498
+# endpoints fell under it, and the repair reached its cap after 11,265 buffers.
 set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
-set hold_margin 8
+set hold_margin 11
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40

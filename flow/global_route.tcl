@@ -19,7 +19,10 @@ if {$overflow} {
 estimate_parasitics -global_routing
 if {!$overflow} {
   global_route -start_incremental
-  repair_design
+  # Extracted wires came out slower than the routed estimate, most where the slice's signals have no M6:
+  # a 25 um net in its south rows reached 348 ps of slew at SS against the 320 ps limit, with a tenth
+  # kept in hand. The repair keeps a fifth.
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement

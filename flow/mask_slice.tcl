@@ -15,7 +15,10 @@ set clock_pin_layer M5
 set spine_pin_patterns {ret_* cfg_* stat_* scan_* rst_n}
 
 # Power grid
-set strap_pitch 5.4
+# M5 straps stand closer than the M6 ones: the drop lies in the rails and M5 between the M6 supply pins,
+# and M6 is the slice's and the top's only horizontal layer over the macros.
+set m5_strap_pitch 4.32
+set m6_strap_pitch 5.4
 
 # Scan
 set scan_chain_count 6
@@ -96,18 +99,26 @@ set supply_pin_layers {M6}
 proc level_power_grid {} {
 }
 
+# Routing
+# Over the slices the top has no horizontal layer but M6. The slice's signals keep to M2-M5 and to an M6
+# band across its middle, which the wires over the macro walls need, and leave the M6 rows along both
+# long edges, between its straps, to the top.
+set top_rows {{0.0 20.0} {75.0 95.04}}
+
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 
 # Clock tree and repair (ps)
-# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
-# margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
+# The tree's own slew estimate at SS ran about 6 ps under sign-off's figure at TT on the routed slice
+# (63.6 against 64.7 at an aim of 70), so the aim sits 10 ps under sign-off's 60 ps. Hold on the routed,
+# extracted slice came out 7 ps under the margin set on global-route wires, and flat timing reads hold
+# inside a partition another 4 to 6 ps worse: the margin covers both.
 set clock_max_skew 30
-set clock_max_slew 70
+set clock_max_slew 50
 set setup_margin 10
-set hold_margin 8
+set hold_margin 16
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40

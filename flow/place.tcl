@@ -42,6 +42,10 @@ foreach inst [[block] getInsts] {
 # it does not time back out. A port that meets only a partition's pin is served by the partition's own
 # port buffer, and a port that a tie cell drives does not switch. The tool's port buffering would also
 # pass over the ports that the functional constraints hold constant (scan and test controls).
+# An input that roots a tree (scan enable, reset) gets a strong buffer: at its pin, the usual one drove
+# the first level of the slice's scan enable tree to 372 ps at SS, over the 320 ps limit.
+set tree_port_buffer BUFx12f_ASAP7_75t_R
+set tree_port_loads 32
 set index 0
 foreach term [[block] getBTerms] {
   if {[$term getSigType] in {POWER GROUND} || [$term getName] in {clk reg_clk}} continue
@@ -55,7 +59,8 @@ foreach term [[block] getBTerms] {
   }
   if {$cells == 0} continue
   if {[$term getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in_buffer -net_name port_in]
+    set cell [expr {$cells > $tree_port_loads ? $tree_port_buffer : $port_buffer}]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_in_buffer -net_name port_in]
     set buffer [[block] findInst [$buffer getName]]
   } else {
     set driver [$net getFirstOutput]
@@ -67,11 +72,17 @@ foreach term [[block] getBTerms] {
     $term connect $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    lassign [$driver getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     incr index
   }
+  # Each buffer stands at its pin. Placed by its loads, a top's L2 buffer landed 100 um from its pin, on the
+  # far side of the writer, where the top has no horizontal layer.
+  lassign [$term getFirstPinLocation] found x y
+  set core [[block] getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
 }
 global_connect

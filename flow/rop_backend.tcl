@@ -274,7 +274,8 @@ proc place_bus_stations {south_middle north_middle} {
 # Power grid
 # Rails and M5 and M6 straps in the top's rows, M7 straps over everything to reach the partitions' M6
 # pins, and an M8 and M9 mesh with each rail on its own 50 um bump grid, the two 25 um apart.
-set strap_pitch 5.4
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
 set supply_pin_layers {M9}
 
 # Each rail's M8 strap runs through its bump row and its M9 strap through its bump column. VDD bumps sit at
@@ -321,3 +322,7 @@ set hold_margin 8
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40
+# The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
+# which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
+# clock 400 ps late; the gate beside them drives them itself, as its strongest cell.
+set macro_gate_cell ICGx8DC_ASAP7_75t_R

@@ -36,4 +36,5 @@ if {$view_stage eq "8_final"} {
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  open_top_rows $view_dir/$level.lef
 }

@@ -103,7 +103,7 @@ Ports that meet only a partition's pin are now left to the partition's own port 
 The last row is the flow as it stands. It carries both sign-off fixes of the partitions (port buffers and
 a hold repair in the shift mode), and its overflow is four times that of the best run. The congestion map
 puts the worst of it over the writer's south-west corner, on the render-output wires: hold repair behind
-the clock tree padded the writer's rop_ outputs on their way to the east pins (4,799 hold endpoints and
+the clock tree padded the writer's ``rop_`` outputs on their way to the east pins (4,799 hold endpoints and
 9,133 buffers in all), and with no rows beside the writer those buffers stand west of it, so each wire
 runs round the writer and back. The shift-mode pass added 1,456 more buffers for 19 endpoints, chains from
 the west scan pins to the partitions' scan inputs, which need about 470 ps each because the partitions'
