@@ -106,7 +106,7 @@ bench and model runs of the commit that last changed this table.
        of pitches. The measured top logic then widened the die from 450 to 500 um (ten
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
-     - open: the outline moved to 500 x 226 um and is not yet built
+     - covered by the floorplan check of the placed 500 x 226 um top; the die-area goal waits for RTL freeze
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
        select cells, more than the writer's 20,000-cell estimate.
@@ -123,7 +123,7 @@ bench and model runs of the commit that last changed this table.
        given to the drop analysis as pad-sized sources on the straps, and the mesh is
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
-     - not yet run
+     - open: the slice's drop is 0.33% and the writer's 0.58% against their 0.5% shares; the top's is not yet measured
    * - R12
      - The trunk fill was overstated as 55% of the tracks. A 12 um channel has about 530
        usable tracks after the rails and the 25% derating, and the L2 and color paths run
@@ -134,7 +134,7 @@ bench and model runs of the commit that last changed this table.
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - open: a trial global route of the 450 um top overflowed
+     - open: with M6 opened over the slices, the top's global route still overflows at the writer's west edge (2,263 gcell edges)
    * - R13
      - The mask RAM rate was misstated as half an access a cycle. It is about one in
        eight, and the binding case is a same-location stream, which needs a read and a
