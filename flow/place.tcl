@@ -70,6 +70,9 @@ foreach term [[block] getBTerms] {
     set port_net [odb::dbNet_create [block] port_out_$index]
     $term disconnect
     $term connect $port_net
+    # The inner net keeps no port's name: a netlist written from the layout would otherwise join it to the
+    # port, and the buffer would fight its own driver.
+    $net rename port_core_$index
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     incr index
