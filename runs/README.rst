@@ -39,6 +39,11 @@ rop_backend, partition ports, shift hold    global route -646.4   -116,505  -49.
 rop_backend, slice M6 rows, east end        global route -383.6   -17,005   -24.2 / -41.6   2,263    n/a   7,107    top_east_end.rst
 =========================================== ============ ======== ========= =============== ======== ===== ======== ==================================
 
+Whole sign-off runs are recorded beside this table: signoff_mask_slice_1.rst (22 checks pass),
+signoff_fragment_writer_1.rst (18 pass) and signoff_fragment_writer_2.rst (stopped after it found the
+output-port net fault that the last two partition rows carry; the placement stage is mended and those
+layouts are to be rebuilt).
+
 The slice's RTL changed between its first two rows (16,902 cells at placement in the first, 18,899 in
 the second). The trial rows of the 450 um top in top_channels.rst are scratch sessions, not flow stages.
 The top's rows with n/a in setup ran the global route's repair or were stopped during it, so no figure
