@@ -118,6 +118,41 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Legalization
+# The legalizer keeps a cell that belongs to no region out of every region's box: at the top, the buffers
+# set at the L2 pins in the south-east corner, and the repair buffers on their nets, were moved to just
+# outside it, into the east channel. So a cell that stands in a region's box and belongs to no region
+# joins that region first. A level without regions is legalized as it is.
+proc legalize {} {
+  set regions [[block] getRegions]
+  if {[llength $regions]} {
+    set boxes {}
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set joined 0
+    foreach inst [[block] getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      foreach entry $boxes {
+        lassign $entry region x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          $region addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "legalize: $joined cells joined the region that they stand in"
+  }
+  detailed_placement
+}
+
 proc write_stage {name} {
   global db_dir
   write_db $db_dir/$name.odb

@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
+legalize
 check_placement -verbose
 
 write_stage 6_2_repair

@@ -77,9 +77,12 @@ set m6_strap_pitch 5.4
 set supply_pin_layers {M6}
 
 # The register files feed through 8 um M4 bars, which one or two core straps crossed: 7.4 mV at the
-# macros. Straps of their own cross each bar every 2.16 um.
+# macros. Straps of their own cross each bar every 2.16 um. Each register file draws about 9.6 mA at the
+# workload, and with 0.12 um straps the M5-to-M6 cuts above it carried 0.7 mA each: 4.06 mV, 0.58%, in
+# sign-off's drop check. Straps of 0.312 um take more cuts a crossing: with the macros' power alone, a
+# grid-only analysis of the floorplan fell from 5.9 to 2.4 mV. They cover 29% of M5 over the macros.
 proc level_power_grid {} {
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+  add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.228 -pitch 2.16 -offset 0.4
   add_pdn_connect -grid sram -layers {M5 M6}
 }
 

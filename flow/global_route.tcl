@@ -25,7 +25,7 @@ if {!$overflow} {
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  detailed_placement
+  legalize
   global_route -end_incremental
 }
 

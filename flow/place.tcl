@@ -93,10 +93,10 @@ global_connect
 # Repair: slew, capacitance and fanout first (this builds the scan_en tree), then setup
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+legalize
 check_placement -verbose
 
 write_stage 5_place
