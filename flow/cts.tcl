@@ -8,6 +8,14 @@ read_constraints
 hook repair_settings
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Placement regions served global placement, and end here. The tree builder kept its buffers out of them:
+# at the top, the L2 corner's whole tree stood in a heap at the corner of the east channel, 45 um from its
+# gates, with 230 ps of slew at the global route's estimate.
+foreach region [[block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The platform's clock wire value is a thin layer's, and the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
 
@@ -52,13 +60,53 @@ foreach entry $sram_pins {
   puts "cts: [[$pin getInst] getName] clocked from [$leaf getName]"
 }
 
-# A gate that clocks only SRAMs drives them itself, where the level names a cell for it
-# The tree builder sized the gate while its SRAMs were off its net, down to the smallest cell.
+# A gate that clocks only SRAMs drives one strong clock buffer beside each SRAM's clock pins, where the
+# level names a cell for the gate. The tree builder sized the gate while its SRAMs were off its net, down
+# to the smallest cell; sized up, the gate alone drove the four staging register files' eight pins (211 fF
+# over 80 um) with 438 ps of slew at SS, and their clock came 590 ps after the writer's pin.
+set macro_buffers {}
 foreach entry $gated_pins {
   lassign $entry pin net
-  $pin connect $net
-  [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $macro_gate_cell]
-  puts "cts: [[$pin getInst] getName] clocked from its gate on [$net getName]"
+  dict lappend macro_buffers [[$pin getInst] getName] $entry
+}
+set index 0
+dict for {name entries} $macro_buffers {
+  set net [lindex $entries 0 1]
+  set gate [[$net getFirstOutput] getInst]
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers end]] macro_clock_buffer_$index]
+  set leaf [odb::dbNet_create [block] macro_clock_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    set pin [lindex $entry 0]
+    $pin connect $leaf
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # In the first row beyond the macro's halo on the side of its pins, at the pins' x
+  set macro [[block] findInst $name]
+  set box [$macro getBBox]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set halo [dbu $macro_halo]
+  if {$y - [$box yMin] > [$box yMax] - $y} {
+    set y [expr {[$box yMax] + $halo}]
+  } else {
+    set y [expr {[$box yMin] - $halo - [[$buffer getMaster] getHeight]}]
+  }
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$buffer getMaster] getWidth])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $name clocked from [$buffer getName] on [$net getName]"
+  incr index
+}
+if {$index} {
+  legalize
 }
 
 write_stage 6_1_cts

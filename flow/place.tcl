@@ -57,7 +57,18 @@ foreach term [[block] getBTerms] {
       incr cells
     }
   }
-  if {$cells == 0} continue
+  if {$cells == 0} {
+    # Repair stays off a partition's net to a port where the level asks it to (kept_port_nets)
+    if {[info exists kept_port_nets]} {
+      foreach pattern $kept_port_nets {
+        if {[string match $pattern [$term getName]]} {
+          set_dont_touch [get_nets [$net getName]]
+          break
+        }
+      }
+    }
+    continue
+  }
   if {[$term getIoType] eq "INPUT"} {
     set cell [expr {$cells > $tree_port_loads ? $tree_port_buffer : $port_buffer}]
     set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_in_buffer -net_name port_in]

@@ -322,6 +322,11 @@ set hold_margin 8
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40
+# The render-output nets run from the writer's pins 2 um to the die edge, through a strip with no rows.
+# Hold repair buffered 257 of them, though after the tree their hold at FF was 4.3 ps and more (12 under
+# the margin, none under zero): its buffers found room only west of the writer, and their wires crossed
+# it, where the top has no horizontal layer (2,074 gcell edges short at global route).
+set kept_port_nets {rop_*}
 # The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
 # which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
 # clock 400 ps late; the gate beside them drives them itself, as its strongest cell.
