@@ -1,5 +1,5 @@
 # Bidarka-ROP top level, with the two partitions as hardened blocks
-include = "signoff/rop_backend.limits.toml"
+include = ["signoff/rop_backend.limits.toml", "signoff/rop_backend.bumps.toml"]
 design = "design.json"
 
 [files]
