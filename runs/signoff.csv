@@ -1,0 +1,36 @@
+name,figure,value
+fragment_writer,bench_backpressure_quads,128
+fragment_writer,bench_bus_latency,2
+fragment_writer,bench_cycles,11319
+fragment_writer,bench_free_index_kinds,8
+fragment_writer,bench_full_last_beat_fills_min,24
+fragment_writer,bench_held_quads,812
+fragment_writer,bench_hold_cycles,297
+fragment_writer,bench_low_miss_quads_per_kcycle,484
+fragment_writer,bench_low_miss_rate_pct,7
+fragment_writer,bench_miss_quads_per_kcycle,78
+fragment_writer,bench_miss_rate_pct,62
+fragment_writer,bench_miss_write_backs,888
+fragment_writer,bench_quad_latency_max,10
+fragment_writer,bench_quads_per_kcycle,1000
+fragment_writer,bench_reg_ack_bound_checks,108
+fragment_writer,bench_reg_ack_latency_max,3
+fragment_writer,bench_same_location_per_kcycle,1000
+fragment_writer,bench_scoreboard_depth,48
+fragment_writer,bench_stream_latency_max,10
+fragment_writer,bench_victim_behind_miss,3
+fragment_writer,bench_window_end_ns,7028
+fragment_writer,bench_window_fills,0
+fragment_writer,bench_window_start_ns,3028
+fragment_writer,cell_area_um2,6725.05
+fragment_writer,core_area_um2,13120.6
+fragment_writer,die_area_um2,13343.6
+fragment_writer,excepted_endpoints,0
+fragment_writer,exceptions,4
+fragment_writer,hold_slack_ns,0.006181
+fragment_writer,period_ns,1
+fragment_writer,power_mw,51.1182
+fragment_writer,setup_slack_ns,0.091028
+fragment_writer,synth_cells,22162
+fragment_writer,timed_endpoints,51464
+fragment_writer,wire_length_um,276699
