@@ -327,6 +327,13 @@ set hold_buffer_percent 40
 # the margin, none under zero): its buffers found room only west of the writer, and their wires crossed
 # it, where the top has no horizontal layer (2,074 gcell edges short at global route).
 set kept_port_nets {rop_*}
+
+# Routing
+# The top's first detailed route began with 136,241 violations, most in the edge trunks around the bus
+# stations, and they rose rather than fell over its next passes (176,950 at the fourth count). It stops
+# after four passes, so that the layout reaches its GDS and sign-off, whose routing and DRC checks count
+# what is left.
+set route_passes 4
 # The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
 # which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
 # clock 400 ps late; the gate beside them drives them itself, as its strongest cell.
