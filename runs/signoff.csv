@@ -34,3 +34,38 @@ fragment_writer,setup_slack_ns,0.091028
 fragment_writer,synth_cells,22162
 fragment_writer,timed_endpoints,51464
 fragment_writer,wire_length_um,276699
+mask_slice,bench_backpressure_quads,128
+mask_slice,bench_bus_latency,2
+mask_slice,bench_cycles,11319
+mask_slice,bench_free_index_kinds,8
+mask_slice,bench_full_last_beat_fills_min,24
+mask_slice,bench_held_quads,812
+mask_slice,bench_hold_cycles,297
+mask_slice,bench_low_miss_quads_per_kcycle,484
+mask_slice,bench_low_miss_rate_pct,7
+mask_slice,bench_miss_quads_per_kcycle,78
+mask_slice,bench_miss_rate_pct,62
+mask_slice,bench_miss_write_backs,888
+mask_slice,bench_quad_latency_max,10
+mask_slice,bench_quads_per_kcycle,1000
+mask_slice,bench_reg_ack_bound_checks,108
+mask_slice,bench_reg_ack_latency_max,3
+mask_slice,bench_same_location_per_kcycle,1000
+mask_slice,bench_scoreboard_depth,48
+mask_slice,bench_stream_latency_max,10
+mask_slice,bench_victim_behind_miss,3
+mask_slice,bench_window_end_ns,7028
+mask_slice,bench_window_fills,0
+mask_slice,bench_window_start_ns,3028
+mask_slice,cell_area_um2,4027.05
+mask_slice,core_area_um2,14531.5
+mask_slice,die_area_um2,14780.6
+mask_slice,excepted_endpoints,0
+mask_slice,exceptions,4
+mask_slice,hold_slack_ns,0.01264
+mask_slice,period_ns,1
+mask_slice,power_mw,32.6561
+mask_slice,setup_slack_ns,0.037764
+mask_slice,synth_cells,18200
+mask_slice,timed_endpoints,25336
+mask_slice,wire_length_um,233884
