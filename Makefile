@@ -52,7 +52,7 @@ ci:
 ci-place: check-place-mask_slice
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) final-$(1) extract-$(1) gds-$(1)
 .PHONY: check-place-$(1) check-floorplan-$(1) equiv-$(1)
 
 synth-$(1):
@@ -120,10 +120,17 @@ route-$(1): cts-$(1)
 
 final-$(1): route-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
-	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef" \
-	  flow/final.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
+	  flow/final.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/7_route.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/final.tcl
+
+# Extraction and timing of the final layout, which a layout with shorts does not pass
+extract-$(1): final-$(1)
+	@$(STAGE) $(BUILD)/$(1)/stamps/extract $(BUILD)/$(1)/logs/8_extract.log "$(BUILD)/$(1)/final/$(1).spef" \
+	  flow/extract.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/8_final.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/extract.tcl
 
 # GDS: the final DEF with every placed cell filled from its own GDS; the kit's memories have none.
 gds-$(1): final-$(1) $(addprefix gds-,$(VIEW_LEVELS_$(1)))
@@ -166,7 +173,7 @@ view_inputs = $(BUILD)/$(1)/db/$(VIEW_STAGE).odb $(if $(filter 8_final,$(VIEW_ST
 
 define view_rules
 .PHONY: views-$(1)
-views-$(1): $(if $(filter 8_final,$(VIEW_STAGE)),final-$(1),place-$(1))
+views-$(1): $(if $(filter 8_final,$(VIEW_STAGE)),extract-$(1),place-$(1))
 	@$(STAGE) $(BUILD)/$(1)/stamps/views $(BUILD)/$(1)/logs/views.log \
 	  "$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib" \
 	  flow/write_views.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) $(call view_inputs,$(1)) -- \

@@ -1,4 +1,4 @@
-# Final: fillers, extraction, timing at both corners, DRC count, and the hand-off files
+# Final: fillers, DRC count, and the layout and netlist for hand-off
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -19,15 +19,7 @@ file mkdir $final_dir
 write_def $final_dir/$level.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final_dir/$level.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$level.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/$level.spef
-}
-
-set stage 8_final
-source $flow_dir/report_timing.tcl
-set summary [open $report_dir/8_final_summary.txt a]
-puts $summary "drc_violations $violations"
-puts $summary "antenna_violations $antennas"
-close $summary
+set checks [open $report_dir/8_final_checks.txt w]
+puts $checks "drc_violations $violations"
+puts $checks "antenna_violations $antennas"
+close $checks

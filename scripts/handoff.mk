@@ -9,7 +9,7 @@ HANDOFF := build/handoff
 signoff:
 	@THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/signoff.sh
 
-handoff: gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
+handoff: gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend extract-rop_backend
 	@for level in mask_slice fragment_writer rop_backend; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef \

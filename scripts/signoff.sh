@@ -31,6 +31,7 @@ step() {
 
 # Layout of every level, partitions first
 step layout $make gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
+step extract_rop_backend $make extract-rop_backend
 
 # Sign-off, one whole run at a time, partitions before the top
 for level in mask_slice fragment_writer rop_backend; do
