@@ -2,6 +2,7 @@
 #   make scan-shift-LEVEL    a pattern through every chain of the level's netlist
 #   make four-state-LEVEL    no control output unknown after reset
 #   make flat-timing         both levels at SS and FF, func and shift, flat and by views
+#   make flat-timing-estimate  the same on the top's global-route parasitics
 #   make targets             the plan's targets that sign-off does not measure
 
 include tools/checks.mk
@@ -17,7 +18,7 @@ MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_128x64.v models/fakereg
 check_netlist = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final/$(1).v $(CHECK_BUILD)/$(1)/db/5_place.v))
 check_netlists = $(foreach level,$(1) $(if $(filter rop_backend,$(1)),$(CHECK_PARTITIONS)),$(call check_netlist,$(level)))
 
-.PHONY: cell-models flat-timing targets
+.PHONY: cell-models flat-timing flat-timing-estimate targets
 
 cell-models:
 	@python3 scripts/cell_models.py --out $(CELL_MODELS)
@@ -60,6 +61,24 @@ flat-timing:
 	    || { echo "flat timing: $$tag did not run (log $(FLAT_OUT)/$$tag.log)"; tail -n 5 $(FLAT_OUT)/$$tag.log; }; \
 	done; done; done
 	@tclsh scripts/flat_timing_summary.tcl $(FLAT_OUT)
+
+# The same with the top's parasitics estimated from its global routes, for a top layout that the
+# extractor refuses (shorts); the partitions keep their sign-off parasitics
+FLAT_ESTIMATE_OUT := $(CHECK_OUT)/flat_timing_estimate
+
+flat-timing-estimate:
+	@rm -rf $(FLAT_ESTIMATE_OUT) && mkdir -p $(FLAT_ESTIMATE_OUT)
+	@$(call layout_env,rop_backend) $(PNR) flow/estimate_spef.tcl > $(FLAT_ESTIMATE_OUT)/estimate.log 2>&1 \
+	  || { echo "flat timing: no estimate of the top's parasitics (log $(FLAT_ESTIMATE_OUT)/estimate.log)"; exit 1; }
+	@for mode in func shift; do for corner in SS FF; do for analysis in flat views; do \
+	  tag=$${analysis}_$${mode}_$${corner}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ANALYSIS=$$analysis FLAT_OUT=$(FLAT_ESTIMATE_OUT) BUILD_ROOT=$(CHECK_BUILD) \
+	    FLAT_NETLIST_rop_backend=$(CHECK_BUILD)/rop_backend/final/rop_backend.v \
+	    FLAT_SPEF_rop_backend=$(CHECK_BUILD)/rop_backend/final/rop_backend_estimate_%s.spef \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_ESTIMATE_OUT)/$$tag.log 2>&1 \
+	    || { echo "flat timing: $$tag did not run (log $(FLAT_ESTIMATE_OUT)/$$tag.log)"; tail -n 5 $(FLAT_ESTIMATE_OUT)/$$tag.log; }; \
+	done; done; done
+	@tclsh scripts/flat_timing_summary.tcl $(FLAT_ESTIMATE_OUT)
 
 targets:
 	@python3 scripts/measure_targets.py --build $(CHECK_BUILD) --flat $(FLAT_OUT)
