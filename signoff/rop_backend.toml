@@ -1,6 +1,8 @@
 # Bidarka-ROP top level, with the two partitions as hardened blocks
 include = ["signoff/rop_backend.limits.toml", "signoff/rop_backend.bumps.toml"]
 design = "design.json"
+# The top reads its own 55,000 cells with the five partitions flat, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/rop_backend/synth/rop_backend.v"
@@ -72,6 +74,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, whose two low bits the Bidarka-ROP interface ignores"
+
 # Clock-domain crossings
 # Each reset pin passes a two-flop synchronizer in every clock that it reaches. In shift, test_mode
 # hands the resets to the pins and the tester holds them inactive, so these entries cover func alone.
@@ -90,6 +98,14 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized on both edges into every clock that it reaches"
+
+# The writer ties four render-output bits low (kinds 2 and 3 are never sent, and the entry bits of
+# pixels 0 and 1 that are always zero are not stored), and its timing view gives them no clock.
+[[crossing]]
+scheme = "static"
+from = ["u_writer.rop_kind[1]", "u_writer.rop_pix"]
+to = ["rop_kind", "rop_pix"]
+reason = "constant outputs of the writer: rop_kind[1], rop_pix[3], rop_pix[4] and rop_pix[10] are tied low"
 
 # Register port
 # The request and acknowledge are four-phase levels, each passed through a two-flop synchronizer. The
