@@ -260,6 +260,40 @@ The copies are placed side by side from east to west. The height of 226 um is no
 number of bump pitches, so a chip that also stacked copies north to south would need a row
 pitch of 250 um. This is an integration requirement.
 
+Outline at 52%
+~~~~~~~~~~~~~~
+
+The floorplan stage sizes each partition from its synthesized netlist, with every flop counted as
+its scan twin, at 52% of the area outside the macros and their halos, and snaps the core to the
+site grid. The top's outline then follows from the partitions, the channels and the bump pitch.
+The figures come from the flow's floorplan logs at commit a2e9433.
+
+===================== ============ ============== ================== ====================
+level                 cells        macros with    core               die
+                                   halos
+===================== ============ ============== ================== ====================
+``mask_slice``        3,467 um2    7,824 um2      154.66 x 93.96 um  155.52 x 95.04 um
+``fragment_writer``   5,574 um2    2,373 um2      94.18 x 139.32 um  95.04 x 140.40 um
+``rop_backend``       4,657 um2    79,079 um2     499.12 x 224.64 um 500.00 x 225.72 um
+===================== ============ ============== ================== ====================
+
+The top's macros are its five partitions and four staging register files. Its width is the
+50 um west strip, two slice columns with their 11.88 um channels, the writer and a 2 um east
+margin, 481.8 um, rounded up to ten bump pitches. The dies are 14,781, 13,344 and 112,860 um2.
+
+The slice's height is fixed by its four mask macros and the rows along its trunk edge, so 52%
+sets its width: (3,467 / 0.52 + 7,824) um2 over 93.96 um is 154.2 um. The writer stands upright
+beside the east edge at the height of the slice stack less the two corners, and 52% sets its
+width the same way. The top's height is three channels and two slice rows, 3 x 11.88 + 2 x
+95.04 = 225.72 um, and its aspect ratio is 2.2, against the 2:1 aimed for.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 167bdeb, the last to change rtl/, once coverage reached 99% of
+lines and branches at every level and CI ran the coverage check. Since then an RTL change needs
+a reason from a report, a review row or a failing test.
+
 Pins
 ~~~~
 

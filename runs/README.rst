@@ -7,37 +7,43 @@ reached: placement and global-route figures are estimates from placement or glob
 figures come from extracted parasitics. Overflow is the count of gcell edges short of tracks, after the
 global route's repair for the partitions and before it for the top (whose stage skips the repair on an
 overflowed route). DRC counts the router's violations. Area is the standard-cell area without fillers
-and taps. The runs come from the work tree on commits 497b8a0 to 8d0ee88, and the records beside this
-file cover each run that decided something.
+and taps. The runs come from the work tree on commits 497b8a0 to a2e9433, and the records beside this
+file cover each run that decided something. The top's last row has no extracted figures: the extractor
+keeps no parasitics for a layout with shorts.
 
 The partitions' macro views are typical only, so every figure that involves SRAM or register-file
 timing is an estimate. Every top figure rests on the partitions' abstracts (LEF and Liberty).
 
-=========================================== ============ ======== ========= =============== ======== ===== ======== ==================================
-run                                         stage        setup    TNS       hold SS / FF    overflow DRC   area um2 record
-=========================================== ============ ======== ========= =============== ======== ===== ======== ==================================
-mask_slice, straps to the die edge          route        +30.2    0         +18.7 / +10.6   0        45    3,521    slice_edge_pins.rst
-mask_slice, straps to the core edge         final        +36.5    0         +29.6 / +9.2    0        0     3,918
-mask_slice, port buffers, shift hold        final        +36.4    0         +22.2 / +1.3    0        0     3,937    partition_ports_and_shift_hold.rst
-mask_slice, slew 50, M5 4.32, M6 band       final        +38.9    0         +36.9 / +12.4   0        0     4,021    partition_slew_drop_hold.rst
-fragment_writer, hold cap 20%               cts          +33.3    0         -55.9 / -34.1   n/a      n/a   6,275    writer_hold_buffers.rst
-fragment_writer, hold cap 40%               final        +59.3    0         +23.7 / +4.8    0        0     6,453
-fragment_writer, staging port north         final        +97.0    0         +22.8 / +4.9    0        0     6,445    top_channels.rst
-fragment_writer, result ports north, south  final        +48.6    0         +16.2 / +4.6    0        0     6,746    top_channels.rst
-fragment_writer, port buffers, shift hold   final        +95.2    0         +23.9 / +4.6    0        0     6,525    partition_ports_and_shift_hold.rst
-fragment_writer, drop, hold 11, pin band    final        +79.4    0         +30.7 / +8.0    0        0     6,632    partition_slew_drop_hold.rst
-rop_backend, 450 um, no regions             place        +69.5    0         n/a             n/a      n/a   6,279    top_channels.rst
-rop_backend, 450 um, trial route            global route -46.6    -158      n/a             32,523   n/a   6,279    top_channels.rst
-rop_backend, 500 um, unit regions           global route n/a      n/a       n/a             28,151   n/a   7,673    top_channels.rst
-rop_backend, bus under its pins             global route n/a      n/a       n/a             19,790   n/a   n/a      top_channels.rst
-rop_backend, density 0.45                   global route -686     -40,098   -32.3 / -47.9   21,318   n/a   6,843    top_channels.rst
-rop_backend, east strip without rows        global route -513.5   -28,184   -55.2 / -48.1   9,978    n/a   7,073    top_channels.rst
-rop_backend, writer results north, south    global route -511.7   -48,722   -23.6 / -58.2   19,170   n/a   6,793    top_channels.rst
-rop_backend, color station in the spine     global route -428.5   -61,325   -115.4 / -130.3 17,041   n/a   7,430    top_channels.rst
-rop_backend, every port buffered            global route -635.0   -109,133  -82.4 / -84.6   99,790   n/a   7,264    top_channels.rst
-rop_backend, partition ports, shift hold    global route -646.4   -116,505  -49.3 / -55.3   41,313   n/a   7,187    top_channels.rst
-rop_backend, slice M6 rows, east end        global route -383.6   -17,005   -24.2 / -41.6   2,263    n/a   7,107    top_east_end.rst
-=========================================== ============ ======== ========= =============== ======== ===== ======== ==================================
+=========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
+run                                         stage        setup    TNS       hold SS / FF    overflow DRC        area um2 record
+=========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
+mask_slice, straps to the die edge          route        +30.2    0         +18.7 / +10.6   0        45         3,521    slice_edge_pins.rst
+mask_slice, straps to the core edge         final        +36.5    0         +29.6 / +9.2    0        0          3,918
+mask_slice, port buffers, shift hold        final        +36.4    0         +22.2 / +1.3    0        0          3,937    partition_ports_and_shift_hold.rst
+mask_slice, slew 50, M5 4.32, M6 band       final        +38.9    0         +36.9 / +12.4   0        0          4,021    partition_slew_drop_hold.rst
+fragment_writer, hold cap 20%               cts          +33.3    0         -55.9 / -34.1   n/a      n/a        6,275    writer_hold_buffers.rst
+fragment_writer, hold cap 40%               final        +59.3    0         +23.7 / +4.8    0        0          6,453
+fragment_writer, staging port north         final        +97.0    0         +22.8 / +4.9    0        0          6,445    top_channels.rst
+fragment_writer, result ports north, south  final        +48.6    0         +16.2 / +4.6    0        0          6,746    top_channels.rst
+fragment_writer, port buffers, shift hold   final        +95.2    0         +23.9 / +4.6    0        0          6,525    partition_ports_and_shift_hold.rst
+fragment_writer, drop, hold 11, pin band    final        +79.4    0         +30.7 / +8.0    0        0          6,632    partition_slew_drop_hold.rst
+rop_backend, 450 um, no regions             place        +69.5    0         n/a             n/a      n/a        6,279    top_channels.rst
+rop_backend, 450 um, trial route            global route -46.6    -158      n/a             32,523   n/a        6,279    top_channels.rst
+rop_backend, 500 um, unit regions           global route n/a      n/a       n/a             28,151   n/a        7,673    top_channels.rst
+rop_backend, bus under its pins             global route n/a      n/a       n/a             19,790   n/a        n/a      top_channels.rst
+rop_backend, density 0.45                   global route -686     -40,098   -32.3 / -47.9   21,318   n/a        6,843    top_channels.rst
+rop_backend, east strip without rows        global route -513.5   -28,184   -55.2 / -48.1   9,978    n/a        7,073    top_channels.rst
+rop_backend, writer results north, south    global route -511.7   -48,722   -23.6 / -58.2   19,170   n/a        6,793    top_channels.rst
+rop_backend, color station in the spine     global route -428.5   -61,325   -115.4 / -130.3 17,041   n/a        7,430    top_channels.rst
+rop_backend, every port buffered            global route -635.0   -109,133  -82.4 / -84.6   99,790   n/a        7,264    top_channels.rst
+rop_backend, partition ports, shift hold    global route -646.4   -116,505  -49.3 / -55.3   41,313   n/a        7,187    top_channels.rst
+rop_backend, slice M6 rows, east end        global route -383.6   -17,005   -24.2 / -41.6   2,263    n/a        7,107    top_east_end.rst
+mask_slice, ports renamed (ed3fab5)         final        +38.9    0         +36.9 / +12.4   0        0          4,021    signoff_mask_slice_2.rst
+fragment_writer, wide M5 over the queue     final        +83.0    0         +23.9 / +7.2    0        0          6,708    signoff_fragment_writer_3.rst
+rop_backend, regions legalized              global route n/a      n/a       n/a             2,380    n/a        n/a      top_regions_and_clocks.rst
+rop_backend, regions end, clocks, rop nets  global route +21.5    0         +13.6 / +2.9    0        n/a        7,861    top_regions_and_clocks.rst
+rop_backend, four router passes             final        n/a      n/a       n/a             0        224,551    7,861    top_trunks.rst
+=========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
 
 Whole sign-off runs are recorded beside this table: signoff_mask_slice_1.rst (22 checks pass),
 signoff_fragment_writer_1.rst (18 pass) and signoff_fragment_writer_2.rst (stopped after it found the
