@@ -5,7 +5,7 @@ The plan was reviewed before design work by engineers who had no part in it. The
 concrete cases through it, recomputed its budgets and reported the faults that they could
 show. Rows R1 to R13 come from the first review of the plan and S1 to S3 from a second one. Every fix below is in the Bidarka-ROP plan and the Bidarka-ROP interface. A row is
 marked covered only once its test or run exists and passes. The statuses come from the
-bench and model runs of the commit that last changed this table.
+bench and model runs and the sign-off runs of the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ bench and model runs of the commit that last changed this table.
        A ``clk`` reset discards the cached masks, and FLUSH writes dirty lines back before
        a planned reset.
      - four-state run, gate-level runs from all ones, ``test=reset_core``
-     - covered by the reset run and the four-state check of the placed netlists; gate-level runs from all ones not yet run
+     - covered at both partitions: sign-off's gate-level check passes every run on the final netlists from three random starts and from all ones (runs/signoff_mask_slice_2.rst, runs/signoff_fragment_writer_3.rst); the four-state check passes on the final netlists of all three levels
    * - R7
      - The register port can acknowledge during a core reset. The core raises its
        acknowledge at one edge and ``rst_n`` falls 0.2 ns later, and in about one case in
@@ -123,7 +123,7 @@ bench and model runs of the commit that last changed this table.
        given to the drop analysis as pad-sized sources on the straps, and the mesh is
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
-     - open: the slice's drop is 0.33% and the writer's 0.58% against their 0.5% shares; the top's is not yet measured
+     - open: the partitions pass (slice 0.348%, writer 0.384% against 0.5%, in their whole sign-off runs); the top's drop, fed at its bumps, is not yet measured on a clean layout
    * - R12
      - The trunk fill was overstated as 55% of the tracks. A 12 um channel has about 530
        usable tracks after the rails and the 25% derating, and the L2 and color paths run
@@ -134,7 +134,7 @@ bench and model runs of the commit that last changed this table.
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - open: with M6 opened over the slices, the top's global route still overflows at the writer's west edge (2,263 gcell edges)
+     - open: the top's global route is clean after repair, but its detailed route stops with 224,551 violations, most in the edge trunks around the bus stations (runs/top_trunks.rst)
    * - R13
      - The mask RAM rate was misstated as half an access a cycle. It is about one in
        eight, and the binding case is a same-location stream, which needs a read and a
@@ -163,7 +163,7 @@ bench and model runs of the commit that last changed this table.
        with a minimum pulse of three cycles of the slowest receiving clock (15 ns).
      - crossing check at sign-off, ``test=reset_core``, ``test=reset_reg``, four-state
        run
-     - fixed in the RTL; the crossing check on the final netlist not yet run
+     - fixed in the RTL; on the final top netlist the crossing check passed its reset and register-port items, and failed only on four tied-low writer outputs, since listed as static
    * - S3
      - A core reset withdraws a ``reg_ack`` already given and repeats the completed
        access. The requester sees ``reg_ack`` fall while ``reg_req`` is high, and a write
