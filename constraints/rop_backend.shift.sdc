@@ -32,11 +32,23 @@ set clk_edge [at_mean_arrival clk]
 set reg_clk_edge [at_mean_arrival reg_clk]
 
 # Scan ports
-# Half of the shift period is left to the tester and the board on each side.
-set_input_delay {*}$clk_edge -max 5000 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 5000 [get_ports scan_out*]
-set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+# Half of the shift period is left to the tester and the board on each side. The last chain holds the
+# register block and shifts on reg_clk, so its two ports count from that clock: against clk they fell
+# under the register-port bound of 1 ns and missed it by 4.5 ns.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_edge -max 5000 $clk_scan_in
+set_input_delay {*}$clk_edge -min 0 $clk_scan_in
+set_output_delay {*}$clk_edge -max 5000 $clk_scan_out
+set_output_delay {*}$clk_edge -min 0 $clk_scan_out
+set_input_delay {*}$reg_clk_edge -max 5000 [get_ports {scan_in[40]}]
+set_input_delay {*}$reg_clk_edge -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$reg_clk_edge -max 5000 [get_ports {scan_out[40]}]
+set_output_delay {*}$reg_clk_edge -min 0 [get_ports {scan_out[40]}]
 
 # Functional ports keep their functional budgets.
 

@@ -325,8 +325,9 @@ set hold_buffer_percent 40
 # The render-output nets run from the writer's pins 2 um to the die edge, through a strip with no rows.
 # Hold repair buffered 257 of them, though after the tree their hold at FF was 4.3 ps and more (12 under
 # the margin, none under zero): its buffers found room only west of the writer, and their wires crossed
-# it, where the top has no horizontal layer (2,074 gcell edges short at global route).
-set kept_port_nets {rop_*}
+# it, where the top has no horizontal layer (2,074 gcell edges short at global route). The one input,
+# rop_ready, keeps its repair: kept too, it missed hold at FF by 3.8 ps in sign-off.
+set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
 
 # Routing
 # The top's first detailed route began with 136,241 violations, most in the edge trunks around the bus
