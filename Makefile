@@ -133,12 +133,14 @@ extract-$(1): final-$(1)
 	  $(call layout_env,$(1)) $(PNR) flow/extract.tcl
 
 # GDS: the final DEF with every placed cell filled from its own GDS; the kit's memories have none.
+# The DEF reader takes relative LEF paths from the DEF's folder: given relative ones, it missed the
+# partitions' LEFs, placed them as empty dummies, and set the mirrored slices off their places.
 gds-$(1): final-$(1) $(addprefix gds-,$(VIEW_LEVELS_$(1)))
 	@$(STAGE) $(BUILD)/$(1)/stamps/gds $(BUILD)/$(1)/logs/9_gds.log "$(BUILD)/$(1)/final/$(1).gds" \
 	  flow/stream_gds.py $(BUILD)/$(1)/final/$(1).def $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/final/$(name).gds) -- \
 	  $(KLAYOUT) -zz -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out_file=$(BUILD)/$(1)/final/$(1).gds \
 	  -rd tech_file=$(GDS_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd lef_files="$(GDS_LEFS) $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef)" \
+	  -rd lef_files="$(GDS_LEFS) $(foreach name,$(VIEW_LEVELS_$(1)),$(abspath $(BUILD)/$(name)/views/$(name).lef))" \
 	  -rd gds_files="$(GDS_CELLS) $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/final/$(name).gds)" \
 	  -r flow/stream_gds.py
 
