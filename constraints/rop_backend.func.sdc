@@ -76,9 +76,16 @@ set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
 # period keeps each held word settled before it is sampled. Hold is not checked, because the receiver
 # never samples a word in the cycle it changes.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same bound holds the read data from clk to reg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold is not checked between the two clocks, in either direction.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Constant outputs
+# The writer ties rop_kind[1], rop_pix[3], rop_pix[4] and rop_pix[10] low (its structure check lists
+# them as constant outputs), and its timing view gives them no arc, so no path ends there.
+set_false_path -to [get_ports {rop_kind[1] rop_pix[3] rop_pix[4] rop_pix[10]}]
 
 # Asynchronous resets
 # rst_n and reg_rst_n enter through two-flop synchronizers on both edges, so they need only a bound,

@@ -93,6 +93,13 @@ set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
 # The functional paths between the two clocks carry no shift data, since every chain stays in one
 # clock domain. They keep the functional bound, and hold is not checked on them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same bound holds the read data from clk to reg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold is not checked between the two clocks, in either direction.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Constant outputs
+# The writer ties rop_kind[1], rop_pix[3], rop_pix[4] and rop_pix[10] low (its structure check lists
+# them as constant outputs), and its timing view gives them no arc, so no path ends there.
+set_false_path -to [get_ports {rop_kind[1] rop_pix[3] rop_pix[4] rop_pix[10]}]

@@ -296,6 +296,12 @@ proc level_power_grid {} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+  # The staging register files feed through their M4 bars, which straps of their own cross every
+  # 2.16 um, as in the writer. Crossed by the core straps alone, they dropped 44 mV (6.3%) at the bumps'
+  # feed in the top's first whole sign-off run.
+  add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.228 -pitch 2.16 -offset 0.4
+  add_pdn_connect -grid sram -layers {M5 M6}
+
   # The partitions' M6 straps are their supply pins.
   define_pdn_grid -name partitions -macro -cells {mask_slice fragment_writer} -voltage_domains CORE -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
