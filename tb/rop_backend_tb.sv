@@ -1697,6 +1697,90 @@ module rop_backend_tb;
     check_counters("reset of reg_clk");
   endtask
 
+  // Acknowledges for every tag while no write is unretired, which the backend must ignore.
+  // Each slice must then still take 48 new tiles with no retire, so no entry was taken.
+  task automatic test_stray_acks();
+    ack_delay_min = 10;
+    ack_delay_max = 40;
+    learn_slices(SCOREBOARD_DEPTH);
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_acks();
+      for (int tag = 0; tag < 256; tag++)
+        spurious_tags.push_back(8'(tag));
+      step = "sending the acknowledges for unused tags";
+      deadline = cycle + 2000;
+      wait (spurious_tags.size() == 0);
+      deadline = 0;
+      run_cycles(10);
+
+      for (int slice = 0; slice < 4; slice++) begin
+        int base;
+        int depth;
+        ack_hold = 1;
+        base = slice_writes[slice];
+        for (int i = 0; i < SCOREBOARD_DEPTH; i++)
+          send(slice_tiles[slice][i], 2'(1 + pass), 32'hFFFF_FFFF);
+        wait_slice_writes(slice, base + SCOREBOARD_DEPTH, 5000, "48 tiles after acknowledges for unused tags");
+        depth = 0;
+        for (int entry = 0; entry < 64; entry++)
+          if (u_rop.tag_unacked[{2'(slice), 6'(entry)}] > 0)
+            depth++;
+        if (depth != SCOREBOARD_DEPTH)
+          fail($sformatf("slice %0d holds 48 tiles on %0d tags after acknowledges for unused tags",
+                         slice, depth));
+        ack_hold = 0;
+        drain("tiles after acknowledges for unused tags");
+        wait_acks();
+      end
+    end
+    flush_and_compare("stray acknowledges");
+    check_counters("stray acknowledges");
+  endtask
+
+  // Mask write buffer of each slice and quad position. Three writing quads to cached tiles are
+  // followed by three quads with no coverage to other cached tiles at the same position. The
+  // quads without coverage read the mask RAM in every cycle, so the buffer cannot drain while
+  // the writes arrive, and its room rule must stop the third write at issue. A write that
+  // finds the buffer full is lost and shows in a later write or in L2.
+  localparam int BUFFER_TILES = 12;
+
+  task automatic test_write_buffer();
+    int base;
+
+    ack_delay_min = 10;
+    ack_delay_max = 40;
+    learn_slices(BUFFER_TILES);
+
+    // every pixel expanded first, so that partial coverage changes no layout and is never held
+    for (int slice = 0; slice < 4; slice++)
+      for (int i = 0; i < BUFFER_TILES; i++)
+        for (int quad = 0; quad < 4; quad++)
+          send(slice_tiles[slice][i], 2'(quad), all_partial());
+    drain("write buffer set-up");
+    wait_acks();
+    base = l2_log.size();
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int quad = 0; quad < 4; quad++)
+        for (int round = 0; round < 4; round++) begin
+          for (int k = 0; k < 6; k++)
+            send(slice_tiles[slice][(6 * round + k) % BUFFER_TILES], 2'(quad), k < 3 ? all_partial() : '0);
+          drain("writes against RAM reads");
+        end
+
+    // the same kinds of quad mixed at random, one quad position per slice at a time
+    for (int slice = 0; slice < 4; slice++)
+      for (int quad = 0; quad < 4; quad++) begin
+        for (int i = 0; i < 200; i++)
+          send(slice_tiles[slice][random_below(BUFFER_TILES)], 2'(quad), chance(50) ? all_partial() : '0);
+        drain("random writes against RAM reads");
+      end
+    if (count_events(FILL_REQUEST, base) != 0)
+      fail("a tile of the write buffer case missed, so the case does not hold");
+    flush_and_compare("write buffer");
+    check_counters("write buffer");
+  endtask
+
   initial begin
     longint unsigned name_hash;
 
@@ -1733,9 +1817,16 @@ module rop_backend_tb;
       "workload":       test_workload();
       "random":         test_random();
       "same_location":  test_same_location();
-      "scoreboard":     test_scoreboard();
+      // The bench may hold twelve runs, so two cases ride on runs of their own kind.
+      "scoreboard":     begin
+                          test_scoreboard();
+                          test_stray_acks();
+                        end
       "miss":           test_miss();
-      "backpressure":   test_backpressure();
+      "backpressure":   begin
+                          test_backpressure();
+                          test_write_buffer();
+                        end
       "regport":        test_regport();
       "reset_core":     test_reset_core();
       "reset_reg":      test_reset_reg();
