@@ -43,6 +43,7 @@ fragment_writer, wide M5 over the queue     final        +83.0    0         +23.
 rop_backend, regions legalized              global route n/a      n/a       n/a             2,380    n/a        n/a      top_regions_and_clocks.rst
 rop_backend, regions end, clocks, rop nets  global route +21.5    0         +13.6 / +2.9    0        n/a        7,861    top_regions_and_clocks.rst
 rop_backend, four router passes             final        n/a      n/a       n/a             0        224,551    7,861    top_trunks.rst
+rop_backend, staging straps, fixes of run 1  final        n/a      n/a       n/a             0        222,446    7,917    signoff_rop_backend_1.rst
 =========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
 
 Whole sign-off runs are recorded beside this table: signoff_mask_slice_1.rst (22 checks pass),
