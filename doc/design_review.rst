@@ -77,7 +77,7 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        A ``clk`` reset discards the cached masks, and FLUSH writes dirty lines back before
        a planned reset.
      - four-state run, gate-level runs from all ones, ``test=reset_core``
-     - covered at both partitions: sign-off's gate-level check passes every run on the final netlists from three random starts and from all ones (runs/signoff_mask_slice_2.rst, runs/signoff_fragment_writer_3.rst); the four-state check passes on the final netlists of all three levels
+     - covered: sign-off's gate-level check passes every run on the final netlists of all three levels from three random starts and from all ones (runs/signoff_mask_slice_2.rst, runs/signoff_fragment_writer_3.rst, runs/signoff_rop_backend_1.rst); the four-state check passes on the final netlists of all three levels
    * - R7
      - The register port can acknowledge during a core reset. The core raises its
        acknowledge at one edge and ``rst_n`` falls 0.2 ns later, and in about one case in
