@@ -101,5 +101,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Constant outputs
 # The writer ties rop_kind[1], rop_pix[3], rop_pix[4] and rop_pix[10] low (its structure check lists
-# them as constant outputs), and its timing view gives them no arc, so no path ends there.
-set_false_path -to [get_ports {rop_kind[1] rop_pix[3] rop_pix[4] rop_pix[10]}]
+# them as constant outputs), and its timing view gives them no arc. A false path to them matched no
+# path and left them unconstrained, so they are held at their value instead.
+set_case_analysis 0 [get_ports {rop_kind[1] rop_pix[3] rop_pix[4] rop_pix[10]}]

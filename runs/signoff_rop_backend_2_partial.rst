@@ -30,9 +30,16 @@ hold in shift, FF              -3.8 ps                        -14.4 ps (four sca
 drop, VDD / VSS                6.30% / 6.45%                  4.76% / 5.94%
 slew over 320 ps               37 pins, 322.4 ps              40 pins, 324.4 ps
 render-output port buffers     446 missing                    446 missing
+constrained, exceptions        constant outputs unconstrained false path matched no path;
+                               one exception without reason   passed with case analysis
 ============================== ============================== ==============================
 
 The staging register files' own M5 straps took the drop down by a quarter on VDD and a twelfth on VSS,
 so most of it lies in the top's M7 and M8 grid over the north-east corner, which was not studied
 further. The hold misses are on scan inputs of the unfinished route and would be repaired by an ECO once
 the route is clean.
+
+The same run failed exceptions and constrained: a false path to the writer's four constant outputs
+matched no path, and they stayed unconstrained. Held at their value by case analysis instead, a third
+run (``--only constrained,exceptions,sdc`` on the same layout) passed all three checks. The layout
+was built with the false path, which no repair touches.
