@@ -66,6 +66,9 @@ coverage, mutants                 98.1% lines, 98.6% branches; 96.7% of mutants,
 ================================= ===================================
 
 The one surviving mutant inverts the clock of one output-queue entry's clock gate
-(``u_output_queue.g_info[33]``); the bench does not show it and has no test for it yet.
+(``u_output_queue.g_info[33]``), so that the entry loads half a cycle early. Its only reader is the
+port register, which loads an entry only from a queue that is not empty, and 64 retire credits keep
+the queue under 64 writes, so no cycle both writes and loads one entry and no read can see the early
+load. A probe for such a cycle never fired in any bench run; only timing analysis sees the change.
 
 The run wrote the writer's 35 main figures to runs/signoff.csv.
