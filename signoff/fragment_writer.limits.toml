@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_128x64 = 1.5
+
+# Outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14900

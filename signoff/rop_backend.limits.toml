@@ -88,3 +88,9 @@ max = 12
 [[goal]]
 figure = "bench_bus_latency"
 max = 4
+
+# Outline: the partitions at 52% starting utilization, 12 um channels between them, 2:1 east-west
+# (500 x 250 um)
+[[goal]]
+figure = "die_area_um2"
+max = 125000
