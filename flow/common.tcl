@@ -38,10 +38,14 @@ proc read_layout_views {} {
 
 # Constraints, wire values and the cells that repair may use
 proc read_constraints {{sdc ""}} {
-  global platform_dir dont_use_cells
+  global platform_dir dont_use_cells level_allowed_cells
   read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  # Cells of the platform's barred set that a level frees for its own repair
+  if {[info exists level_allowed_cells]} {
+    unset_dont_use $level_allowed_cells
+  }
 }
 
 proc open_stage {db} {

@@ -46,8 +46,16 @@ foreach entry [concat $sram_pins $gated_pins] {
   [lindex $entry 0] disconnect
 }
 
+# Clock targets on purpose, where a level sets them, are built into the tree as skew
+set skew_options {}
+if {[info exists clock_pin_offsets]} {
+  foreach {pattern offset} $clock_pin_offsets {
+    set_clock_latency $offset [get_pins $pattern]
+  }
+  set skew_options -latency_as_skew
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew {*}$skew_options
 
 # Each SRAM goes on the nearest leaf net of its ungated clock
 # The leaf's driver takes the strongest clock buffer: an SRAM clock pin loads a leaf about as much as its

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_tree_stage $db_dir/7_route.odb
+# A level with an ECO stage finishes from its output
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "7_route"}]
+open_tree_stage $db_dir/$routed.odb
 
 filler_placement $filler_cells
 global_connect

@@ -27,7 +27,22 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 level_power_grid
 
+# The level's own M6 straps stay off its partitions. Over a slice's open M6 rows they took signal tracks,
+# and their vias to M7 broke the cut spacing rule at every crossing (3,248 markers of the router's check
+# before any signal was routed, scratch run of the 500 x 250 um top). The partitions' own M6 straps are
+# joined from M7 by their macro grid.
+set partition_keepouts {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_keepouts [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer M6] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach obstruction $partition_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 reserve_top_rows
 
 foreach net {VDD VSS} {

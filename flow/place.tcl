@@ -39,35 +39,38 @@ foreach inst [[block] getInsts] {
 }
 
 # A buffer on every port that switches, kept from later repair, which would take a buffer on a path that
-# it does not time back out. A port that meets only a partition's pin is served by the partition's own
-# port buffer, and a port that a tie cell drives does not switch. The tool's port buffering would also
-# pass over the ports that the functional constraints hold constant (scan and test controls).
+# it does not time back out. Sign-off asks for a buffer of the level's own on every port, also where the
+# port meets only a partition's pin; a port that a tie cell drives does not switch. The tool's port
+# buffering would also pass over the ports that the functional constraints hold constant (scan and test
+# controls).
 # An input that roots a tree (scan enable, reset) gets a strong buffer: at its pin, the usual one drove
 # the first level of the slice's scan enable tree to 372 ps at SS, over the 320 ps limit.
 set tree_port_buffer BUFx12f_ASAP7_75t_R
 set tree_port_loads 32
 set index 0
+set kept_nets {}
 foreach term [[block] getBTerms] {
   if {[$term getSigType] in {POWER GROUND} || [$term getName] in {clk reg_clk}} continue
   set net [$term getNet]
   if {$net eq "NULL"} continue
   set cells 0
+  set loads 0
   foreach iterm [$net getITerms] {
+    incr loads
     if {![[[$iterm getInst] getMaster] isBlock]} {
       incr cells
     }
   }
-  if {$cells == 0} {
-    # Repair stays off a partition's net to a port where the level asks it to (kept_port_nets)
-    if {[info exists kept_port_nets]} {
-      foreach pattern $kept_port_nets {
-        if {[string match $pattern [$term getName]]} {
-          set_dont_touch [get_nets [$net getName]]
-          break
-        }
+  if {$loads == 0} continue
+  # Repair stays off a partition's net to a port where the level asks it to (kept_port_nets)
+  set kept 0
+  if {$cells == 0 && [info exists kept_port_nets]} {
+    foreach pattern $kept_port_nets {
+      if {[string match $pattern [$term getName]]} {
+        set kept 1
+        break
       }
     }
-    continue
   }
   if {[$term getIoType] eq "INPUT"} {
     set cell [expr {$cells > $tree_port_loads ? $tree_port_buffer : $port_buffer}]
@@ -98,6 +101,22 @@ foreach term [[block] getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
+  if {$kept} {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend kept_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+foreach name $kept_nets {
+  set_dont_touch [get_nets $name]
+}
+puts "port buffers: $index outputs buffered, [llength $kept_nets] nets kept from repair"
+
+# Buffer trees that a level builds by region
+if {[info procs place_level_trees] ne ""} {
+  place_level_trees
 }
 global_connect
 

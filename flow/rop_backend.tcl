@@ -3,17 +3,20 @@
 set partition_names {mask_slice fragment_writer}
 
 # Floorplan
-# Two rows of slices between a north trunk, the spine and a south trunk, each channel 12 um, with the
-# west strip for input, hash and registers and the east column for the writer, the staging macros and the
-# L2 link. The width is a whole number of 50 um bump pitches, and what is left over widens the west strip.
-# Channels are a whole number of rows under 12 um, so that the row grid keeps them under 12 um.
+# Two rows of slices between a north trunk, the spine and a south trunk, with the west strip for input,
+# hash and registers and the east column for the writer, the staging macros and the L2 link. The die is
+# 500 x 250 um (the plan's Outline at 52%). The spine and the column channel are a whole number of rows
+# under 12 um; the two edge trunks lie between a slice row and the die edge, and take the rest of the
+# height, about 24 um each, for the read-return bus stations, their port buffers and the repeaters of the
+# long trunk nets. The width is a whole number of 50 um bump pitches, and what is left over widens the
+# west strip.
 set channel 11.88
+set die_height 250.0
 set bump_pitch 50.0
 set west_strip_least 50.0
-# The strip between the writer and the east edge carries only the render-output wires. It stays inside
-# the writer's 2 um halo, so that it has no rows: a cell there could be reached only over the writer, where
-# the top has no horizontal layer, and repair once put hold buffers there.
-set east_margin 2.0
+# The strip between the writer and the east edge holds the render-output port buffers: 2 um of the
+# writer's halo and a row area wider than the M5 strap pitch, so that it has a pair of supply straps.
+set east_margin 8.0
 set macro_halo 2.0
 set core_margin {0.432 0.54}
 
@@ -23,14 +26,22 @@ proc partition_size {name} {
 }
 
 proc level_core_box {cell_area} {
-  global channel bump_pitch west_strip_least east_margin macro_halo core_margin
+  global channel die_height bump_pitch west_strip_least east_margin macro_halo core_margin
   lassign [partition_size mask_slice] slice_width slice_height
   lassign [partition_size fragment_writer] writer_width writer_height
   set least [expr {$west_strip_least + 2 * $slice_width + 2 * $channel + $writer_width + $east_margin}]
   set width [expr {ceil($least / $bump_pitch) * $bump_pitch}]
-  set height [expr {3 * $channel + 2 * $slice_height}]
+  if {$die_height < 2 * $slice_height + 3 * $channel} {
+    error "rop_backend: a die height of $die_height um leaves edge trunks narrower than the spine"
+  }
   lassign $core_margin margin_x margin_y
-  list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]
+  list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$die_height - $margin_y}]
+}
+
+# Height of the south edge trunk, a whole number of rows; the north trunk takes what is left
+proc edge_trunk {die_height slice_height} {
+  global channel
+  snap_down [expr {($die_height - $channel - 2 * $slice_height) / 2}] 0.27
 }
 
 # Slices 0 and 1 face the north trunk, 2 and 3 the south trunk, so all four clock pins face the spine.
@@ -45,11 +56,16 @@ proc place_level_macros {core_width} {
   lassign [partition_size fragment_writer] writer_width writer_height
 
   # Slice array, from the west strip eastwards
-  set writer_x [expr {$die_width - $east_margin - $writer_width}]
-  set east_column $writer_x
-  set west_strip [expr {$east_column - 2 * $slice_width - 2 * $channel}]
+  # Each partition's pins lie on its own routing tracks, so it is placed where those fall on the top's:
+  # x on 0.432 um (the site and the M5 pitch) and the writer's y on 8.64 um (the row, M4 and M6 pitches).
+  # Off the top's tracks, as at 0.006 to 0.042 um in the first runs, every pin took a jog, and the
+  # router's markers crowded the slices' trunk edges.
+  set west_strip [snap_down [expr {$die_width - $east_margin - $writer_width - 2 * $slice_width - 2 * $channel}] 0.432]
   set columns [list $west_strip [expr {$west_strip + $slice_width + $channel}]]
-  set rows [list [expr {$die_height - $channel - $slice_height}] $channel]
+  set writer_x [expr {$west_strip + 2 * $slice_width + 2 * $channel}]
+  set east_column $writer_x
+  set trunk [edge_trunk $die_height $slice_height]
+  set rows [list [expr {$trunk + $slice_height + $channel}] $trunk]
   foreach {name orientation} $slice_orientations {
     set index [string index $name end]
     set x [lindex $columns [expr {$index % 2}]]
@@ -58,10 +74,11 @@ proc place_level_macros {core_width} {
   }
 
   # Writer at the east edge, its clock pin on the spine
-  set writer_y [expr {($die_height - $writer_height) / 2}]
+  set writer_y [expr {round(($trunk + $slice_height + $channel / 2 - $writer_height / 2) / 8.64) * 8.64}]
   place_block u_writer $writer_x $writer_y R0
 
-  # Staging macros in the north-east corner, two back-to-back pairs with their pin edges to the logic
+  # Staging macros in the north-east corner, two back-to-back pairs with their pin edges to the logic,
+  # their north edges level with the north slices' outer edge
   set staging [lsort -dictionary [lmap inst [find_macros_of fakeregfile_64x64] { $inst getName }]]
   if {[llength $staging] != 4} {
     error "rop_backend expects 4 staging macros, found [llength $staging]"
@@ -71,7 +88,7 @@ proc place_level_macros {core_width} {
   set corner_width [expr {$die_width - $east_column}]
   set pair [expr {2 * $width + 2 * $macro_halo}]
   set gap [expr {($corner_width - 2 * $pair) / 3}]
-  set y [expr {$die_height - $channel - $height}]
+  set y [expr {[lindex $rows 0] + $slice_height - $height}]
   set core [[block] getCoreArea]
   for {set index 0} {$index < 2} {incr index} {
     set x [expr {$east_column + $gap + $index * ($pair + $gap)}]
@@ -138,8 +155,10 @@ set region_units {
 }
 set region_fanout_limit 40
 # The color station is the midpoint of the path from the port register to the staging register files,
-# so the placer chooses its place. Held in the spine, it drew the color path up the column channel and
-# doubled the overflow at global route.
+# and joins no region. Held in the spine, it drew the color path up the column channel and doubled the
+# overflow at global route; placed freely, it sat in the north trunk's first rows against slice 0's
+# pins, where repair packed 860 slew buffers in front of its inputs and the rows reached 95%
+# (scratch run of the 500 x 250 um outline). It is placed by hand instead (place_color_station).
 set region_exceptions {u_color_staging.station_}
 
 # Unit of every standard cell: by name, then by its neighbours on nets of moderate fanout
@@ -234,6 +253,8 @@ proc place_level_regions {} {
   }
 
   place_bus_stations [expr {[$core yMin] + ($south2 - [$core yMin]) / 2}] [expr {$north0 + ([$core yMax] - $north0) / 2}]
+  place_bus_repeaters [expr {($north2 + $south0) / 2}]
+  place_color_station [expr {$north0 + ([$core yMax] - $north0) / 2}] $east1
 }
 
 # Bus stations
@@ -271,26 +292,211 @@ proc place_bus_stations {south_middle north_middle} {
   puts "bus stations: $placed flops placed under their pins"
 }
 
+# Color station
+# Its flops stand in the north trunk above the bus station, one row for each staging register file's 64
+# bits, spread over the trunk's east half, with the write controls at the east end. The trunk's rows by
+# the slices' pins stay free for the slices' own repeaters.
+set color_station_first_row 4
+set color_station_span 180.0
+
+proc place_color_station {north_middle east} {
+  global color_station_first_row color_station_span
+  set row_height [dbu 0.27]
+  set site [dbu 0.054]
+  foreach row [[block] getRows] {
+    dict set orientations [[$row getBBox] yMin] [$row getOrient]
+  }
+  set middle_row [expr {$north_middle / $row_height * $row_height}]
+  set first_x [expr {$east - [dbu $color_station_span]}]
+  set step [expr {[dbu $color_station_span] / 66}]
+  set placed 0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^u_color_staging\.station_(color|slot|slice|valid)(\\\[([0-9]+)\\\])?} [$inst getName] -> field - index]} continue
+    if {$field eq "color"} {
+      set row [expr {$index / 64}]
+      set column [expr {$index % 64}]
+    } elseif {$field eq "slot"} {
+      set row [expr {$index / 2}]
+      set column [expr {64 + $index % 2}]
+    } elseif {$field eq "slice"} {
+      set row 3
+      set column [expr {64 + $index}]
+    } else {
+      set row 3
+      set column 66
+    }
+    set y [expr {$middle_row + ($color_station_first_row + $row) * $row_height}]
+    set x [expr {($first_x + $column * $step) / $site * $site}]
+    $inst setOrient [dict get $orientations $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+  if {$placed != 265} {
+    error "color station: placed $placed flops, expected 265"
+  }
+  puts "color station: $placed flops placed in the north trunk"
+}
+
+# Bus repeaters
+# Between the two stations each bit passes one inverter, which synthesis leaves free. Placed by the tool,
+# it went to the column channel, and repair strung up to eleven buffers a bit along it, the only rows
+# between the trunks: 1,325 of the 2,002 nets in that channel's crowded stretch came from the south station
+# (scratch run of the 500 x 250 um outline). Each bit's inverter stands instead in the spine, on the bit's
+# own M7 line, so that the bit runs straight from station to station in two halves of 107 um.
+set repeater_rows 4
+set repeater_cell INVx3_ASAP7_75t_R
+
+proc place_bus_repeaters {spine_middle} {
+  global repeater_rows repeater_cell
+  set row_height [dbu 0.27]
+  set site [dbu 0.054]
+  set first_row [expr {($spine_middle / $row_height - $repeater_rows / 2) * $row_height}]
+  foreach row [[block] getRows] {
+    dict set orientations [[$row getBBox] yMin] [$row getOrient]
+  }
+  set master [[ord::get_db] findMaster $repeater_cell]
+  set placed 0
+  foreach term [[block] getBTerms] {
+    if {![regexp {^rrb_in_(data|ctl)\[([0-9]+)\]$} [$term getName] -> field bit]} continue
+    set south [[block] findInst "u_bus_south.out_$field\\\[$bit\\\]\$_DFF_P_"]
+    set north [[block] findInst "u_bus_north.out_$field\\\[$bit\\\]\$_DFF_P_"]
+    set loads {}
+    foreach iterm [[[$south findITerm QN] getNet] getITerms] {
+      if {[$iterm getInst] ne $south} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set repeater [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match INV* [[$repeater getMaster] getName]] ||
+        [[$repeater findITerm Y] getNet] ne [[$north findITerm D] getNet]} {
+      error "bus repeaters: [$term getName] does not pass exactly one inverter between the stations"
+    }
+    $repeater swapMaster $master
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set x [expr {$x / $site * $site}]
+    set y [expr {$first_row + (($bit + ($field eq "ctl" ? 2 : 0)) % $repeater_rows) * $row_height}]
+    $repeater setOrient [dict get $orientations $y]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus FIRM
+    incr placed
+  }
+  puts "bus repeaters: $placed inverters placed in the spine"
+}
+
+# Scan enable tree
+# The scan enable reaches every scan flop and clock gate of the top and the five partitions' pins. Left to
+# repair, its tree ended with 40 pins at up to 324 ps of slew at SS against 320 ps. It is built here by
+# region instead: leaf buffers for at most 32 pins in each 30 um tile, branches over 100 um and 250 um
+# squares, each at the centre of what it drives, and the port's buffer at the root. Repair keeps off it.
+set tree_ports {scan_en}
+set tree_levels {{30.0 32 BUFx4f_ASAP7_75t_R} {100.0 12 BUFx8_ASAP7_75t_R} {250.0 8 BUFx12f_ASAP7_75t_R}}
+
+proc place_level_trees {} {
+  global tree_ports tree_levels
+  foreach port $tree_ports {
+    set root [[[[block] findBTerm $port] getNet] getFirstOutput]
+    set loads {}
+    foreach net [list [[block] findNet $port]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match port_in_buffer* [[$iterm getInst] getName]]} {
+          set root [$iterm getInst]
+        }
+      }
+    }
+    if {$root eq "NULL" || ![string match port_in_buffer* [$root getName]]} {
+      error "trees: $port has no port buffer to root its tree"
+    }
+    set trunk [[$root findITerm Y] getNet]
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set sinks [llength $loads]
+    set buffers 0
+    set made {}
+    set level 0
+    foreach spec $tree_levels {
+      lassign $spec tile most cell
+      set tile [dbu $tile]
+      set groups {}
+      foreach load $loads {
+        lassign $load iterm x y
+        dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" $load
+      }
+      set next {}
+      dict for {key members} $groups {
+        set members [lsort -integer -index 1 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $most} {
+          set chunk [lrange $members $first [expr {$first + $most - 1}]]
+          set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] ${port}_tree_${level}_$buffers]
+          set net [odb::dbNet_create [block] ${port}_tree_net_${level}_$buffers]
+          [$buffer findITerm Y] connect $net
+          set sum_x 0
+          set sum_y 0
+          foreach load $chunk {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+          }
+          set x [expr {$sum_x / [llength $chunk]}]
+          set y [expr {$sum_y / [llength $chunk]}]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          lappend made $buffer $net
+          lappend next [list [$buffer findITerm A] $x $y]
+          incr buffers
+        }
+      }
+      set loads $next
+      incr level
+    }
+    foreach load $loads {
+      [lindex $load 0] connect $trunk
+    }
+    foreach {buffer net} $made {
+      set_dont_touch [get_cells [$buffer getName]]
+      set_dont_touch [get_nets [$net getName]]
+    }
+    set_dont_touch [get_nets [$trunk getName]]
+    puts "trees: $port drives $sinks pins through $buffers buffers in [llength $tree_levels] levels, [llength $loads] at the root"
+  }
+}
+
 # Power grid
 # Rails and M5 and M6 straps in the top's rows, M7 straps over everything to reach the partitions' M6
-# pins, and an M8 and M9 mesh with each rail on its own 50 um bump grid, the two 25 um apart.
+# pins, and an M8 and M9 mesh on each rail's bump grid. The top routes no signal above M7, so M8 and M9
+# carry straps of both rails every 10 um: each rail's bumps sit on its own 50 um grid, VDD at 12.5 + 50i
+# um from the die origin in both directions and VSS 25 um further, and a 10 um pitch puts a strap of the
+# right rail through every bump row and column while the two rails' straps stay 5 um apart. In the first
+# whole sign-off runs, with one M8 strap a rail every 50 um, the current of the staging register files ran
+# up to 25 um along the 0.544 um M7 straps to the nearest M8 strap (about 18 ohm a strap), and the drop
+# there was 5.94% against the top's 2.0% (the plan's Supply grid gives the estimate).
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set supply_pin_layers {M9}
-
-# Each rail's M8 strap runs through its bump row and its M9 strap through its bump column. VDD bumps sit at
-# 12.5 + 50i um from the die origin in both directions and VSS bumps 25 um further. A stripe's offset
-# counts from the core edge to the strap's centre line.
 set mesh_width 2.0
+set mesh_pitch 10.0
 set first_bump {VDD 12.5 VSS 37.5}
 
 proc level_power_grid {} {
-  global bump_pitch mesh_width first_bump core_margin
+  global mesh_pitch mesh_width first_bump core_margin
   lassign $core_margin margin_x margin_y
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
   dict for {net bump} $first_bump {
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $bump_pitch -offset [expr {$bump - $margin_y}] -extend_to_boundary
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $bump_pitch -offset [expr {$bump - $margin_x}] -extend_to_boundary
+    set phase [expr {fmod($bump, $mesh_pitch)}]
+    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $mesh_pitch \
+      -offset [expr {$phase - $margin_y}] -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $mesh_pitch \
+      -offset [expr {$phase - $margin_x}] -extend_to_boundary
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
@@ -318,29 +524,43 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
 
+# Repair against crosstalk
+# The router's repair also buffers nets into and over hardened blocks for sharper edges against
+# crosstalk, which sign-off does not judge (its timing has no crosstalk terms, and its slew limit is
+# Liberty's, 320 ps at SS). At global route it put 11,000 to 12,000 buffers on such nets, most of them
+# in the edge trunks' first rows against the slices' pins, where the rows reached 95% and the first
+# detailed-route pass left most of its markers (scratch runs of the 500 x 250 um outline).
+set crosstalk_repair 0
+
 # Clock tree and repair (ps)
+# Clock targets on purpose, built into the tree. The south bus station takes the read-return inputs with
+# a minimum input delay of zero from the mean arrival; clocked at the mean, each bit took four or more hold
+# buffers. Clocked 22 ps ahead, it stays inside the 30 ps that sign-off allows port registers off the mean.
+# The writer's view gives the tree its slowest internal path (max_clock_tree_path, 206 ps at SS), but its
+# port registers are clocked earlier than that, and the first flat timing found them 51 ps ahead of the
+# top's registers on the other side (42 ps at FF), against the plan's 30 ps bound. Its pin is clocked 45 ps
+# later.
+set clock_pin_offsets {u_bus_south*/CLK -22 u_writer/clk 45}
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
 # margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
 set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
 set hold_margin 8
+# The fractional hold cells are freed for the top's hold repair: each takes a port bit's padding in one
+# cell, where the barred set left four or more buffers of 16 ps at FF on each read-return input (4,340 in
+# the south trunk at commit 5136b7d, runs/top_trunks.rst).
+set level_allowed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40
-# The render-output nets run from the writer's pins 2 um to the die edge, through a strip with no rows.
-# Hold repair buffered 257 of them, though after the tree their hold at FF was 4.3 ps and more (12 under
-# the margin, none under zero): its buffers found room only west of the writer, and their wires crossed
-# it, where the top has no horizontal layer (2,074 gcell edges short at global route). The one input,
-# rop_ready, keeps its repair: kept too, it missed hold at FF by 3.8 ps in sign-off.
+# The render-output outputs pass the writer's pins, 6 um of the east strip and a port buffer there. Repair
+# keeps off them: with no rows in the strip, hold repair once buffered 257 of them west of the writer,
+# though after the tree their hold at FF was 4.3 ps and more, and their wires crossed the writer, where the
+# top has no horizontal layer (2,074 gcell edges short at global route). The one input, rop_ready, keeps
+# its repair: kept too, it missed hold at FF by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
 
-# Routing
-# The top's first detailed route began with 136,241 violations, most in the edge trunks around the bus
-# stations, and they rose rather than fell over its next passes (176,950 at the fourth count). It stops
-# after four passes, so that the layout reaches its GDS and sign-off, whose routing and DRC checks count
-# what is left.
-set route_passes 4
 # The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
 # which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
 # clock 400 ps late; the gate beside them drives them itself, as its strongest cell.
