@@ -33,7 +33,7 @@ level_power_grid
 # joined from M7 by their macro grid.
 set partition_keepouts {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $partition_names} {
     set box [$inst getBBox]
     lappend partition_keepouts [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer M6] \
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
