@@ -33,8 +33,8 @@ set reg_clk_edge [at_mean_arrival reg_clk]
 
 # Scan ports
 # Half of the shift period is left to the tester and the board on each side. The last chain holds the
-# register block and shifts on reg_clk, so its two ports count from that clock: against clk they fell
-# under the register-port bound of 1 ns and missed it by 4.5 ns.
+# register block and shifts on reg_clk, so its two ports count from that clock. Timed against clk, they
+# fell under the register-port bound of 1 ns and missed it by 4.5 ns.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 40} {incr chain} {

@@ -1,4 +1,4 @@
-# Placed design against its constraints: endpoints, macros and supplies
+# Checks of the placed design
 
 source [file join [file dirname [info script]] common.tcl]
 

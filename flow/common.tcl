@@ -123,10 +123,9 @@ proc clock_source {iterm} {
 }
 
 # Legalization
-# The legalizer keeps a cell that belongs to no region out of every region's box: at the top, the buffers
-# set at the L2 pins in the south-east corner, and the repair buffers on their nets, were moved to just
-# outside it, into the east channel. So a cell that stands in a region's box and belongs to no region
-# joins that region first. A level without regions is legalized as it is.
+# The legalizer keeps a cell that belongs to no region out of every region's box, which moved the top's
+# L2 pin buffers and their repair buffers into the east channel. A cell that stands in a region's box and
+# belongs to no region therefore joins it first. A level without regions is legalized as it is.
 proc legalize {} {
   set regions [[block] getRegions]
   if {[llength $regions]} {
@@ -279,7 +278,8 @@ proc required_hook {name args} {
 
 # Top rows
 # M6 rows of a partition that the top routes over (top_rows, in um from the partition's south edge). The
-# partition's own signals stay out of them; its straps, which block only other nets, stay its supply pins.
+# partition's own signals stay out of them, and its straps, which block only other nets, stay its supply
+# pins.
 proc reserve_top_rows {} {
   if {![info exists ::top_rows]} return
   set layer [[[ord::get_db] getTech] findLayer M6]
@@ -292,7 +292,7 @@ proc reserve_top_rows {} {
 }
 
 # The abstract blocks each used layer whole, M6 too, since it holds straps. Its M6 obstruction becomes
-# the rows between the top rows; the straps there stay blocked as the supply pins they are.
+# the rows between the top rows. The straps there stay blocked as the supply pins they are.
 proc open_top_rows {lef} {
   if {![info exists ::top_rows]} return
   set die [[block] getDieArea]

@@ -9,9 +9,9 @@ hook repair_settings
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Placement regions served global placement, and end here. The tree builder kept its buffers out of them:
-# at the top, the L2 corner's whole tree stood in a heap at the corner of the east channel, 45 um from its
-# gates, with 230 ps of slew at the global route's estimate.
+# The placement regions end here, because the tree builder kept its buffers out of them. At the top, the
+# L2 corner's whole tree stood in a heap at the corner of the east channel, 45 um from its gates, with
+# 230 ps of slew at the global route's estimate.
 foreach region [[block] getRegions] {
   odb::dbRegion_destroy $region
 }
@@ -58,8 +58,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
   -max_slew $clock_max_slew {*}$skew_options
 
 # Each SRAM goes on the nearest leaf net of its ungated clock
-# The leaf's driver takes the strongest clock buffer: an SRAM clock pin loads a leaf about as much as its
-# registers do, and at a 50 ps aim such leaves gave 74 ps at TT on the routed slice.
+# The leaf's driver takes the strongest clock buffer, because an SRAM clock pin loads a leaf about as much
+# as its registers do. At a 50 ps aim such leaves gave 74 ps at TT on the routed slice.
 foreach entry $sram_pins {
   lassign $entry pin root
   set leaf [nearest_leaf_net $root $pin]
@@ -70,7 +70,7 @@ foreach entry $sram_pins {
 
 # A gate that clocks only SRAMs drives one strong clock buffer beside each SRAM's clock pins, where the
 # level names a cell for the gate. The tree builder sized the gate while its SRAMs were off its net, down
-# to the smallest cell; sized up, the gate alone drove the four staging register files' eight pins (211 fF
+# to the smallest cell. Sized up, the gate alone drove the four staging register files' eight pins (211 fF
 # over 80 um) with 438 ps of slew at SS, and their clock came 590 ps after the writer's pin.
 set macro_buffers {}
 foreach entry $gated_pins {

@@ -1,4 +1,4 @@
-# ECO on the routed layout, one mode at a time: setup, hold, slew and capacitance on extracted wires
+# ECO on the routed layout, one mode at a time
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,7 +7,7 @@ hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The last hold misses come from the extracted wires, which sign-off reads a few ps worse than the
-# routed estimate; the margin is the flow's own.
+# routed estimate. The margin is the flow's own.
 required_hook routed_repair $setup_margin $hold_margin
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-# Final: fillers, DRC count, and the layout and netlist for hand-off
+# Final layout and netlist for hand-off
 
 source [file join [file dirname [info script]] common.tcl]
 

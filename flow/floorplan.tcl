@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, taps and pins
+# Floorplan stage
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,4 +1,4 @@
-# Fragment writer: outline, macros, pins, grid and scan
+# Fragment writer settings
 
 # Floorplan
 # The height leaves the north-east and south-east corners of the top's east column to the staging
@@ -42,7 +42,7 @@ proc place_level_macros {core_width} {
 set pin_layers_horizontal {M4 M6}
 set clock_pin_layer M4
 # West pins keep to the heights where the top has east-west room beside the writer: its spine and the
-# slices' open M6 rows on either side of it, 44.3 to 96.1 um up the writer as the top places it. Spread
+# slices' open M6 rows on either side of it, about 44 to 96 um up the writer as the top placed it. Spread
 # over the whole edge, their wires overflowed 722 gcell edges in the top's column channel.
 set west_pin_band {44.5 96.0}
 
@@ -76,11 +76,11 @@ set m5_strap_pitch 3.24
 set m6_strap_pitch 5.4
 set supply_pin_layers {M6}
 
-# The register files feed through 8 um M4 bars, which one or two core straps crossed: 7.4 mV at the
-# macros. Straps of their own cross each bar every 2.16 um. Each register file draws about 9.6 mA at the
-# workload, and with 0.12 um straps the M5-to-M6 cuts above it carried 0.7 mA each: 4.06 mV, 0.58%, in
-# sign-off's drop check. Straps of 0.312 um take more cuts a crossing: with the macros' power alone, a
-# grid-only analysis of the floorplan fell from 5.9 to 2.4 mV. They cover 29% of M5 over the macros.
+# The register files feed through 8 um M4 bars. Crossed by one or two core straps, they dropped 7.4 mV
+# at the macros, so straps of their own cross each bar every 2.16 um. Each register file draws about
+# 9.6 mA at the workload, and with 0.12 um straps the M5-to-M6 cuts above it carried 0.7 mA each, for
+# 4.06 mV (0.58%) in sign-off's drop check. Straps of 0.312 um take more cuts a crossing, and with the
+# macros' power alone a grid-only analysis fell from 5.9 to 2.4 mV. They cover 29% of M5 over the macros.
 proc level_power_grid {} {
   add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.228 -pitch 2.16 -offset 0.4
   add_pdn_connect -grid sram -layers {M5 M6}
@@ -97,8 +97,8 @@ set place_density 0.62
 # Clock tree and repair (ps)
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. Hold on the
 # routed, extracted writer came out 3 ps under the margin set on global-route wires, and flat timing reads
-# hold inside a partition another 4 to 6 ps worse. The margin covers most of both: at 16 ps, 9,498
-# endpoints fell under it, and the repair reached its cap after 11,265 buffers.
+# hold inside a partition another 4 to 6 ps worse. The margin covers most of both. At 16 ps, 9,498
+# endpoints fell under it and the repair reached its cap after 11,265 buffers.
 set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10

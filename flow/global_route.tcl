@@ -1,4 +1,4 @@
-# Global route: routes, repair on the routed estimate, and the overflow verdict
+# Global route and its repair
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -15,13 +15,13 @@ if {$overflow} {
   global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 }
 
-# Repair on the routed estimate, only where the route has room; an overflowed route is reported as it is
+# Repair on the routed estimate where the route has room. An overflowed route is reported as it is.
 estimate_parasitics -global_routing
 if {!$overflow} {
   global_route -start_incremental
-  # Extracted wires came out slower than the routed estimate, most where the slice's signals have no M6:
-  # a 25 um net in its south rows reached 348 ps of slew at SS against the 320 ps limit, with a tenth
-  # kept in hand. The repair keeps a fifth.
+  # Extracted wires came out slower than the routed estimate, most where the slice's signals have no M6.
+  # A 25 um net in its south rows reached 348 ps of slew at SS against 320 ps with a tenth kept in hand,
+  # so the repair keeps a fifth.
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

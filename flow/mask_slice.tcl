@@ -1,7 +1,7 @@
-# Mask slice: outline, macros, pins, grid and scan
+# Mask slice settings
 
 # Floorplan
-# The height is fixed by the top's stack (three 12 um channels and two slice rows in 226 um), the width by the area.
+# The height is fixed by the slice's mask macros and the rows along its trunk edge, the width by the area.
 set target_utilization 0.52
 set macro_halo 2.0
 set die_height 95.04
@@ -15,8 +15,8 @@ set clock_pin_layer M5
 set spine_pin_patterns {ret_* cfg_* stat_* scan_* rst_n}
 
 # Power grid
-# M5 straps stand closer than the M6 ones: the drop lies in the rails and M5 between the M6 supply pins,
-# and M6 is the slice's and the top's only horizontal layer over the macros.
+# M5 straps stand closer than the M6 ones, because the drop lies in the rails and M5 between the M6
+# supply pins, and M6 is the slice's and the top's only horizontal layer over the macros.
 set m5_strap_pitch 4.32
 set m6_strap_pitch 5.4
 
@@ -114,7 +114,7 @@ set place_density 0.62
 # The tree's own slew estimate at SS ran about 6 ps under sign-off's figure at TT on the routed slice
 # (63.6 against 64.7 at an aim of 70), so the aim sits 10 ps under sign-off's 60 ps. Hold on the routed,
 # extracted slice came out 7 ps under the margin set on global-route wires, and flat timing reads hold
-# inside a partition another 4 to 6 ps worse: the margin covers both.
+# inside a partition another 4 to 6 ps worse. The margin covers both.
 set clock_max_skew 30
 set clock_max_slew 50
 set setup_margin 10

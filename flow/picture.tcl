@@ -14,7 +14,7 @@ foreach name $::env(PARTITIONS) {
 }
 read_def $build_root/$level/db/$::env(PICTURE_STAGE).def
 
-# Cells and macros only, with a scale bar; the top needs more pixels for its cells to show
+# Cells and macros only, with a scale bar. The top needs more pixels for its cells to show.
 set width [expr {[llength $::env(PARTITIONS)] ? 3600 : 1600}]
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)

@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, repair and legalization
+# Placement stage
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_stitch.tcl
@@ -6,7 +6,7 @@ source $flow_dir/scan_stitch.tcl
 open_stage $db_dir/4_scan.odb
 hook repair_settings
 
-# Placement regions, where a level has them; they follow the scan swap, which makes the flops anew
+# Placement regions, where a level has them. They follow the scan swap, which makes the flops anew.
 if {[info procs place_level_regions] ne ""} {
   place_level_regions
 }
@@ -38,13 +38,12 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# A buffer on every port that switches, kept from later repair, which would take a buffer on a path that
-# it does not time back out. Sign-off asks for a buffer of the level's own on every port, also where the
-# port meets only a partition's pin; a port that a tie cell drives does not switch. The tool's port
-# buffering would also pass over the ports that the functional constraints hold constant (scan and test
-# controls).
-# An input that roots a tree (scan enable, reset) gets a strong buffer: at its pin, the usual one drove
-# the first level of the slice's scan enable tree to 372 ps at SS, over the 320 ps limit.
+# Every port that switches gets a buffer of the level's own, as sign-off asks, also where the port meets
+# only a partition's pin. A port that a tie cell drives does not switch. The buffers are kept from later
+# repair, which would remove a buffer on a path that it does not time. The tool's port buffering would
+# pass over the ports that the functional constraints hold constant (scan and test controls). An input
+# that roots a tree (scan enable, reset) gets a strong buffer, because the usual one drove the first
+# level of the slice's scan enable tree to 372 ps at SS, over the 320 ps limit.
 set tree_port_buffer BUFx12f_ASAP7_75t_R
 set tree_port_loads 32
 set index 0
@@ -84,8 +83,8 @@ foreach term [[block] getBTerms] {
     set port_net [odb::dbNet_create [block] port_out_$index]
     $term disconnect
     $term connect $port_net
-    # The inner net keeps no port's name: a netlist written from the layout would otherwise join it to the
-    # port, and the buffer would fight its own driver.
+    # The inner net takes no port's name, because a netlist written from the layout would join it to the
+    # port and the buffer would fight its own driver.
     $net rename port_core_$index
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
@@ -120,7 +119,7 @@ if {[info procs place_level_trees] ne ""} {
 }
 global_connect
 
-# Repair: slew, capacitance and fanout first (this builds the scan_en tree), then setup
+# Repair of slew, capacitance and fanout, then of setup
 estimate_parasitics -placement
 repair_design
 legalize

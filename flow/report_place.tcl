@@ -1,6 +1,6 @@
-# Placement reports: timing at the slow corner, area, cell mix, scan_en tree
+# Placement reports
 
-# Cell counts by flavor; taps and fill are left out
+# Cell counts by flavor, without taps and fill
 set counts {R 0 L 0 SL 0}
 set logic_count 0
 set cell_area 0.0

@@ -1,4 +1,4 @@
-# Stage reports behind the clock tree: setup at the slow corner, hold at both, skew, area and cell mix
+# Stage reports behind the clock tree
 
 set counts {R 0 L 0 SL 0}
 set logic_count 0

@@ -1,12 +1,12 @@
-# Top level: outline, partitions, staging macros, pins, grid and scan
+# Top-level settings
 
 set partition_names {mask_slice fragment_writer}
 
 # Floorplan
 # Two rows of slices between a north trunk, the spine and a south trunk, with the west strip for input,
 # hash and registers and the east column for the writer, the staging macros and the L2 link. The die is
-# 500 x 250 um (the plan's Outline at 52%). The spine and the column channel are a whole number of rows
-# under 12 um; the two edge trunks lie between a slice row and the die edge, and take the rest of the
+# 500 x 250 um (derived in the Bidarka-ROP plan, Outline at 52%). The spine and the column channel are a
+# whole number of rows under 12 um. The two edge trunks lie between a slice row and the die edge, and take the rest of the
 # height, about 24 um each, for the read-return bus stations, their port buffers and the repeaters of the
 # long trunk nets. The width is a whole number of 50 um bump pitches, and what is left over widens the
 # west strip.
@@ -98,8 +98,9 @@ proc place_level_macros {core_width} {
   return [list $die_height $columns $slice_width $writer_y $writer_height]
 }
 
-# Pins by interface: quad, retire, register port, clocks, resets and scan west; render output and L2 east;
-# the read-return bus south in and north out, over the inner halves of the slices, five M7 tracks a bit
+# Pins by interface. Quad, retire, register port, clocks, resets and scan stand on the west edge, render
+# output and L2 on the east, and the read-return bus enters south and leaves north over the inner halves
+# of the slices, five M7 tracks a bit.
 set bus_pin_pitch 0.32
 proc place_level_pins {anchor} {
   global bus_pin_pitch
@@ -156,7 +157,7 @@ set region_units {
 set region_fanout_limit 40
 # The color station is the midpoint of the path from the port register to the staging register files,
 # and joins no region. Held in the spine, it drew the color path up the column channel and doubled the
-# overflow at global route; placed freely, it sat in the north trunk's first rows against slice 0's
+# overflow at global route. Placed freely, it sat in the north trunk's first rows against slice 0's
 # pins, where repair packed 860 slew buffers in front of its inputs and the rows reached 95%
 # (scratch run of the 500 x 250 um outline). It is placed by hand instead (place_color_station).
 set region_exceptions {u_color_staging.station_}
@@ -341,8 +342,8 @@ proc place_color_station {north_middle east} {
 # Bus repeaters
 # Between the two stations each bit passes one inverter, which synthesis leaves free. Placed by the tool,
 # it went to the column channel, and repair strung up to eleven buffers a bit along it, the only rows
-# between the trunks: 1,325 of the 2,002 nets in that channel's crowded stretch came from the south station
-# (scratch run of the 500 x 250 um outline). Each bit's inverter stands instead in the spine, on the bit's
+# between the trunks. Of the 2,002 nets in that channel's crowded stretch, 1,325 came from the south
+# station (scratch run of the 500 x 250 um outline). Each bit's inverter stands instead in the spine, on the bit's
 # own M7 line, so that the bit runs straight from station to station in two halves of 107 um.
 set repeater_rows 4
 set repeater_cell INVx3_ASAP7_75t_R
@@ -474,12 +475,13 @@ proc place_level_trees {} {
 # Power grid
 # Rails and M5 and M6 straps in the top's rows, M7 straps over everything to reach the partitions' M6
 # pins, and an M8 and M9 mesh on each rail's bump grid. The top routes no signal above M7, so M8 and M9
-# carry straps of both rails every 10 um: each rail's bumps sit on its own 50 um grid, VDD at 12.5 + 50i
+# carry straps of both rails every 10 um. Each rail's bumps sit on its own 50 um grid, VDD at 12.5 + 50i
 # um from the die origin in both directions and VSS 25 um further, and a 10 um pitch puts a strap of the
-# right rail through every bump row and column while the two rails' straps stay 5 um apart. In the first
-# whole sign-off runs, with one M8 strap a rail every 50 um, the current of the staging register files ran
-# up to 25 um along the 0.544 um M7 straps to the nearest M8 strap (about 18 ohm a strap), and the drop
-# there was 5.94% against the top's 2.0% (the plan's Supply grid gives the estimate).
+# right rail through every bump row and column while the two rails' straps stay 5 um apart. With one M8
+# strap a rail every 50 um, the current of the staging register files ran up to 25 um along the 0.544 um
+# M7 straps to the nearest M8 strap (about 18 ohm a strap), and the drop there was 6.45% on VSS in the
+# first whole sign-off run and 5.94% in the partial run of the rebuilt top, against 2.0% (estimate in
+# the Bidarka-ROP plan, Mesh).
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set supply_pin_layers {M9}
@@ -534,11 +536,11 @@ set crosstalk_repair 0
 
 # Clock tree and repair (ps)
 # Clock targets on purpose, built into the tree. The south bus station takes the read-return inputs with
-# a minimum input delay of zero from the mean arrival; clocked at the mean, each bit took four or more hold
+# a minimum input delay of zero from the mean arrival. Clocked at the mean, each bit took four or more hold
 # buffers. Clocked 22 ps ahead, it stays inside the 30 ps that sign-off allows port registers off the mean.
 # The writer's view gives the tree its slowest internal path (max_clock_tree_path, 206 ps at SS), but its
 # port registers are clocked earlier than that, and the first flat timing found them 51 ps ahead of the
-# top's registers on the other side (42 ps at FF), against the plan's 30 ps bound. Its pin is clocked 45 ps
+# top's registers on the other side (42 ps at FF), against the 30 ps bound. Its pin is clocked 45 ps
 # later.
 set clock_pin_offsets {u_bus_south*/CLK -22 u_writer/clk 45}
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
@@ -555,13 +557,13 @@ set level_allowed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_7
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40
 # The render-output outputs pass the writer's pins, 6 um of the east strip and a port buffer there. Repair
-# keeps off them: with no rows in the strip, hold repair once buffered 257 of them west of the writer,
-# though after the tree their hold at FF was 4.3 ps and more, and their wires crossed the writer, where the
-# top has no horizontal layer (2,074 gcell edges short at global route). The one input, rop_ready, keeps
-# its repair: kept too, it missed hold at FF by 3.8 ps in sign-off.
+# keeps off them, because with no rows in the strip hold repair once buffered 257 of them west of the
+# writer, though after the tree their hold at FF was 4.3 ps and more, and their wires crossed the writer,
+# where the top has no horizontal layer (2,074 gcell edges short at global route). The one input,
+# rop_ready, keeps its repair, since kept too it missed hold at FF by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
 
 # The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
 # which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
-# clock 400 ps late; the gate beside them drives them itself, as its strongest cell.
+# clock 400 ps late. The gate beside them now drives them itself, as its strongest cell.
 set macro_gate_cell ICGx8DC_ASAP7_75t_R

@@ -1,6 +1,6 @@
 # Scan chains stitched by location, one set per clock domain
 
-# Cells between a net and the tie cell that drives it through buffers, nearest first; empty if no tie drives it
+# Cells between a net and the tie cell that drives it through buffers, nearest first, or none if no tie drives it
 proc tie_path {net} {
   set path {}
   while {$net ne "NULL"} {

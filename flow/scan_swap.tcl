@@ -1,4 +1,4 @@
-# Scan: every flop becomes a mux-D scan flop, synchronizer stages aside
+# Scan flop swap, synchronizer stages aside
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,4 +1,4 @@
-# Partition abstracts for the top: LEF, and one Liberty view per session and corner
+# Partition abstracts for the top, one Liberty corner per session
 
 source [file join [file dirname [info script]] common.tcl]
 
