@@ -1,15 +1,25 @@
 Bidarka-ROP design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in it. They worked
-concrete cases through it, recomputed its budgets and reported the faults that they could
-show. Rows R1 to R13 come from the first review of the plan and S1 to S3 from a second one. Every fix below is in the Bidarka-ROP plan and the Bidarka-ROP interface. A row is
-marked covered only once its test or run exists and passes. The statuses come from the
-bench and model runs and the sign-off runs of the commit that last changed this table.
+Before any design work, the Bidarka-ROP plan went to reviewers who had no part in it and
+were given only the requirements and the plan. Their job was to break it. They worked
+concrete cases through it step by step (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets, and reported only the faults that they could show, each
+with its failing case. The plan was then fixed. Rows R1 to R13 come from that review, and S1
+to S3 from a second review of the plan. Every fix below is in the Bidarka-ROP plan and the
+Bidarka-ROP interface.
+
+A row is marked covered only once its test or run exists and passes. Each status names the
+run that shows it, a record under runs/ or a figure in runs/signoff.csv. The bench runs
+named below are the entries of the testbench, which sign-off's bench check runs on the RTL
+and its gate-level check on the netlists. The protocol models' results are given with the
+models (Protocol models, Results). The four-state simulation has no record under runs/, so
+no status rests on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 12 6
+   :widths: 4 30 7 27 12 20
 
    * - id
      - failing case
@@ -28,7 +38,10 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        measured with a resident working set, and the plan states the rate for a given
        miss rate.
      - ``test=workload``, ``test=miss``, message model (``make model``)
-     - open: the runs pass, but at a 7% miss rate the bench measured 484 quads per 1,000 cycles, below the plan's estimate
+     - open, as a stated weakness. At a 7% miss rate the bench measures 484 quads per
+       1,000 cycles (``bench_low_miss_quads_per_kcycle`` in runs/signoff.csv), because a
+       miss blocks its slice and the writer retires in order, so the other slices stop
+       behind it. The workload and miss runs pass (runs/signoff_rop_backend_1.rst).
    * - R2
      - The quad behind a miss compares a stale tag. Two quads of a new tile arrive back to
        back, the second reads the tags before the fill, misses again and fills the tile
@@ -38,7 +51,7 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - Quads behind a miss that have read the tags are squashed and issue again from the
        slice's input queue after the fill.
      - pipeline model (``make model``), ``test=miss`` with both orders
-     - covered
+     - covered by the miss run (runs/signoff_rop_backend_1.rst) and the pipeline model
    * - R3
      - The slice-to-writer result path needs 140% of the period (40% in the slice, 60% in
        the top, 40% in the writer). The writer's ``rop_`` outputs would leave the top
@@ -49,14 +62,18 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        wire, 0.55 ns inside.
      - partition timing at each level, flat timing at SS and FF with the slice in all four
        placements
-     - budgets derived; flat timing not yet run
+     - open. Flat timing with all four slice instances flat, on the parasitics of the
+       top's unfinished route, meets setup at SS by 3.8 ps but misses hold by 10.2 ps at
+       FF in func and by 35.1 ps at FF in shift. The writer's boundary skew is -51 ps at
+       SS against 30 ps (runs/flat_timing_1.rst).
    * - R4
      - The six output-queue macros hold only the 384 data bits, so the address, tag and
        kind of 64 queued writes have nowhere to go.
      - minor
      - A 64-entry flop queue beside the macros, counted in the writer's size.
      - ``test=backpressure``
-     - covered
+     - covered by the back-pressure run, which took 128 quads with ``rop_ready`` low
+       (``bench_backpressure_quads`` in runs/signoff.csv)
    * - R5
      - A reset of ``clk`` alone leaves the L2 credits and the retire tags out of step with
        neighbours that keep running. The top ends with more transmit credits than L2 has
@@ -67,7 +84,7 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        render output's retire tracking with ``rst_n``. The backend ignores those inputs
        while in reset, and the testbench models reset with ``rst_n``.
      - ``test=reset_core``
-     - covered
+     - covered by the core reset run (runs/signoff_rop_backend_1.rst)
    * - R6
      - Valid and dirty bits in the tag RAM are never reset. The four-state run reads
        unknowns, a gate-level run from all ones evicts lines that were never written, and
@@ -77,7 +94,10 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        A ``clk`` reset discards the cached masks, and FLUSH writes dirty lines back before
        a planned reset.
      - four-state run, gate-level runs from all ones, ``test=reset_core``
-     - covered: sign-off's gate-level check passes every run on the final netlists of all three levels from three random starts and from all ones (runs/signoff_mask_slice_2.rst, runs/signoff_fragment_writer_3.rst, runs/signoff_rop_backend_1.rst); the four-state check passes on the final netlists of all three levels
+     - covered, except for the four-state run. The gate-level check passes every run on
+       the final netlists of all three levels from three random starts and from all ones
+       (runs/signoff_mask_slice_2.rst, runs/signoff_fragment_writer_3.rst,
+       runs/signoff_rop_backend_1.rst), and the core reset run passes.
    * - R7
      - The register port can acknowledge during a core reset. The core raises its
        acknowledge at one edge and ``rst_n`` falls 0.2 ns later, and in about one case in
@@ -87,7 +107,7 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - ``rst_n`` is also synchronized into ``reg_clk``. The register side drops an
        acknowledge in flight and performs the pending access after the core leaves reset.
      - ``test=reset_core``, ``test=reset_reg``
-     - covered
+     - covered by the core and register reset runs (runs/signoff_rop_backend_1.rst)
    * - R8
      - The latency figure grows with queue occupancy. Once the input queue has filled
        after any stall, each quad waits its depth and the figure reads 13 or more.
@@ -95,7 +115,8 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - The 12-cycle bound and ``quad_latency_max`` count a quad that finds the queues
        empty, hits and is not held. Queue wait is reported separately.
      - ``test=workload``
-     - covered (latency 10)
+     - covered, with a quad latency of 10 cycles (``bench_quad_latency_max`` in
+       runs/signoff.csv)
    * - R9
      - The outline cannot be 400 x 210 um. Two slice rows and three 12 um channels need
        226 um, 2:1 then needs about 450 um, and bumps that alternate east to west on a
@@ -106,7 +127,9 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        of pitches. The measured top logic then widened the die from 450 to 500 um (ten
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
-     - covered by the floorplan check of the placed 500 x 226 um top; the die-area goal waits for RTL freeze
+     - open. ``make targets`` reads an outline aspect of 2.215, where 1.9 to 2.1 is
+       allowed (runs/flat_timing_1.rst). No run under runs/ records the top's floorplan
+       check or a die-area goal.
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
        select cells, more than the writer's 20,000-cell estimate.
@@ -114,7 +137,9 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - A result queue for each slice with credits and a slot-to-slice table written with
        the color. Each slice works in order, so the writer merges four in-order streams.
      - writer cell count at first synthesis, ``test=random``, ``test=miss``
-     - covered (writer 24,315 cells at its unit synthesis)
+     - covered. The writer synthesizes to 22,162 cells (``synth_cells`` in
+       runs/signoff.csv, from runs/signoff_fragment_writer_3.rst), and the random and
+       miss runs pass (runs/signoff_rop_backend_1.rst).
    * - R11
      - A top share of 1.75% of the static drop is below what a measured case of the kit
        gave at twice the bump density (1.3% to 2.7%).
@@ -123,7 +148,10 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        given to the drop analysis as pad-sized sources on the straps, and the mesh is
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
-     - open: the partitions pass (slice 0.348%, writer 0.384% against 0.5%, in their whole sign-off runs); the top's drop, fed at its bumps, is not yet measured on a clean layout
+     - open. The partitions meet their 0.5% share (slice 0.348% in
+       runs/signoff_mask_slice_2.rst, writer 0.384% in
+       runs/signoff_fragment_writer_3.rst). The top, fed at its bumps, drops 4.76% on
+       VDD and 5.94% on VSS against 2.0% (runs/signoff_rop_backend_2_partial.rst).
    * - R12
      - The trunk fill was overstated as 55% of the tracks. A 12 um channel has about 530
        usable tracks after the rails and the 25% derating, and the L2 and color paths run
@@ -134,7 +162,10 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - open: the top's global route is clean after repair, but its detailed route stops with 224,551 violations, most in the edge trunks around the bus stations (runs/top_trunks.rst)
+     - open. The top's global route is clean after repair
+       (runs/top_regions_and_clocks.rst), but its detailed route stops after four passes
+       with 222,446 violations (runs/signoff_rop_backend_2_partial.rst), most of them in
+       the edge trunks around the bus stations (runs/top_trunks.rst).
    * - R13
      - The mask RAM rate was misstated as half an access a cycle. It is about one in
        eight, and the binding case is a same-location stream, which needs a read and a
@@ -143,7 +174,8 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - The write buffer coalesces back-to-back writes to one location, and the issue
        stage passes the merged mask forward.
      - ``test=same_location``
-     - covered (1,000 quads per 1,000 cycles)
+     - covered by the same-location run at 1,000 quads per 1,000 cycles
+       (``bench_same_location_per_kcycle`` in runs/signoff.csv)
    * - S1
      - A tile waiting in the write-back buffer is refetched as stale data. A dirty tile is
        evicted and parked, a quad touches it again, and its fill request reaches L2 ahead
@@ -153,7 +185,7 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        top forwards each slice's messages in order, and L2 applies the messages of one
        tile in arrival order.
      - ``test=miss``, message model (``make model``)
-     - covered
+     - covered by the miss run (runs/signoff_rop_backend_1.rst) and the message model
    * - S2
      - Resets asserted asynchronously into flops that reset synchronously. The assertion
        is a data change asynchronous to the clock, so some flops of a register take it at
@@ -163,7 +195,10 @@ bench and model runs and the sign-off runs of the commit that last changed this 
        with a minimum pulse of three cycles of the slowest receiving clock (15 ns).
      - crossing check at sign-off, ``test=reset_core``, ``test=reset_reg``, four-state
        run
-     - fixed in the RTL; on the final top netlist the crossing check passed its reset and register-port items, and failed only on four tied-low writer outputs, since listed as static
+     - open. The RTL carries the fix, and the core and register reset runs pass
+       (runs/signoff_rop_backend_1.rst). The crossing check passed all 7 items on the
+       rebuilt top of commit 8f19216 (runs/signoff_rop_backend_2_partial.rst), whose
+       route is unfinished, and the final top netlist has not been checked.
    * - S3
      - A core reset withdraws a ``reg_ack`` already given and repeats the completed
        access. The requester sees ``reg_ack`` fall while ``reg_req`` is high, and a write
@@ -172,4 +207,4 @@ bench and model runs and the sign-off runs of the commit that last changed this 
      - ``reg_ack`` is held until ``reg_req`` falls, and only a request that was never
        acknowledged at the port is performed again.
      - ``test=reset_core``, ``test=regport``
-     - covered
+     - covered by the core reset and register runs (runs/signoff_rop_backend_1.rst)

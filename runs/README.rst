@@ -3,13 +3,13 @@ Runs
 
 Each row is one run of the flow at four threads, named by its level and what changed. Setup is the
 worst slack at SS, hold the worst slack at SS and at FF, both in ps and from the stage that the row
-reached: placement and global-route figures are estimates from placement or global-route wires, final
-figures come from extracted parasitics. Overflow is the count of gcell edges short of tracks, after the
-global route's repair for the partitions and before it for the top (whose stage skips the repair on an
-overflowed route). DRC counts the router's violations. Area is the standard-cell area without fillers
-and taps. The runs come from the work tree on commits 497b8a0 to a2e9433, and the records beside this
-file cover each run that decided something. The top's last row has no extracted figures: the extractor
-keeps no parasitics for a layout with shorts.
+reached. Placement and global-route figures are estimates from placement or global-route wires, and
+final figures come from extracted parasitics. Overflow is the count of gcell edges short of tracks,
+after the global route's repair for the partitions and before it for the top (whose stage skips the
+repair on an overflowed route). DRC counts the router's violations. Area is the standard-cell area
+without fillers and taps. The runs come from the work tree on commits 497b8a0 to a2e9433, and the
+records beside this file cover each run that decided something. The top's last row has no extracted
+figures, because the extractor keeps no parasitics for a layout with shorts.
 
 The partitions' macro views are typical only, so every figure that involves SRAM or register-file
 timing is an estimate. Every top figure rests on the partitions' abstracts (LEF and Liberty).
@@ -46,10 +46,13 @@ rop_backend, four router passes             final        n/a      n/a       n/a 
 rop_backend, staging straps, fixes of run 1  final        n/a      n/a       n/a             0        222,446    7,917    signoff_rop_backend_1.rst
 =========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
 
-Whole sign-off runs are recorded beside this table: signoff_mask_slice_1.rst (22 checks pass),
-signoff_fragment_writer_1.rst (18 pass) and signoff_fragment_writer_2.rst (stopped after it found the
-output-port net fault that the last two partition rows carry; the placement stage is mended and those
-layouts are to be rebuilt).
+Whole sign-off runs are recorded beside this table. The partitions' first runs are
+signoff_mask_slice_1.rst (22 checks pass), signoff_fragment_writer_1.rst (18 pass) and
+signoff_fragment_writer_2.rst, which was stopped after it found the output-port net fault. Each
+partition's row "port buffers, shift hold" and the row after it carry that fault. The placement stage
+was mended, and the rows "ports renamed" and "wide M5 over the queue" come from rebuilt layouts, whose
+whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.rst) pass. The top's first whole run is
+signoff_rop_backend_1.rst (17 pass).
 
 The slice's RTL changed between its first two rows (16,902 cells at placement in the first, 18,899 in
 the second). The trial rows of the 450 um top in top_channels.rst are scratch sessions, not flow stages.

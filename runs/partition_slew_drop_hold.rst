@@ -14,7 +14,7 @@ with single sign-off checks (``--only clocks,slack,electrical`` and ``--only pow
 Clock slew
 ----------
 
-The tree's own estimate ran under sign-off: at an aim of 70 ps it reported 63.6 ps at SS, and sign-off
+The tree's own estimate ran under sign-off. At an aim of 70 ps it reported 63.6 ps at SS, and sign-off
 read 64.7 ps at TT on the routed slice. The aim is now 50 ps. That alone was not enough::
 
     fail slew/func/TT: 73.832 ps (at most 60), u_queue.issue_pointer[3]$_SDFFE_PP0P_/CLK; 117 of 5927
@@ -38,7 +38,7 @@ The writer's first drop figure, on the committed layout, was far over its share:
     fail drop/VSS: 1.0174 % (at most 0.5), 7.12 mV at u_output_queue.g_macro[4].u_data.u_ram (71.032, 70.08)
 
 The six register files draw their current through 8 um M4 bars, which only one M5 strap of each net
-crossed; and the row ends next to the macros, fed from one side only, dropped 3.9 mV along the rails.
+crossed. The row ends next to the macros, fed from one side only, dropped 3.9 mV along the rails.
 The writer now has M5 straps of its own over the register files every 2.16 um (four of each net per
 macro, 92 vias where there were 23) and a core M5 pitch of 3.24 um.
 
@@ -60,12 +60,12 @@ the first level of the scan enable tree::
     fail slew/func/SS: 5 pins over; worst rebuffer15459/A 0.372 ns (at most 0.32)
 
 An input that reaches more than 32 cells (scan enable, reset) now gets a BUFx12f at its pin. The global
-route's repair_design also keeps 10% of each slew limit in hand; that alone did not move this net.
+route's repair_design also keeps 10% of each slew limit in hand, which alone did not move this net.
 
 Results
 -------
 
-Flow figures are the final stage's, from extracted parasitics; sign-off figures come from the single
+Flow figures are the final stage's, from extracted parasitics. Sign-off figures come from the single
 checks named above, each with its own output folder.
 
 =============================== ================== ================== ================== ==================
@@ -82,7 +82,7 @@ router violations               0                  0                  0         
 =============================== ================== ================== ================== ==================
 
 On the final slice, ``--only clocks,slack,electrical`` passes every item but the rows of signoff/pending
-that no longer fail (port_buffers, hold/shift, clock slew); so does the writer's slack and electrical.
+that no longer fail (port_buffers, hold/shift, clock slew), and so do the writer's slack and electrical.
 The slice's drop is the worst at the tag memory now (2.33 mV), no longer at a clock buffer.
 
 The writer's drop halved but still misses its share::
@@ -91,7 +91,7 @@ The writer's drop halved but still misses its share::
     fail drop/VSS: 0.55257 % (at most 0.5), 3.87 mV at u_output_queue.g_macro[1].u_data.u_ram (58.666, 70.08)
 
 The register files are still the worst points, and on VSS a clock buffer comes close (3.75 mV at
-clkbuf_0__12781_). The writer's item stays open; the next step is a finer M6 pitch over the writer's
+clkbuf_0__12781_). The writer's item stays open. The next step is a finer M6 pitch over the writer's
 macro columns, or M6 straps in its macro grid.
 
 Not checked
@@ -99,7 +99,7 @@ Not checked
 
 * The slice's ``--only power,ir`` ran on the layout before the last two changes (the strong port buffer
   on tree inputs, and the wider slew margin at global route). The grid was the same.
-* The writer's clocks check was stopped before its verdict to free its threads; the 49.6 ps above is
+* The writer's clocks check was stopped before its verdict to free its threads. The 49.6 ps above is
   the largest register clock slew in that check's own TT timing run. Its port-register skew was not
   judged.
 * No other sign-off check (DRC, LVS, equivalence, gate-level simulation and the rest) was rerun on

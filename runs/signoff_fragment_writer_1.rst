@@ -27,12 +27,12 @@ Causes and fixes:
   power and drop checks all need.
 * The constant outputs and the unread res_slot field are so by function, and are now listed under
   ``[[allow]]`` with their reasons (commit 8eeb850).
-* Port buffers and shift-mode hold are flow faults: the partition flow buffers no port, and it repairs
+* Port buffers and shift-mode hold are flow faults. The partition flow buffers no port, and it repairs
   hold only with the functional constraints, so scan_in reaches its first scan flops with no delay.
   Both stay open until the flow buffers the ports and repairs hold in shift as well.
 * ``record`` needs a run with ``--record`` once the other checks pass.
 
-What passed is worth noting: DRC on 36 of 150 windows (the kit has no sign-off deck beyond the flow's;
+Several checks passed: DRC on 36 of 150 windows (the kit has no sign-off deck beyond the flow's, and
 19,398 markers in 11 rules that stock blocks break too are not judged), LVS by trace, routing with no
 violation, equivalence of the final netlist to the synthesized one and to the RTL (with scan_en held
 at 0), crossings, and setup in both modes at SS, TT and FF.

@@ -14,14 +14,14 @@ Verdicts so far::
     FAIL  equiv, rtl   459 of 459 outputs differ; the loop through color_rd_valid, rop_valid ...
     PASS under stale pending rows: electrical port_buffers, slack hold/shift, bench
 
-Cause: the flow gives every output port a buffer by moving the port to a new net, and the net that
-the internal driver keeps still bore the port's name. The DEF then holds an inner net called
+The flow gives every output port a buffer by moving the port to a new net, and the net that the
+internal driver keeps still bore the port's name. The DEF then holds an inner net called
 ``color_rd_slot[0]`` beside the port of that name, and a netlist written from the DEF joins the two,
 so the port buffer drives its own input. The tool's own netlist had kept them apart, so the flow's
 equivalence check passed. The same held for 258 nets of the slice.
 
-Fix: the placement stage renames the inner net (``port_core_N``). A placement of the slice with the fix
-has no inner net named like a port. The partitions still have to be rerouted with it and signed off
+The placement stage now renames the inner net (``port_core_N``). A placement of the slice with the
+fix has no inner net named like a port. The partitions still have to be rerouted with it and signed off
 again.
 
 The port buffers and the shift-mode hold now pass, as the stale pending rows show, and so did

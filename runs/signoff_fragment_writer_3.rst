@@ -2,8 +2,8 @@ Whole sign-off run: fragment_writer, third
 ==========================================
 
 ``signoff run signoff/fragment_writer.toml --record`` on the layout of commit 5136b7d (rebuilt with
-``make gds-fragment_writer views-fragment_writer`` at four threads; its DEF and GDS are byte-identical to
-those of commit c3c2e92, the first with the wider M5 straps over the output-queue register files).
+``make gds-fragment_writer views-fragment_writer`` at four threads). Its DEF and GDS are byte-identical
+to those of commit c3c2e92, the first with the wider M5 straps over the output-queue register files.
 
 Verdict
 -------
@@ -55,20 +55,20 @@ setup slack, func, SS / FF        +91.0 / +206.8 ps
 hold slack, func, SS / FF         +26.5 / +6.2 ps
 setup slack, shift, SS            +3,701 ps (10 ns period)
 hold slack, shift, SS / FF        +22.6 / +6.2 ps
-router violations, DRC markers    0, 0 (24,348 markers of 11 rules that stock blocks break are not judged;
-                                  the deck ran on 36 of 150 windows)
-LVS                               7 of 7 items (metal and vias traced to the cells' pins; no device
+router violations, DRC markers    0, 0 (24,348 markers of 11 rules that stock blocks break are not judged,
+                                  and the deck ran on 36 of 150 windows)
+LVS                               7 of 7 items (metal and vias traced to the cells' pins, with no device
                                   extraction on this kit)
 static drop                       0.384% (2.69 mV) against the writer's 0.5% share
 power at the workload             51.1 mW, 40.1 of it in the six register files
 clock skew, port skew, slew       30.1 ps, 14.5 ps, 44.7 ps
-coverage, mutants                 98.1% lines, 98.6% branches; 96.7% of mutants, 100% in control
+coverage, mutants                 98.1% lines, 98.6% branches, 96.7% of mutants, 100% in control
 ================================= ===================================
 
 The one surviving mutant inverts the clock of one output-queue entry's clock gate
 (``u_output_queue.g_info[33]``), so that the entry loads half a cycle early. Its only reader is the
 port register, which loads an entry only from a queue that is not empty, and 64 retire credits keep
 the queue under 64 writes, so no cycle both writes and loads one entry and no read can see the early
-load. A probe for such a cycle never fired in any bench run; only timing analysis sees the change.
+load. A probe for such a cycle never fired in any bench run. Only timing analysis sees the change.
 
 The run wrote the writer's 35 main figures to runs/signoff.csv.

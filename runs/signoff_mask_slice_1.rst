@@ -22,15 +22,15 @@ Verdicts::
 
 Causes and fixes:
 
-* gatesim: the slice's netlists run inside the top's RTL from a random start, and three assertions
+* **gatesim.** The slice's netlists run inside the top's RTL from a random start, and three assertions
   of the rest of the design fired on the random state of the first edge, before the power-on reset
   had passed its synchronizers. The bench now holds assertions off until the reset has acted (commit
-  9b8555e); the bench then passes from three random starts and from all ones on the RTL.
-* electrical and slack: the same two flow faults as in the writer's first run. The partition flow
+  9b8555e). The bench then passes from three random starts and from all ones on the RTL.
+* **electrical and slack.** The same two flow faults as in the writer's first run. The partition flow
   buffers no port, and it repairs hold only with the functional constraints.
-* clocks: the tree is built to 70 ps of slew at SS, which leaves some leaves above sign-off's 60 ps
+* **clocks.** The tree is built to 70 ps of slew at SS, which leaves some leaves above sign-off's 60 ps
   at TT. The tree needs a tighter slew target.
-* ir: the partition's grid, fed from its M6 pins, drops 0.52% on VSS against its 0.5% share, at a
+* **ir.** The partition's grid, fed from its M6 pins, drops 0.52% on VSS against its 0.5% share, at a
   clock buffer in the middle of the slice. The M5 and M6 straps need a slightly finer pitch.
 
 Setup passed in both modes at SS, TT and FF, and so did DRC (on 36 windows), LVS by trace,

@@ -55,14 +55,14 @@ setup slack, func, SS / FF        +37.8 / +176.4 ps
 hold slack, func, SS / FF         +37.3 / +12.6 ps
 setup slack, shift, SS            +3,602 ps (10 ns period)
 hold slack, shift, SS / FF        +37.3 / +12.6 ps
-router violations, DRC markers    0, 0 (18,967 markers of rules that stock blocks break are not judged;
-                                  the deck ran on 36 of 160 windows)
-LVS                               7 of 7 items (metal and vias traced to the cells' pins; no device
+router violations, DRC markers    0, 0 (18,967 markers of rules that stock blocks break are not judged,
+                                  and the deck ran on 36 of 160 windows)
+LVS                               7 of 7 items (metal and vias traced to the cells' pins, with no device
                                   extraction on this kit)
 static drop                       0.348% (2.44 mV) against the slice's 0.5% share
 power at the workload             32.7 mW, 27.9 of it in the five RAMs
 clock skew, port skew, slew       17.5 ps, 7.4 ps, 45.3 ps
-coverage, mutants                 99.5% lines, 99.5% branches; 100% of the first draw, 85% in control
+coverage, mutants                 99.5% lines, 99.5% branches, 100% of the first draw, 85% in control
 ================================= ===================================
 
 Three control mutants survive and have no test yet: the scoreboard's ``count != 0`` guard on a

@@ -1,9 +1,9 @@
 Whole sign-off run: rop_backend, first
 ======================================
 
-``signoff run signoff/rop_backend.toml`` on the top's layout of commit a2e9433: global route clean after
-repair, detailed route stopped after four passes with 224,551 violations in the router's own count
-(top_trunks.rst), and the GDS merged with the partitions' GDS. The partitions are those of their
+``signoff run signoff/rop_backend.toml`` on the top's layout of commit a2e9433, whose global route was
+clean after repair and whose detailed route stopped after four passes with 224,551 violations in the
+router's own count (top_trunks.rst). Its GDS was merged with the partitions' GDS. The partitions are those of their
 whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.rst). The run took 53 minutes.
 
 Verdict
@@ -54,29 +54,29 @@ Figures (report.json of the run)
 setup slack, func, SS / FF        +52.7 / +268.9 ps
 hold slack, func, SS / FF         +0.4 / -3.8 ps (rop_ready into the writer)
 setup slack, shift, SS            -4,533 ps (scan_in[40] of the reg_clk chain)
-router violations                 64,808 (sign-off's count; 40 of its 44 rule items fail)
+router violations                 64,808 (sign-off's count, with 40 of its 44 rule items failing)
 DRC markers                       337,709 judged (the deck ran on 310 of 1,550 windows)
 static drop, fed at the bumps     6.45% (45.2 mV) at the staging register files, against 2.0%
 power at the workload             230.1 mW, 208.7 of it in the partitions and register files
 clock skew, port skew, slew       37.8 ps, 22.8 ps, 45.2 ps
-coverage, mutants                 99.5% lines, 99.3% branches; 93.3% of mutants, 100% in control
+coverage, mutants                 99.5% lines, 99.3% branches, 93.3% of mutants, 100% in control
 ================================= ===================================
 
 What failed, and why
 --------------------
 
 * **routing, drc, lvs.** The layout carries the router's violations. The GDS merge also set the three
-  mirrored slices off their places: the DEF reader took the partitions' LEF paths from the DEF's folder,
+  mirrored slices off their places. The DEF reader took the partitions' LEF paths from the DEF's folder,
   found none, and placed empty dummies without their size. LVS found six cells that differ, and most of
   the front-end DRC markers (ACTIVE, GATE, GCUT) lie where a misplaced slice overlaps the top's cells
   near (226, 209) um. The GDS stage now passes absolute LEF paths (commit af57135).
 * **ir.** The staging register files were fed only by the core straps that cross their M4 bars. They
   now get M5 straps of their own, as in the writer (commit a76bdb9).
 * **slack.** In shift, the reg_clk chain's scan ports were timed against clk, so the register-port bound
-  of 1 ns applied to them; they now count from reg_clk. The rop_ready input, kept from repair with the
-  render-output nets, missed hold by 3.8 ps at FF; only the outputs are kept now (commit 20d634d).
+  of 1 ns applied to them. They now count from reg_clk. The rop_ready input, kept from repair with the
+  render-output nets, missed hold by 3.8 ps at FF. Only the outputs are kept now (commit 20d634d).
 * **electrical.** 446 render-output ports meet the writer's pins 2 um from the edge, with no buffer of
-  the top's own between: the strip there has no rows and no supply. 37 pins reach 322.4 ps of slew
+  the top's own between, because the strip there has no rows and no supply. 37 pins reach 322.4 ps of slew
   against 320 ps, on the scan-enable tree and a repair buffer. Both are open.
 * **structure, crossings, constrained, exceptions.** The register port's two ignored address bits, the
   writer's four tied-low outputs (as crossings and as unconstrained endpoints) and one register-port

@@ -22,16 +22,16 @@ item                           first whole run                this run
 ============================== ============================== ==============================
 structure, crossings           unread reg_addr[1:0], four     pass
                                constant writer outputs
-LVS, cells in the GDS          three mirrored slices off      pass; 77 shorts of the route
-                               their places                   remain
+LVS, cells in the GDS          three mirrored slices off      pass, with 77 shorts of the
+                               their places                   route left
 setup in shift, SS             -4,533 ps                      met
 hold in func, FF               -3.8 ps (rop_ready)            -1.0 ps (one scan input)
 hold in shift, FF              -3.8 ps                        -14.4 ps (four scan inputs)
 drop, VDD / VSS                6.30% / 6.45%                  4.76% / 5.94%
 slew over 320 ps               37 pins, 322.4 ps              40 pins, 324.4 ps
 render-output port buffers     446 missing                    446 missing
-constrained, exceptions        constant outputs unconstrained false path matched no path;
-                               one exception without reason   passed with case analysis
+constrained, exceptions        constant outputs unconstrained false path matched no path,
+                               one exception without reason   then passed with case analysis
 ============================== ============================== ==============================
 
 The staging register files' own M5 straps took the drop down by a quarter on VDD and a twelfth on VSS,
@@ -39,7 +39,7 @@ so most of it lies in the top's M7 and M8 grid over the north-east corner, which
 further. The hold misses are on scan inputs of the unfinished route and would be repaired by an ECO once
 the route is clean.
 
-The same run failed exceptions and constrained: a false path to the writer's four constant outputs
+The same run failed exceptions and constrained. A false path to the writer's four constant outputs
 matched no path, and they stayed unconstrained. Held at their value by case analysis instead, a third
 run (``--only constrained,exceptions,sdc`` on the same layout) passed all three checks. The layout
 was built with the false path, which no repair touches.

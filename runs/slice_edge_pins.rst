@@ -13,7 +13,7 @@ global route without overflow) ended with 45 violations after seven rounds, and 
         srcs: net:l2_tx_data[16] net:VSS
         bbox = (33.0720, 95.0400) - (33.0720, 95.0400) on Layer M5
 
-14 end-of-line keep-outs, 8 spacing faults and 23 shorts, all between a signal pin and VDD or VSS.
+There were 14 end-of-line keep-outs, 8 spacing faults and 23 shorts, all between a signal pin and VDD or VSS.
 
 The power grid ran its M5 and M6 straps with ``-extend_to_boundary``, so each M5 strap reached the
 die edge, where the pins are placed. The pins are placed at the floorplan, before the grid exists,

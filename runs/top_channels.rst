@@ -15,7 +15,7 @@ at placement (+69.5 ps at SS, 29,273 cells), but a trial global route overflowed
     [INFO GRT-9038] Overflow: 33500 tracks on 32523 gcell edges, 32523 edges short of tracks.
     [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 328% near (282.7, 161.9) um.
 
-The overflow was all horizontal, and 8,283 of the reported gcells had a horizontal capacity of 0: they
+The overflow was all horizontal, and 8,283 of the reported gcells had a horizontal capacity of 0. They
 lie over the slices, whose abstracts block M1 to M6, so a net routed there has found no room in the
 trunks. The placer had put 19,000 of the top's 29,000 cells into the trunks and the column channel
 (the dispatch queues spread along the slices that they feed), and only 2,700 into the 29 um west strip.
@@ -41,8 +41,8 @@ gives a west strip of 66 um beside the grown slice (155.5 um).
 500 um die
 ----------
 
-Each row below is a flow run through global route; the overflow is that of the first route, before any
-repair, and setup and hold are the global-route estimates at that point.
+Each row below is a flow run through global route. The overflow is that of the first route, before
+any repair, and setup and hold are the global-route estimates at that point.
 
 =================================================== ========= ========= =============== ===============
 change (each on top of the row before, unless       setup ps  TNS ps    hold SS / FF ps edges short of
@@ -91,7 +91,7 @@ same run freed the color station from the north-east region, which had crowded t
 writer's staging read port (263 pins) on its north edge, facing the staging macros, in place of its west
 edge. The overflow halved.
 
-Two further moves were taken back: result ports on the writer's north and south edges crowded the two
+Two further moves were taken back. Result ports on the writer's north and south edges crowded the two
 corners, and the color station held in the spine drew the color path up the column channel. Both nearly
 doubled the overflow.
 
@@ -102,7 +102,7 @@ Ports that meet only a partition's pin are now left to the partition's own port 
 
 The last row is the flow as it stands. It carries both sign-off fixes of the partitions (port buffers and
 a hold repair in the shift mode), and its overflow is four times that of the best run. The congestion map
-puts the worst of it over the writer's south-west corner, on the render-output wires: hold repair behind
+puts the worst of it over the writer's south-west corner, on the render-output wires. Hold repair behind
 the clock tree padded the writer's ``rop_`` outputs on their way to the east pins (4,799 hold endpoints and
 9,133 buffers in all), and with no rows beside the writer those buffers stand west of it, so each wire
 runs round the writer and back. The shift-mode pass added 1,456 more buffers for 19 endpoints, chains from
@@ -126,7 +126,7 @@ trunk carries the results and L2 ports of both north slices (2 x 186 + 2 x 132 w
 This is beyond what placement can do in 12 um channels. It needs a decision on the plan or the interface,
 for example fewer wires across the cut (the plan's own fallback takes 26 wires off each result port, 104
 in all) or top routing over the slices on a layer that the partitions leave free, which the slice cannot
-give at its present size: in a trial that kept the slice's signals on M2 to M5 its own global route
+give at its present size. In a trial that kept the slice's signals on M2 to M5, its own global route
 overflowed on 26% of its area.
 
 Also open at the top:
@@ -135,6 +135,6 @@ Also open at the top:
   of 369 ps and 507 ps of slew on the leaf of the staging register files' gated clock (CTS-0915). The
   L2 receive buffer's gated registers reached 444 ps of slew in an earlier run. Not analysed further.
 * Repair buffers on the 213 um bus wires between the stations cannot sit over the slices and land in the
-  trunks; the bus should be driven by a strong cell at each station and left unbuffered on M7.
+  trunks. The bus should be driven by a strong cell at each station and left unbuffered on M7.
 
 Not run for the top: detailed route, fill, the final database, GDS and flat timing.

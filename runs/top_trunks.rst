@@ -21,21 +21,21 @@ Three trials
 * **Slice trunk pins spread.** The slice's 384 trunk pins stood two M5 tracks apart, 104 of them within
   10 um, so the first guess was pin access. Spread evenly over the slice's edge (0.404 um apart, a
   scratch top run from global route on those views), the top's first detailed-route pass still had
-  143,249 violations. By height, 8,097 of the 17,907 reported then lay between 215 and 220 um and 3,391
-  between 5 and 10 um: the middles of the edge trunks, where the read-return bus stations stand in six
-  rows. Pin density was not the cause. The slice itself lost 60 ps with the spread pins (+38.9 to
-  -21.4 ps after routing: the port registers followed their pins), and a spread that moves each pin
-  the least to stand four tracks apart left 15 router violations on the slice after some 40 passes.
-  The slice keeps its old pins.
+  143,249 violations. By height, 8,097 of the 17,907 reported then lay between 215 and 220 um and
+  3,391 between 5 and 10 um, which are the middles of the edge trunks, where the read-return bus
+  stations stand in six rows. Pin density was not the cause. The slice itself lost 60 ps with the
+  spread pins (+38.9 to -21.4 ps after routing, because the port registers followed their pins), and a
+  spread that moves each pin the least to stand four tracks apart left 15 router violations on the
+  slice after some 40 passes. The slice keeps its old pins.
 * **Results on the spine side of the slice.** The slices' result pins (186 a slice) face the edge
-  trunks, while the writer's west pins stand at the spine's height. Moved to the spine side, they
-  made the slice miss its output budget (-135 ps at its global route, -109 ps with the pins placed
-  again after the first placement): the result registers follow the merge logic in the middle of the
-  slice. The recount of the plan also puts the spine at about 1,030 wires then, over its room.
-  Not kept.
-* **Bus stations over twelve rows instead of six.** A scratch run through global route: setup fell from
-  +21.5 to -34.9 ps, and the route's warning stayed (up to 169% of what detailed routing can fill near
-  (221, 202) um). Stopped before its detailed route; not kept.
+  trunks, while the writer's west pins stand at the spine's height. Moved to the spine side, they made
+  the slice miss its output budget (-135 ps at its global route, -109 ps with the pins placed again
+  after the first placement). The result registers follow the merge logic in the middle of the slice.
+  The recount of the plan also puts the spine at about 1,030 wires then, over its room. The move was
+  not kept.
+* **Bus stations over twelve rows instead of six.** In a scratch run through global route, setup fell
+  from +21.5 to -34.9 ps, and the route's warning stayed (up to 169% of what detailed routing can fill
+  near (221, 202) um). The run was stopped before its detailed route, and the change was not kept.
 
 What fills the trunks
 ---------------------
@@ -52,7 +52,7 @@ spine          1,600        17            0            1,101
 east channel   2,388        92            3            2,159
 ============== ============ ============= ============ ==============
 
-The south trunk's hold buffers pad the read-return inputs: the south station's registers are clocked
+The south trunk's hold buffers pad the read-return inputs. The south station's registers are clocked
 40 ps after the clock's mean arrival, which the input budgets count from, so each bit takes four or
 more buffers of 16 ps at FF. The repair's slew buffers stand along every long trunk net. The fractional
 hold cells (HB1xp67 to HB4xp67), which would take a bit's padding in one cell, are barred with the

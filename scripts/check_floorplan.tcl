@@ -1,4 +1,4 @@
-# Holds a level's floorplan, placement and flow settings to the floorplan and scan targets of the plan
+# Floorplan and scan targets of a level's floorplan, placement and flow settings
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -40,7 +40,7 @@ proc layer_index {name} {
   lsearch $layer_order $name
 }
 
-# Side of each pin by the level's plan, from its name
+# Planned side of each pin, from its name
 proc planned_side {name} {
   global level
   switch $level {

@@ -121,7 +121,7 @@ figure setup_tns [total_negative_slack -max]
 figure hold_wns [worst_slack -min]
 figure hold_tns [total_negative_slack -min]
 
-# Each partition instance: paths across its boundary and, when flat, the paths that end inside it
+# Paths across each partition boundary, and when flat the paths that end inside it
 set data_pins {}
 if {$analysis eq "flat"} {
   foreach pin [all_registers -data_pins] {

@@ -40,7 +40,7 @@ foreach mode {func shift} {
       }
       puts [format "%-6s %-6s %-10s %10s %12s %10s %12s" $mode $corner $analysis {*}$row]
 
-      # Flat timing must meet the targets; the view-based run is only compared
+      # Only flat timing is judged against the targets
       if {$analysis ne "flat"} continue
       foreach key {setup_wns hold_wns} {
         set slack [value $table $key]

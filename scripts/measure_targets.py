@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Measures the plan's targets that sign-off does not, from the layouts and reports under build/."""
+"""Targets that sign-off does not measure, from the layouts and reports under build/."""
 
 import argparse
 import glob
@@ -31,7 +31,7 @@ lines = []
 
 
 def target(name, value, limit, passed):
-    """One line per target; a missing figure fails."""
+    """One line per target. A missing figure fails."""
     if value is None:
         lines.append(f"TARGET {name} none {limit} FAIL")
     else:

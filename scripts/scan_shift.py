@@ -10,7 +10,7 @@ import sys
 
 PARTITIONS = ("mask_slice", "fragment_writer")
 
-# Top scan bits of each partition instance, by the plan's test table: (level, first bit, chains)
+# Top scan bits of each partition instance (level, first bit, chains)
 TOP_SCAN_BITS = (
     ("mask_slice", 0, 6),
     ("mask_slice", 6, 6),

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Release build: every level from a clean build folder to GDS, sign-off at each level, then the
-# project's own checks. Every step runs; the summary counts them and any failure fails the whole.
+# Release build and sign-off, run by make signoff
 
 cd "$(dirname "$0")/.." || exit 1
 make=${MAKE:-make}
@@ -12,6 +11,7 @@ passed=0
 failed=0
 missed=""
 
+# Every step runs, the summary counts them, and any failed step fails the whole
 step() {
   name=$1
   shift
@@ -29,7 +29,7 @@ step() {
   echo "=== $name: $verdict in $(( $(date +%s) - start )) s (log $out/$name.log)"
 }
 
-# Layout of every level, partitions first
+# Layout of every level from a clean build folder, partitions first
 step layout $make gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
 step extract_rop_backend $make extract-rop_backend
 

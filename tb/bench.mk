@@ -1,8 +1,4 @@
 # Testbench of rop_backend in Verilator
-#   make bench                        every run listed in design.json
-#   make bench-one RUN="+test=miss"   one run
-# Each run is judged as sign-off judges it: its last line is BENCH PASS, and no line
-# reports BENCH FAIL, an error or a failed assertion.
 
 TB_OUT := build/tb/verilator
 TB_DESIGN := design.json
@@ -16,7 +12,8 @@ TB_RTL = $(call tb_json,['files'])
 TB_FILES = $(call tb_json,['bench']['files'])
 TB_RUN_COUNT = $(shell python3 -c "import json; print(len(json.load(open('$(TB_DESIGN)'))['bench']['plusargs']))")
 
-# Judge one log: $(1) log file, $(2) the run's plusargs
+# One log ($(1)) of a run ($(2)), judged as sign-off judges it. Its last line must be BENCH PASS,
+# and no line may report BENCH FAIL, an error or a failed assertion.
 define tb_judge
 last=$$(grep -v '^- ' $(1) | tail -n 1); \
 if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|Aborted' $(1); then \
@@ -40,6 +37,7 @@ bench-build:
 	  || { tail -n 30 $(TB_OUT)/build.log; exit 1; }; \
 	echo "$$stamp" > $(TB_OUT)/stamp
 
+# Every run listed in design.json
 bench: bench-build
 	@mkdir -p $(TB_OUT)/runs
 	@test "$(TB_RUN_COUNT)" -gt 0 || { echo "no bench runs in $(TB_DESIGN)"; exit 1; }
@@ -54,6 +52,7 @@ bench: bench-build
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# One run, for example RUN="+test=miss"
 bench-one: bench-build
 	@test -n "$(RUN)" || { echo 'give the run, as RUN="+test=NAME +seed=N"'; exit 1; }
 	@mkdir -p $(TB_OUT)/runs

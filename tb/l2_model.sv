@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-// L2 partner of the mask link: it holds every tile's line, answers fill requests after a
-// delay, applies messages of one tile in arrival order and checks the link's credits and
-// message format. Its link state resets with rst_n, as the interface requires of the chip.
+// L2 partner of the mask link
 module l2_model (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,9 +1,6 @@
 `timescale 1ns / 1ps
 
-// Self-checking testbench of rop_backend.
-// Every accepted quad goes through the reference model, and the render-output and L2
-// models check what the backend sends against it. One run executes one test, chosen
-// with +test=NAME (and +seed=N), and ends with BENCH PASS or BENCH FAIL.
+// Self-checking testbench of rop_backend
 module rop_backend_tb;
 
   import rop_ref_model::*;
@@ -205,7 +202,7 @@ module rop_backend_tb;
     end
   end
 
-  // Read-return bus: random data in, compared two cycles later
+  // Read-return bus, random data compared two cycles later
   bit           bus_active = 0;
   logic [527:0] bus_history [8];
   int           bus_samples = 0;
@@ -409,7 +406,7 @@ module rop_backend_tb;
     ctrl_value = '0;
   endtask
 
-  // Tiles of each slice, learned from rop_tag: one fully covered quad 0 to each new tile
+  // Tiles of each slice, learned from rop_tag with one fully covered quad 0 to each new tile
   tile_t slice_tiles [4][$];
 
   task automatic learn_slices(input int per_slice);
@@ -451,7 +448,7 @@ module rop_backend_tb;
   endtask
 
   // Tests
-  // Workload: a resident working set of 128 tiles, tile-interleaved at one quad per clock
+  // Workload of 128 resident tiles, tile-interleaved at one quad per clock
   task automatic test_workload();
     tile_t   region [128];
     int      order [128];
@@ -474,7 +471,7 @@ module rop_backend_tb;
       for (int x = 0; x < 16; x++)
         region[16*y + x] = {base_y + 12'(y), base_x + 12'(x)};
 
-    // rasterizer order: rows of 2 x 2 tile blocks
+    // rasterizer order, in rows of 2 x 2 tile blocks
     position = 0;
     for (int block_y = 0; block_y < 4; block_y++)
       for (int block_x = 0; block_x < 8; block_x++)
@@ -609,7 +606,7 @@ module rop_backend_tb;
       end
       drain("random phase");
 
-      // between phases: a control change and acknowledges for tags with no write
+      // a control change and acknowledges for tags with no write, between phases
       if (chance(50))
         set_ctrl(ctrl_value ^ CTRL_FORCE_EXPANDED);
       wait_acks();
@@ -676,7 +673,7 @@ module rop_backend_tb;
     check_counters("same location");
   endtask
 
-  // One slice at full depth: two writes to each of 48 tiles and one to a 49th, with no
+  // One slice at full depth, with two writes to each of 48 tiles and one to a 49th and no
   // retire. The 49th must wait, and a layout-changing quad to each of the 48 must wait for
   // its own tile's retires. Once all are retired, 48 new tiles must get in with no retire.
   localparam int SCOREBOARD_DEPTH = 48;
@@ -819,7 +816,7 @@ module rop_backend_tb;
                        (i / 4) % 4, i % 4, slots_chosen[i]));
   endtask
 
-  // Scoreboard: holds of layout-changing quads and a full scoreboard
+  // Holds of layout-changing quads, and a full scoreboard
   task automatic test_scoreboard();
     tile_t       tile;
     tile_t       pool [8];
@@ -946,7 +943,7 @@ module rop_backend_tb;
   endtask
 
   // The slice hash and the set index are free at the ports, so we find three tiles of one
-  // set from the traffic: with one miss per slice in a round, a write-back names its
+  // set from the traffic. With one miss per slice in a round, a write-back names its
   // evictor. The directed cases then expect the least recently used way to be the victim,
   // and each checks that its case was reached.
   task automatic find_conflict_set();
@@ -1057,7 +1054,7 @@ module rop_backend_tb;
     if (covered == 0)
       fail("a hit in the same set right behind a miss was not reached in three tries");
 
-    // the victim right behind the miss, twice; L2 must get its write-back first
+    // the victim right behind the miss, twice, with its write-back first at L2
     covered = 0;
     for (int round = 0; round < 3; round++) begin
       int write_back;
@@ -1260,7 +1257,7 @@ module rop_backend_tb;
     check_counters("back-pressure");
   endtask
 
-  // Register port: every register and the control bits
+  // Every register and the control bits
   task automatic test_regport();
     logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
     logic [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0000_0000};
@@ -1457,7 +1454,7 @@ module rop_backend_tb;
     void'(compare_l2("flush behind traffic"));
 
     // A flush in the middle of traffic to the same eight tiles. Nothing misses, so no line
-    // is evicted, and the one flush must write back each tile once: a line dirtied again
+    // is evicted, and the one flush must write back each tile once. A line dirtied again
     // behind the flush stays dirty until the next.
     for (int i = 0; i < 400; i++)
       send(hot[i % 8], 2'(random_below(4)), random_coverage(0, 20));
@@ -1817,7 +1814,7 @@ module rop_backend_tb;
       "workload":       test_workload();
       "random":         test_random();
       "same_location":  test_same_location();
-      // The bench may hold twelve runs, so two cases ride on runs of their own kind.
+      // The bench may hold twelve runs, so two cases run inside runs of their own kind.
       "scoreboard":     begin
                           test_scoreboard();
                           test_stray_acks();

@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// Render output: takes the writes, checks each against the reference model and the
-// scoreboard rule, and retires them after a delay. Its retire tracking resets with rst_n.
+// Render-output model
 module rop_model (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,10 +1,6 @@
 `timescale 1ns / 1ps
 
-// Reference model of rop_backend and the state that the testbench models share.
-// The model is the sequential machine of the interface: every accepted quad is merged
-// into the tile's mask word at once, in acceptance order, and the render-output write
-// that the backend must send for it is queued. Cached lines, slices and timing are not
-// modelled here, because the interface leaves them free.
+// Reference model of rop_backend, and the state that the testbench models share
 package rop_ref_model;
 
   typedef logic [23:0]  tile_t;

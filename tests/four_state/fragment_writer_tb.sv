@@ -1,4 +1,4 @@
-// Fragment writer netlist from an unknown state: after a synchronous reset no control output may be unknown
+// Fragment writer netlist through a synchronous reset from an unknown state
 `timescale 1ns/1ps
 
 module fragment_writer_four_state_tb;
@@ -64,7 +64,7 @@ module fragment_writer_four_state_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     #0.1 rst_n = 1'b1;
 
-    // Every control output, once a cycle after the release
+    // No control output may be unknown, checked once a cycle after the release
     for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       check_known("res_credit[0]", res_credit[0]);

@@ -1,4 +1,4 @@
-// Mask slice netlist from an unknown state: after a synchronous reset no control output may be unknown
+// Mask slice netlist through a synchronous reset from an unknown state
 `timescale 1ns/1ps
 
 module mask_slice_four_state_tb;
@@ -74,7 +74,7 @@ module mask_slice_four_state_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     #0.1 rst_n = 1'b1;
 
-    // Every control output, once a cycle after the release
+    // No control output may be unknown, checked once a cycle after the release
     for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       check_known("disp_credit", disp_credit);

@@ -1,4 +1,4 @@
-// Top-level netlist from an unknown state: after both resets no control output may be unknown
+// Top-level netlist through both resets from an unknown state
 `timescale 1ns/1ps
 
 module rop_backend_four_state_tb;
@@ -77,7 +77,7 @@ module rop_backend_four_state_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
 
-    // Every control output, once a clk cycle after the release
+    // No control output may be unknown, checked once a clk cycle after the release
     for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       check_known("quad_ready", quad_ready);
