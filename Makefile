@@ -1,4 +1,4 @@
-# Bidarka-ROP build: synthesis, layout, checks
+# Bidarka-ROP build
 
 include tools/flow.mk
 -include tb/bench.mk
@@ -25,6 +25,10 @@ GDS_ALLOW_EMPTY := fake(ram|regfile).*
 BLACKBOXES_rop_backend := $(PARTITIONS)
 VIEW_LEVELS_rop_backend := $(PARTITIONS)
 
+# Levels whose routed layout gets a scripted ECO stage before the final one
+ECO_LEVELS := rop_backend
+routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route)
+
 # The top's description is design.json, each partition's designs/NAME.json
 design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
@@ -44,7 +48,7 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 pictures: $(addprefix picture-,$(LEVELS))
 RUNS_PICTURE_WIDTH := 3000
 
-# Landing checks, each step counted; the last line gives the passed and failed steps
+# Landing checks, ending with a count of the passed and failed steps
 ci:
 	@THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/ci.sh
 
@@ -52,7 +56,7 @@ ci:
 ci-place: check-place-mask_slice
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) final-$(1) extract-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) extract-$(1) gds-$(1)
 .PHONY: check-place-$(1) check-floorplan-$(1) equiv-$(1)
 
 synth-$(1):
@@ -86,7 +90,8 @@ place-$(1): scan-$(1)
 	  flow/picture.tcl flow/platform.tcl $(BUILD)/$(1)/db/5_place.def $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef) -- \
 	  env LEVEL=$(1) PARTITIONS="$(VIEW_LEVELS_$(1))" PICTURE_STAGE=5_place $(DRAW) flow/picture.tcl
 
-# Small placement picture for runs/, drawn large, then shrunk to 16 grey levels to keep it a few hundred kB
+# Small placement picture for runs/. It is drawn large and then cut to 16 grey levels, to keep the file
+# to a few hundred kB.
 picture-$(1): place-$(1)
 	@mkdir -p runs/$(1)
 	env LEVEL=$(1) PARTITIONS="$(VIEW_LEVELS_$(1))" PICTURE_STAGE=5_place PICTURE_WIDTH=$(RUNS_PICTURE_WIDTH) \
@@ -118,12 +123,25 @@ route-$(1): cts-$(1)
 	  $(BUILD)/$(1)/db/7_1_groute.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/detailed_route.tcl
 
-final-$(1): route-$(1)
+# ECO on the routed layout, where a level has one: the functional mode first, then hold in shift
+eco-$(1): route-$(1)
+ifneq ($(filter $(1),$(ECO_LEVELS)),)
+	@$(STAGE) $(BUILD)/$(1)/stamps/eco_func $(BUILD)/$(1)/logs/7_3_eco_func.log "$(BUILD)/$(1)/db/7_3_eco_func.odb" \
+	  flow/eco.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/7_route.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) ECO_FROM=7_route ECO_TO=7_3_eco_func ECO_SDC=$(call func_sdc,$(1)) $(PNR) flow/eco.tcl
+	@$(STAGE) $(BUILD)/$(1)/stamps/eco_shift $(BUILD)/$(1)/logs/7_4_eco_shift.log "$(BUILD)/$(1)/db/7_4_eco.odb" \
+	  flow/eco.tcl $(call flow_shared,$(1)) $(call shift_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/7_3_eco_func.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) ECO_FROM=7_3_eco_func ECO_TO=7_4_eco ECO_SDC=$(call shift_sdc,$(1)) $(PNR) flow/eco.tcl
+endif
+
+final-$(1): eco-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
 	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
 	  flow/final.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
-	  $(BUILD)/$(1)/db/7_route.odb $(call view_files,$(1)) -- \
-	  $(call layout_env,$(1)) $(PNR) flow/final.tcl
+	  $(BUILD)/$(1)/db/$(call routed_stage,$(1)).odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_STAGE=7_4_eco) $(PNR) flow/final.tcl
 
 # Extraction and timing of the final layout, which a layout with shorts does not pass
 extract-$(1): final-$(1)
@@ -132,9 +150,10 @@ extract-$(1): final-$(1)
 	  $(BUILD)/$(1)/db/8_final.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/extract.tcl
 
-# GDS: the final DEF with every placed cell filled from its own GDS; the kit's memories have none.
-# The DEF reader takes relative LEF paths from the DEF's folder: given relative ones, it missed the
-# partitions' LEFs, placed them as empty dummies, and set the mirrored slices off their places.
+# GDS from the final DEF, with every placed cell filled from its own GDS. The kit's memories have none.
+# The partitions' LEFs are given by absolute path, because the DEF reader looks for relative paths in
+# the DEF's folder. With relative paths it missed them, placed empty dummies and set the mirrored
+# slices off their places.
 gds-$(1): final-$(1) $(addprefix gds-,$(VIEW_LEVELS_$(1)))
 	@$(STAGE) $(BUILD)/$(1)/stamps/gds $(BUILD)/$(1)/logs/9_gds.log "$(BUILD)/$(1)/final/$(1).gds" \
 	  flow/stream_gds.py $(BUILD)/$(1)/final/$(1).def $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/final/$(name).gds) -- \
@@ -158,7 +177,7 @@ check-floorplan-$(1): place-$(1)
 	  [ $$$$status -eq 0 ] || exit 1; \
 	done
 
-# The placed netlist by default; EQUIV_STAGE=synth or final proves the synthesized or the final one
+# The placed netlist, or with EQUIV_STAGE=synth or final the synthesized or the final one
 equiv-$(1): $(if $(filter synth,$(EQUIV_STAGE)),synth-$(1),$(if $(filter final,$(EQUIV_STAGE)),final-$(1),place-$(1)))
 	@$(STAGE) $(BUILD)/$(1)/stamps/equiv_$(EQUIV_STAGE) $(BUILD)/$(1)/logs/equiv_$(EQUIV_STAGE).log "" \
 	  $(EQUIV_RUN) $(call equiv_netlist,$(1)) $$(call design_files,$(1)) -- \
@@ -168,8 +187,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition abstracts for the top: LEF and one Liberty view per corner, each written in a session of its own.
-# They come from the final layout; VIEW_STAGE=5_place gives early views from the placement.
+# Partition abstracts for the top, a LEF and a Liberty view per corner, each corner in its own session.
+# They come from the final layout, or with VIEW_STAGE=5_place from the placement as early views.
 VIEW_STAGE ?= 8_final
 view_inputs = $(BUILD)/$(1)/db/$(VIEW_STAGE).odb $(if $(filter 8_final,$(VIEW_STAGE)),$(BUILD)/$(1)/final/$(1).spef)
 

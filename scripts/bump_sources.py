@@ -1,19 +1,18 @@
 #!/usr/bin/env python3
-"""Writes the top's bump feed points for sign-off's drop check: signoff/rop_backend.bumps.toml.
-
-Each rail has its own 50 um bump grid, VDD at 12.5 + 50i um and VSS 25 um further in both directions,
-and each bump stands over the crossing of its rail's M8 and M9 straps. A bump is given as a pad-sized
-source on the M9 strap under it: points every 2 um along the strap's centre line over a 16 um pad.
-The pad size is the project's assumption; the architecture names none.
-
-usage: bump_sources.py [OUT]   (die size and grids below follow flow/rop_backend.tcl)
-"""
+"""Bump feed points of the top for sign-off's drop check (signoff/rop_backend.bumps.toml)."""
 import sys
 
+# Die and bump grids, as in flow/rop_backend.tcl
 DIE_WIDTH = 500.0
-DIE_HEIGHT = 225.72
+DIE_HEIGHT = 250.0
 PITCH = 50.0
+
+# Each rail has its own grid, VDD at 12.5 + 50i um and VSS 25 um further in both directions.
 FIRST = {"VDD": 12.5, "VSS": 37.5}
+
+# A bump stands over the crossing of its rail's M8 and M9 straps. It is given as points every 2 um
+# along the centre line of the M9 strap under it, over a 16 um pad. The pad size is our assumption,
+# because no pad size is given for the chip.
 PAD = 16.0
 STEP = 2.0
 LAYER = "M9"

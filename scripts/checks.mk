@@ -1,9 +1,4 @@
-# The project's own checks, beside sign-off: scan shift, four-state reset, flat timing and targets
-#   make scan-shift-LEVEL    a pattern through every chain of the level's netlist
-#   make four-state-LEVEL    no control output unknown after reset
-#   make flat-timing         both levels at SS and FF, func and shift, flat and by views
-#   make flat-timing-estimate  the same on the top's global-route parasitics
-#   make targets             the plan's targets that sign-off does not measure
+# The project's own checks beside sign-off
 
 include tools/checks.mk
 
@@ -26,16 +21,17 @@ cell-models:
 define check_rules
 .PHONY: scan-shift-$(1) four-state-$(1)
 
+# A pattern through every chain of the level's netlist
 scan-shift-$(1): cell-models
 	@python3 scripts/scan_shift.py --level $(1) --build $(CHECK_BUILD) --models $(CELL_MODELS)
 
-# The bench holds the resets as the interface gives them and fails on any unknown control output
+# No control output unknown after resets applied as the ports specify
 four-state-$(1): cell-models
 	@test -n "$$(call check_netlists,$(1))" || { echo "four-state $(1): no final or placed netlist"; exit 1; }
 	@mkdir -p $(CHECK_OUT)/four_state_$(1)
 	@echo "four-state $(1): $$(call check_netlists,$(1))"
 	@log=$(CHECK_OUT)/four_state_$(1)/run.log; \
-	$(FOUR_STATE_SIM) --top $(1)_four_state_tb tests/four_state/$(1)_tb.sv $$(call check_netlists,$(1)) \
+	$(FOUR_STATE_SIM) --top $(1)_four_state_tb tests/cases/four_state/$(1)_tb.sv $$(call check_netlists,$(1)) \
 	  $(CELL_MODELS) $(MACRO_MODELS) > $$$$log 2>&1; status=$$$$?; \
 	grep -E '^(unknown|checked)' $$$$log | head -n 20; \
 	if [ $$$$status -eq 0 ] && [ "$$$$(tail -n 1 $$$$log)" = "FOUR-STATE PASS" ]; then \
@@ -47,9 +43,10 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 
-# Each mode, corner and analysis in a session of its own, so that no corner's clock latency leaks
-# into another; then flat against views. Netlists and parasitics are sign-off's, unless
-# FLAT_NETLIST_<level> and FLAT_SPEF_<level> name others.
+# Both levels at SS and FF, func and shift, flat and by views. Each mode, corner and analysis runs in
+# a session of its own, so that no corner's clock latency leaks into another, and the summary then
+# compares flat against views. Netlists and parasitics are sign-off's unless FLAT_NETLIST_<level> and
+# FLAT_SPEF_<level> name others.
 FLAT_OUT := $(CHECK_OUT)/flat_timing
 
 flat-timing:
@@ -62,8 +59,8 @@ flat-timing:
 	done; done; done
 	@tclsh scripts/flat_timing_summary.tcl $(FLAT_OUT)
 
-# The same with the top's parasitics estimated from its global routes, for a top layout that the
-# extractor refuses (shorts); the partitions keep their sign-off parasitics
+# The same on the top's parasitics estimated from its global route, for a top layout that the
+# extractor refuses because of shorts. The partitions keep their sign-off parasitics.
 FLAT_ESTIMATE_OUT := $(CHECK_OUT)/flat_timing_estimate
 
 flat-timing-estimate:
@@ -80,5 +77,43 @@ flat-timing-estimate:
 	done; done; done
 	@tclsh scripts/flat_timing_summary.tcl $(FLAT_ESTIMATE_OUT)
 
+# Targets that sign-off does not measure
 targets:
 	@python3 scripts/measure_targets.py --build $(CHECK_BUILD) --flat $(FLAT_OUT)
+
+# The plan's port budgets against the partitions' SDC files; BUDGET_PLAN can name a copy of the section
+BUDGET_PLAN := doc/plan.rst
+BUDGET_BAD := tests/cases/port_budgets_bad.rst
+
+.PHONY: check-budgets check-budgets-bad
+
+check-budgets:
+	@python3 scripts/check_port_budgets.py $(BUDGET_PLAN)
+
+# The check must refuse the plan's table with one budget changed (the slice's ret_ inputs, 550 for 600),
+# and for that row, not because it could not run
+check-budgets-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@python3 scripts/check_port_budgets.py $(BUDGET_BAD) > $(CHECK_OUT)/bad/port_budgets.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/bad/port_budgets.log; \
+	if [ $$status -eq 1 ] && grep -q '^port budgets: FAIL row 3 .*mask_slice ret_.*input 550 in the table, 600 in' $(CHECK_OUT)/bad/port_budgets.log; then \
+	  echo "check-budgets-bad: the changed budget fails, as it must"; \
+	else \
+	  echo "check-budgets-bad: expected exit 1 on row 3 (mask_slice ret_), got exit $$status"; exit 1; \
+	fi
+
+# Final cells by class and zone, against the synthesized count
+CELLS_OUT := $(CHECK_OUT)/cells
+
+define cell_rules
+.PHONY: cells-$(1)
+cells-$(1):
+	@mkdir -p $(CELLS_OUT)
+	@test -f $(CHECK_BUILD)/$(1)/db/8_final.odb || { echo "cells $(1): no final layout"; exit 1; }
+	@LEVEL=$(1) DB=$(CHECK_BUILD)/$(1)/db/8_final.odb OUT=$(CELLS_OUT)/$(1)_classes.csv \
+	  $(PNR) scripts/cell_classes.tcl > $(CELLS_OUT)/$(1).log 2>&1 \
+	  || { echo "cells $(1): the count did not run (log $(CELLS_OUT)/$(1).log)"; exit 1; }
+	@python3 scripts/cell_table.py $(1) $(CELLS_OUT)/$(1)_classes.csv $(CHECK_BUILD)/$(1)/synth/$(1).v
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call cell_rules,$(level))))

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Landing checks, run by make ci from a clean build folder; every step runs, and any failure fails the whole
+# Landing checks, run by make ci from a clean build folder
 
 cd "$(dirname "$0")/.." || exit 1
 make=${MAKE:-make}
@@ -11,6 +11,7 @@ passed=0
 failed=0
 missed=""
 
+# Every step runs, and any failed step fails the whole
 step() {
   name=$1
   shift
@@ -48,6 +49,10 @@ step floorplan_mask_slice $make check-floorplan-mask_slice
 step early_mask_slice early mask_slice place-mask_slice build/mask_slice/db/5_place.def
 step early_fragment_writer early fragment_writer synth-fragment_writer build/fragment_writer/synth/fragment_writer.v
 step early_rop_backend early rop_backend synth-rop_backend build/rop_backend/synth/rop_backend.v
+
+# The plan's port budgets against the partitions' constraints, and the check seen to fail on a changed budget
+step port_budgets $make check-budgets
+step port_budgets_bad $make check-budgets-bad
 
 if [ -n "$missed" ]; then
   echo "failed:$missed"

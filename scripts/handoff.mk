@@ -1,22 +1,45 @@
 # Release build and hand-off views
-#   make signoff    every level from a clean build to GDS, sign-off and the project's own checks
-#   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
 
 HANDOFF := build/handoff
+HANDOFF_LEVELS := mask_slice fragment_writer rop_backend
+HANDOFF_REMAKE := yes
+TOP_PARTITIONS := mask_slice fragment_writer
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff views-rop_backend
 
+# Every level from a clean build to GDS, sign-off and the project's own checks
 signoff:
 	@THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/signoff.sh
 
-handoff: gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend extract-rop_backend
-	@for level in mask_slice fragment_writer rop_backend; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	@for level in mask_slice fragment_writer; do \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib build/$$level/views/$${level}_TT.lib \
-	    build/$$level/views/$${level}_FF.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
+# The top's own abstract and timing views, written like the partitions' from its final layout and
+# parasitics, one session a corner, over the partitions' views of the same corner
+top_view_inputs = $(foreach name,$(TOP_PARTITIONS),$(BUILD)/$(name)/views/$(name).lef \
+  $(foreach corner,SS TT FF,$(BUILD)/$(name)/views/$(name)_$(corner).lib))
+
+views-rop_backend: extract-rop_backend $(addprefix views-,$(TOP_PARTITIONS))
+	@$(STAGE) $(BUILD)/rop_backend/stamps/views $(BUILD)/rop_backend/logs/views.log \
+	  "$(foreach file,rop_backend.lef rop_backend_SS.lib rop_backend_TT.lib rop_backend_FF.lib,$(BUILD)/rop_backend/views/$(file))" \
+	  flow/write_views.tcl $(call flow_shared,rop_backend) $(call func_sdc,rop_backend) \
+	  $(BUILD)/rop_backend/db/8_final.odb $(BUILD)/rop_backend/final/rop_backend.spef $(top_view_inputs) -- \
+	  sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner VIEW_STAGE=8_final $(call layout_env,rop_backend) $(PNR) flow/write_views.tcl || exit 1; done'
+
+# Files of one level, each as VIEW:COPY:SOURCE:TARGET:STAMP, with - for a file of the repository.
+# The kit has one set of extraction rules, so one extraction serves SS and FF, as it does in sign-off.
+handoff_files = \
+  gds:$(1)/$(1).gds:$(BUILD)/$(1)/final/$(1).gds:gds-$(1):$(BUILD)/$(1)/stamps/gds \
+  netlist:$(1)/$(1).v:$(BUILD)/$(1)/final/$(1).v:final-$(1):$(BUILD)/$(1)/stamps/final \
+  $(foreach corner,SS FF,spef_$(corner):$(1)/$(1)_$(corner).spef:$(BUILD)/$(1)/final/$(1).spef:extract-$(1):$(BUILD)/$(1)/stamps/extract) \
+  lef:$(1)/$(1).lef:$(BUILD)/$(1)/views/$(1).lef:views-$(1):$(BUILD)/$(1)/stamps/views \
+  $(foreach corner,SS TT FF,liberty_$(corner):$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:views-$(1):$(BUILD)/$(1)/stamps/views) \
+  $(foreach mode,func shift,sdc_$(mode):$(1)/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:-:-)
+
+handoff_stages = $(if $(filter no,$(HANDOFF_REMAKE)),,$(foreach level,$(HANDOFF_LEVELS),gds-$(level) extract-$(level) views-$(level)))
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest. HANDOFF_LEVELS can name fewer
+# levels, and HANDOFF_REMAKE=no packs the files as they stand in build/ without running their stages,
+# which the manifest then says.
+handoff: $(handoff_stages)
+	@test "$(VIEW_STAGE)" = 8_final || { echo "handoff: the views must come from the final layout, not $(VIEW_STAGE)" >&2; exit 1; }
+	@rm -rf $(HANDOFF)
+	@python3 scripts/pack_handoff.py --out $(HANDOFF) --remade $(HANDOFF_REMAKE) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
