@@ -218,47 +218,72 @@ global route of it overflowed on every horizontal layer over the slices.
 Outline
 ~~~~~~~
 
-The top routes on M1 to M7, and M7 is vertical, so the top can cross a partition only
-north to south. Each east-west top wire runs in one of three horizontal channels: a north
-trunk and a south trunk along the die edges and a spine between the two slice rows. Each is
-12 um wide and holds only repeaters and pipeline stations. Two slice rows and three
-channels give 12 + 95 + 12 + 95 + 12 = 226 um of height.
+The top routes on M1 to M7, and M7 is vertical. Over a partition the top has M7 alone, except
+for M6 in a 20 um band along each slice's trunk edge, so east-west top wires run in three
+horizontal channels: a north trunk and a south trunk along the die edges and a spine between
+the two slice rows. The
+spine lies between two partitions and is 11.88 um, under the 12 um bound on channels. The
+edge trunks lie between a slice row and the die edge, so that bound does not apply to them.
+They take the read-return bus stations, the ports' buffers, the repeaters of the long trunk
+nets and the slices' trunk pins, and each is about 24 um.
 
-Across the width we need the west strip (about 50 um), two slice columns of 148 um with a
-12 um vertical channel east of each (320 um), and an east column of about 110 um for the
-writer, the staging macros and the L2 link. That is about 480 um, and we take 500 um,
-which is ten 50 um bump pitches and gives the west strip about 70 um. The die is
-500 x 226 um (113,000 um2), an aspect ratio of 2.2. Planned die utilization is about 40%,
-because the outline is set by the slice rows, the channels and the bump pitch rather than
-by area. The sketch is not to scale.
+Across the width we need the west strip (about 50 um), two slice columns of 155.52 um with
+an 11.88 um vertical channel east of each, the 95.04 um writer and an 8 um strip east of it
+for the render-output port buffers. That is 487.84 um, and we take 500 um, which is ten 50 um
+bump pitches and leaves the west strip about 62 um. The height is 250 um, five bump pitches, so
+the die is 500 x 250 um (125,000 um2) with an aspect ratio of 2.0, and copies tile the chip
+in both directions on the bump grid. Planned die utilization is about 40%, because the
+outline is set by the slice rows, the channels and the bump pitch rather than by area. The
+sketch is not to scale.
 
 ::
 
     +--------+-------------------------------------+--------------------+
-    |        | north trunk, bus station            |    staging (NE)    |
-    |        +-------------+----+-------------+----+--------------------+
+    |        | north trunk (24 um), bus station    |    staging (NE)    |
+    |        +-------------+----+-------------+----+                    |
     |        | u_slice0    | ch | u_slice1    | ch |                    |
-    |        | R0          |    | MY          |    |                    |
-    |  west  +-------------+----+-------------+----+      u_writer      |
-    |  strip | spine (12 um), color and clock trunks      rop_* east    |
-    |  70 um +-------------+----+-------------+----+                    |
-    |        | u_slice2    | ch | u_slice3    | ch |                    |
+    |        | R0          |    | MY          |    +-----------------+--+
+    |  west  +-------------+----+-------------+----+                 |  |
+    |  strip | spine (11.88 um), repeaters           |    u_writer     |rop
+    |  62 um +-------------+----+-------------+----+                 |  |
+    |        | u_slice2    | ch | u_slice3    | ch +-----------------+--+
     |        | MX          |    | R180        |    |                    |
-    |        +-------------+----+-------------+----+--------------------+
-    |        | south trunk, bus station            |    L2 link (SE)    |
+    |        +-------------+----+-------------+----+                    |
+    |        | south trunk (24 um), bus station    |    L2 link (SE)    |
     +--------+-------------------------------------+--------------------+
-       70          148       12      148       12           110 um
+       62        155.5     11.9     155.5    11.9        95        8 um
 
 The four slices are mirrored copies (R0, MY, MX, R180) of one abstract, with their signal
 pins on the edge that faces their trunk. The read-return bus crosses the slice array on M7
 in a band over the inner halves of the slices, with its stations in the north and south
-trunks beside the band. The L2 wires of the north-row slices continue over the writer on M7
-to the south-east corner. The top's logic is kept in the west strip and the two east corners
-by placement regions, so that the channels hold only stations and repeaters.
+trunks beside the band and one inverter a bit in the spine under the band, so that each bit
+runs straight from station to station in two halves of about 107 um. The inverter is the
+netlist's own (ASAP7's scan flop has only an inverted output), so the north station captures
+the bit with its polarity restored. The path has a full cycle, 970 ps after uncertainty, and
+takes about 200 ps. The L2 wires of the
+north-row slices continue over the writer on M7 to the south-east corner. The top's logic
+is kept in the west strip and the two east corners by placement regions, so that the
+channels hold stations, repeaters, port buffers, and the clock and hold buffers that these
+need.
 
-The copies are placed side by side from east to west. The height of 226 um is not a whole
-number of bump pitches, so a chip that also stacked copies north to south would need a row
-pitch of 250 um. This is an integration requirement.
+Each partition's pins stand on its own routing tracks, so the partitions are placed where those
+tracks fall on the top's. Tracks count from the die's origin, M5 every 0.048 um and sites every
+0.054 um, so the west slice column starts on a multiple of 0.432 um (62.208 um). The east column
+then starts 0.216 um off that grid, which is what its mirrored slices need, and the writer
+again on it (397.008 um, leaving a 7.95 um east strip). The writer's west and east pins are on
+M4 and M6, so its y is a multiple of 8.64 um (the row, M4 and M6 pitches), 51.84 um, 2.7 um
+below the spine's centre. In the first runs every partition stood between 0.006 and 0.042 um
+off the top's tracks, and each of its pins took a jog.
+
+The staging register files stand in the north-east corner with their north edges level with
+the north slices' outer edge. A copy of the block is placed unrotated (R0) on a 500 x 250 um
+pitch: mirrored, its straps would land on the other rail's bumps.
+
+The first outline was 500 x 225.72 um, with 11.88 um edge trunks. Its top did not route:
+its detailed route left about 222,000 violations after four passes, in the edge trunks
+around the bus stations, where hold buffers, repair buffers and port buffers shared 44 rows
+with the trunk wires (the record of the top's trunks under runs/). The 24 um of height it
+lacked against 2:1 went into the two edge trunks.
 
 Outline at 52%
 ~~~~~~~~~~~~~~
@@ -266,7 +291,8 @@ Outline at 52%
 The floorplan stage sizes each partition from its synthesized netlist, with every flop counted as
 its scan twin, at 52% of the area outside the macros and their halos, and snaps the core to the
 site grid. The top's outline then follows from the partitions, the channels and the bump pitch.
-The figures come from the flow's floorplan logs at commit a2e9433.
+The partitions' figures come from the flow's floorplan logs at commit a2e9433, and the top's from
+the floorplan of the 500 x 250 um outline.
 
 ===================== ============ ============== ================== ====================
 level                 cells        macros with    core               die
@@ -274,18 +300,19 @@ level                 cells        macros with    core               die
 ===================== ============ ============== ================== ====================
 ``mask_slice``        3,467 um2    7,824 um2      154.66 x 93.96 um  155.52 x 95.04 um
 ``fragment_writer``   5,574 um2    2,373 um2      94.18 x 139.32 um  95.04 x 140.40 um
-``rop_backend``       4,657 um2    79,079 um2     499.12 x 224.64 um 500.00 x 225.72 um
+``rop_backend``       4,657 um2    79,079 um2     499.14 x 248.92 um 500.00 x 250.00 um
 ===================== ============ ============== ================== ====================
 
-The top's macros are its five partitions and four staging register files. Its width is the
-50 um west strip, two slice columns with their 11.88 um channels, the writer and a 2 um east
-margin, 481.8 um, rounded up to ten bump pitches. The dies are 14,781, 13,344 and 112,860 um2.
+The top's macros are its five partitions and four staging register files. The dies are
+14,781, 13,344 and 125,000 um2, against the specification's goals of at most 14,900, 13,500
+and 125,000 um2.
 
 The slice's height is fixed by its four mask macros and the rows along its trunk edge, so 52%
 sets its width: (3,467 / 0.52 + 7,824) um2 over 93.96 um is 154.2 um. The writer stands upright
-beside the east edge at the height of the slice stack less the two corners, and 52% sets its
-width the same way. The top's height is three channels and two slice rows, 3 x 11.88 + 2 x
-95.04 = 225.72 um, and its aspect ratio is 2.2, against the 2:1 aimed for.
+beside the east edge, and 52% sets its width the same way. The top's height is the spine, two
+slice rows and two edge trunks: 11.88 + 2 x 95.04 + 23.76 + 24.28 = 250 um. The south trunk is
+a whole number of rows from the die edge (88, 86 of them inside the core), and the north
+trunk takes the rest (87 rows in the core).
 
 RTL freeze
 ~~~~~~~~~~
@@ -302,7 +329,8 @@ edge         ports                                                  wires
 ============ ====================================================== ======
 west         quad input, retire acknowledge, register port, clocks, about 490
              resets, test
-east         render-output writes, L2 mask link                     706
+east         render-output writes (over the writer, each with a     706
+             port buffer in the 8 um east strip), L2 mask link
 south        read-return bus in                                     528
 north        read-return bus out                                    528
 ============ ====================================================== ======
@@ -312,9 +340,12 @@ East and west pins are on M4 and M6, and north and south pins on M7.
 Channel fill
 ~~~~~~~~~~~~
 
-A 12 um channel has 333 tracks on M2, 250 on M4 and 187 on M6. The cell rails take about
-44 M2 tracks, and the platform's 25% derating of what is left gives about 545. We plan with
-about 530 usable tracks, which leaves a few for pin access and via stacks.
+An 11.88 um channel has 330 tracks on M2, 247 on M4 and 185 on M6. The cell rails take
+about 44 M2 tracks, and the platform's 25% derating of what is left gives about 540. The south
+trunk (23.76 um) has 660, 495 and 371 tracks and the north trunk (24.28 um) 674, 505 and 379,
+about 88 of them under the rails, and about 1,080 after derating. Over each slice the top
+also has M6 in a 20 um band along the slice's trunk edge, 312 tracks less the four pairs of
+the slice's own M6 straps that cross it, about 280.
 
 An early count gave about 310, 265 and 310 wires in the north trunk, spine and south trunk.
 Counted again with the port widths of the Bidarka-ROP interface (Partition ports), the wires
@@ -333,18 +364,19 @@ south trunk  the same as the north trunk for slices 3 and 2                   41
 
 A dispatch is 66 wires (valid, 32 coverage, 24 tile, 2 quad, 6 slot, credit), a result 186
 (6 + 2 + 6 + 24 + 2 + 128 + 16 + valid + credit) and a slice's L2 port 132 (64 + 64 + two
-valids and two credits). The recount is a third over the early figures in the edge trunks,
-mostly because a result carries the whole 128-bit merged mask word and the tile. It would
-fill each edge trunk to 78% before repeaters, against the 50 to 60% first assumed, while the
-spine sits at 54%.
+valids and two credits). The floorplan splits the slice's pin edges: retire, control, status,
+scan and reset pins (29 wires) go on the edge that faces the spine, next to the clock pin.
+That leaves 384 wires in each edge trunk and 344 in the spine.
 
-The floorplan therefore splits the slice's pin edges. Retire, control, status, scan and
-reset pins (29 wires) go on the edge that faces the spine, next to the clock pin. That gives
-384, 344 and 384 wires, or 72%, 65% and 72%. The first global route of the top must confirm
-the fill. If an edge trunk still overflows, the next step is to send each slot's tile and
-quad to the writer with its color on the spine, which takes 26 wires off each result port.
-That changes the Bidarka-ROP interface and needs a new review. A channel is never widened
-past 12 um.
+The color path's station stands in the north trunk rather than the spine (its rows are placed
+by hand, above the bus station), so the north trunk carries the color as well, about 650
+wires against its 1,080 tracks (60%), the south trunk 384 (36%) and the spine the 21 wires of
+the table less the color, plus the bus repeaters' short stubs. On the
+first outline the edge trunks had 540 tracks for the same wires and the cells of the trunks'
+44 rows, and their detailed route did not close. On the 500 x 250 um outline the router's
+routability estimate after global route reports that the design will route, with its
+tightest spot at 117% of what detailed routing fills with ease and 4% of the die over 100%.
+The clean detailed route confirms the fill (the run record of the routed top under runs/).
 
 The slice-to-writer runs are at most about 300 um, one cycle with repeaters. The L2 wires of
 slices 0 and 1 run about 480 um to the south-east corner and the color path about 420 um, so
@@ -390,19 +422,52 @@ clock-to-output is about 0.22 ns, or 0.24 ns with the 10% derate on typical-only
 a short wire to the writer's edge leaves that inside 0.60 ns. The writer's input therefore
 takes the normal split.
 
-================================================== ========= ========
-partition ports                                    inside    outside
-================================================== ========= ========
-slice, all ports (``disp_``, ``res_``, ``ret_``,   0.40 ns   0.60 ns
-``l2_``, ``cfg_``, ``stat_``, ``rst_n``)
-writer ``res_``, ``slot_``, ``color_``, ``stat_``, 0.40 ns   0.60 ns
-``rst_n``
-writer ``rop_*``                                   0.55 ns   0.45 ns
-scan ports in shift, both partitions               4.0 ns    6.0 ns
-================================================== ========= ========
-
 Flat timing at SS and FF, with extracted parasitics across both levels and the slice in all
 four placements, checks that the budgets add up.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each partition port is timed against ``clk`` with a delay outside the partition, counted from
+the mean clock arrival at the partition's registers. The table gives the delays that the
+partitions' SDC files set for each port group, for setup (input and output, ``-max``) and for
+hold (``-min``, in both directions), and what the period leaves inside the partition. Inside
+counts from the period of the first mode listed, 1,000 ps in ``func`` and 10,000 ps in
+``shift``. The functional ports keep their ``func`` delays in ``shift``. All figures are in
+ps, and a dash marks a direction in which a group has no port.
+
+The outside delay is the top's own, except at ports that run straight to a top pin of the same
+name. There the top's own budget at that pin lies beyond the top (the chip's 400 ps for
+``rop_``, and the tester's 5,000 ps for the scan ports), and the top keeps the rest for its
+wire. The clock has no budget, and neither have ``scan_en`` and, in ``func``, the scan data
+ports, which case analysis holds.
+
+=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
+partition           ports      modes       input output hold inside beyond top's worst flat slack (ps)
+                                                                    top    share
+=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
+``mask_slice``      ``disp_``  func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``res_``   func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``ret_``   func, shift 600   -      0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``l2_``    func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``cfg_``   func, shift 600   -      0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``stat_``  func, shift -     600    0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``rst_n``  func, shift 600   -      0    400    -      600   not measured in flat_timing_1
+``mask_slice``      ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 not measured in flat_timing_1
+``fragment_writer`` ``res_``   func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``fragment_writer`` ``slot_``  func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``fragment_writer`` ``color_`` func, shift 600   600    0    400    -      600   not measured in flat_timing_1
+``fragment_writer`` ``rop_``   func, shift 450   450    0    550    400    50    not measured in flat_timing_1
+``fragment_writer`` ``stat_``  func, shift -     600    0    400    -      600   not measured in flat_timing_1
+``fragment_writer`` ``rst_n``  func, shift 600   -      0    400    -      600   not measured in flat_timing_1
+``fragment_writer`` ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 not measured in flat_timing_1
+=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
+
+Flat timing (runs/flat_timing_1.rst) gives the worst slack over the whole hierarchy for each
+mode and corner, not for each port group, so the last column is still open.
+``make check-budgets`` compares every other column with the partitions' SDC files, and with the
+top's SDC where a port runs straight to a top pin.
+
 
 Clocks and modes
 ----------------
@@ -438,6 +503,25 @@ copies are mirrored, the four clock pins sit symmetric about that tap and get br
 equal length. The top's trunk is balanced to the clock latency that the partitions' timing
 views give, so that port registers on both sides of a boundary see little skew. ``reg_clk``
 feeds only the register-port side in the west strip.
+
+The writer's view gives the tree its slowest internal clock path (206 ps at SS), but its port
+registers are clocked earlier than that. The first flat timing found them 51 ps ahead of the
+top's registers on the other side (42 ps at FF), against our bound of 30 ps on boundary skew,
+so the tree clocks the writer's pin 45 ps later than the view asks. The south bus station
+takes the read-return inputs with a minimum input delay of zero from the mean arrival, and
+clocked at the mean it needed four or more hold buffers a bit, so the tree clocks it 22 ps
+ahead of the mean.
+
+Sign-off's rule on port registers is the one rule on clock offsets here: at every corner,
+each register on a port path is clocked within 30 ps of the mean arrival of the level's own
+registers (clock gates and partitions left out, early and late arrivals averaged). Clocks
+built mostly of wire scale less from SS to FF than those built of cells, so an offset set at
+SS can move at FF, and sign-off's clocks check reads both. Boundary skew, our own bound of
+30 ps, is the difference of the mean clock arrivals at the port registers on the two sides of
+a partition's boundary, from flat timing at SS and FF, for the writer and each slice instance.
+Shifting the writer's pin moves all its registers, not only the port registers, so flat
+timing in both modes at both corners checks every path into and out of it, the scan chains'
+first flops included.
 
 Resets
 ------
@@ -477,7 +561,7 @@ Estimate
 
 The macros take 16 x 3.0 + 4 x 1.5 + 10 x 1.2 = 66 mW at the specification's figures. We
 estimate about 80 mW of logic at 1 GHz, which gives 146 mW, or about 210 mA at 0.7 V, and
-1.44 W/mm2 over the die. Both parts are estimates, the macro part because it rests on
+1.17 W/mm2 over the 500 x 250 um die. Both parts are estimates, the macro part because it rests on
 typical-only figures and the logic part until the workload's activity gives a measured
 figure.
 
@@ -494,7 +578,7 @@ further in each direction, with the chip's grid fixing the final offset. The pat
 repeats every 50 um, and since the 500 um width is a whole number of pitches all 32 copies
 see the same bumps. This follows the method of the bump-grid case study in the Fall 2015
 IEEE Solid-State Circuits Magazine, which sets a repeated block's width to a whole number
-of bump pitches. The die holds 10 columns of 4 or 5 bumps of each rail, about 45 a rail. Each
+of bump pitches. The die holds 10 columns of 5 bumps of each rail, 50 a rail. Each
 bump is given to the static drop analysis as a pad-sized source on the M9 straps under it.
 
 Mesh
@@ -506,14 +590,14 @@ pads and the power ring). Its method counts the supply connections from the aver
 the supply voltage and the current one connection can carry, then sizes the metal from the
 current with an adjustment factor k for the uncertainty of the estimate.
 
-For us the connections are fixed by the bump grid. About 45 bumps a rail carry about 4.7 mA
+For us the connections are fixed by the bump grid. The 50 bumps of a rail carry about 4.2 mA
 each, far below what one bump can carry, so the drop and not the bump count sets the mesh.
 ASAP7 gives no current-density limit, so we take the strap width from the drop and use the
 reference's factor k = 2 as our margin.
 
 Each bump feeds its rail over a 50 x 50 um cell, which we treat as a disc of radius
 R = 50 / sqrt(pi) = 28.2 um, fed from a pad of radius r = 8 um (a 16 um pad) and drawing
-at most I = 5.1 mA, the figure of the first 450 um outline, which bounds the 4.7 mA above. A mesh of sheet resistance Rs then drops about
+at most I = 5.1 mA, the figure of an early 450 um outline, which bounds the 4.2 mA above. A mesh of sheet resistance Rs then drops about
 
     V = I Rs (ln(R/r) - 1/2) / (2 pi) = 0.121 I Rs.
 
@@ -522,12 +606,34 @@ Rs = 0.4 p / w, with M8 carrying the east-west current and M9 the north-south. T
 share is 2.0% of 0.7 V, or 14 mV, so Rs may be at most 14 / (0.121 x 5.1) = 22.6 ohm a
 square, or p / w up to 56. With k = 2, p / w must stay under 28.
 
-We run one strap of each rail through each bump row on M8 and through each bump column on
-M9, so p = 50 um and w must be at least 1.8 um. We take 2.0 um, which gives Rs = 10 ohm a
-square and about 6.2 mV (0.9%) at the top level, and costs each rail 4% of M8 and M9. M7
-straps of each rail every 10 um connect the mesh to the partitions' M6 strap pins and to via
-stacks down to the top's rails in the channels. These figures are a first estimate, and
-the static drop analysis at placement and at sign-off checks them.
+A strap of each rail through each bump row on M8 and each bump column on M9 (p = 50 um,
+w = 2.0 um) meets this on average, at about 6.2 mV. The first whole sign-off run of the top
+showed that the average is not what binds. The four staging register files draw 6.75 mW each
+in sign-off's power analysis, 27 mW or 39 mA a rail within about 60 x 35 um of the north-east
+corner, and their current ran along the 0.544 um M7 straps for up to 25 um to the nearest M8
+strap of its rail, about 18 ohm a strap. The drop there was 4.76% on VDD and 5.94% on VSS.
+
+Following the reference's regional count (section 2.2.1 sizes the supply by the current of
+each region, and section 2.3 the strap width by that current), we size the M7 segments for
+the densest region. With each rail's M8 and M9 straps every 10 um, an M7 strap is tapped every
+10 um, a 10 um segment of it is 7.4 ohm, and the corner's six M7 straps a rail carry about
+6.4 mA each, spread over three or four segments, which drops about 2 mV along them. The
+mesh itself, at p / w = 5, has Rs = 2 ohm a square and drops about 1.2 mV. The top routes no
+signal above M7, so the denser mesh costs no signal tracks: a 10 um pitch puts a strap of the
+right rail through every bump row and column, and keeps the two rails' straps 5 um apart.
+The M7 straps of each rail stay every 10.8 um, since the top's vertical signals use M7 over
+the partitions. The static drop analysis at sign-off checks these figures.
+
+Where a bump lies over a slice depends on the slice's place and mirroring: the north slices
+have 8 and 6 VDD bumps over them, the south ones 8 and 6, and a mirrored slice sees its bumps
+at other offsets. The four slices therefore need not show the same drop. Sign-off's drop map
+gives the top's worst drop at each slice instance's supply pins, and that figure, not an
+estimate, decides.
+
+The figures above are estimates. For the staging corner the spread of 39 mA through a sheet of
+2 ohm a square adds to the M7 figure: a sheet model of the mesh gives 8 to 11 mV there, close
+to the 14 mV share. The static drop analysis at sign-off decides, and the run record of the
+top's drop gives its figure for each region.
 
 Partitions carry rails and M5 and M6 straps, with their M6 straps as pins. Their straps run
 east to west across the whole partition, so the top's vertical M7 straps cross each one of

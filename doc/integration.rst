@@ -1,0 +1,485 @@
+Bidarka-ROP integration
+=======================
+
+Bidarka-ROP (``rop_backend``) is the 8x MSAA coverage-mask backend of one render-output
+partition of a desktop GPU, in ASAP7 at 1.0 GHz. It takes one quad a clock on its west edge,
+merges the quad's coverage into the fragment masks that it keeps for recent tiles, and sends
+one 384-bit write per quad to the render output on its east edge, where it also exchanges mask
+lines with L2. A 528-bit read-return bus from L2 to the shader engine passes through it from
+the south edge to the north edge.
+
+The ports, their protocols and the control registers are defined in the Bidarka-ROP
+interface, and the design behind them in the Bidarka-ROP plan. This page adds what the chip
+needs to place the block, connect it, feed it and time it.
+
+The top's outline is 500 x 250 um. No layout or sign-off run of that outline is recorded
+under runs/ yet. A layout figure below is therefore either the latest one from the earlier
+500 x 225.72 um layout, marked as such with the run record that made it, or it reads *figure
+from the final run*. Bench figures come from simulation of the RTL and do not depend on the
+layout.
+
+Outline and placement
+---------------------
+
+===================== ==================================================================
+item                  value
+===================== ==================================================================
+outline               500 x 250 um (125,000 um2), 2:1 east to west, ten bump pitches by
+                      five
+routing layers        signals on M1 to M7 (M7 vertical), supply mesh on M8 and M9; the
+                      partitions use M1 to M6
+partitions            four ``mask_slice`` (``u_slice0`` to ``u_slice3``), one
+                      ``fragment_writer`` (``u_writer``)
+macros                30: 16 fakeram_256x128 and 4 fakeram7_128x64 in the slices, 6
+                      fakeregfile_64x64 in the writer, 4 fakeregfile_64x64 for color
+                      staging in the top
+cells                 slice 23,949 each (runs/partition_slew_drop_hold.rst), writer
+                      34,669 (README, Targets), top's own 55,235 at global route
+                      on the earlier 500 x 225.72 um layout
+                      (runs/top_regions_and_clocks.rst)
+cells of the top on   *figure from the final run*
+500 x 250 um
+===================== ==================================================================
+
+The slices stand in two rows between a south and a north edge trunk, with the spine between
+the rows. The writer stands at the east edge, with the color staging register files in the
+north-east corner above it and the L2 link in the south-east corner below it. The top's own
+front end, dispatch queues, retire router, register block and reset synchronizers sit in the
+west strip. The zones below follow from flow/rop_backend.tcl and the partitions' sizes
+(slice 155.52 x 95.04 um, writer 95.04 x 140.40 um). They are computed from the script, and
+the final layout may differ from them by a site or a row.
+
+=========================== ======================= ======================
+zone                        x (um)                  y (um)
+=========================== ======================= ======================
+west strip                  0 to 62.15              0 to 250
+south trunk                 62.15 to 385.07         0 to 23.76
+south slice row             62.15 to 385.07         23.76 to 118.80
+(``u_slice2`` MX,
+``u_slice3`` R180)
+spine                       62.15 to 396.95         118.80 to 130.68
+north slice row             62.15 to 385.07         130.68 to 225.72
+(``u_slice0`` R0,
+``u_slice1`` MY)
+north trunk                 62.15 to 385.07         225.72 to 250
+column channel              217.67 to 229.55        23.76 to 225.72
+east channel                385.07 to 396.95        54.54 to 194.94
+writer                      396.95 to 491.99        54.54 to 194.94
+east strip                  491.99 to 500           54.54 to 194.94
+staging corner              385.07 to 500           194.94 to 250
+L2 link corner              385.07 to 500           0 to 54.54
+=========================== ======================= ======================
+
+The spine and the column channels are 11.88 um wide. The edge trunks are 23.76 um (south) and
+24.28 um (north), because they hold the read-return bus stations with their port buffers
+beside the repeaters of the long trunk nets. The 8 um east strip has rows of its own, and each
+render-output port has a buffer there between the writer's pin and the die edge.
+
+Pins
+----
+
+Every signal pin is on the edge of its interface. West and east pins are on the horizontal
+layers M4 and M6, at least two tracks apart, and north and south pins on M7.
+
+======= ========================================= ====== ===================================== =====
+edge    ports                                     layer  where (um)                            pins
+======= ========================================= ====== ===================================== =====
+west    ``clk``                                   M4     y = 125.0, the height of the spine    1
+west    ``reg_clk``                               M4     y = 105.0                             1
+west    ``quad_*``, ``ret_*``, the register port, M4, M6 along the whole edge                  490
+        ``rst_n``, ``reg_rst_n``, ``scan_en``,
+        ``test_mode``, ``scan_in``, ``scan_out``
+east    ``rop_*``                                 M4, M6 y = 54.54 to 194.94, beside the       446
+                                                         writer
+east    ``l2_*``                                  M4, M6 y = 0 to 54.54, below the writer      260
+south   ``rrb_in_data[511:0]``,                   M7     x = 139.28 to 307.92                  528
+        ``rrb_in_ctl[15:0]``
+north   ``rrb_out_data[511:0]``,                  M7     the same x as each bit's ``rrb_in``   528
+        ``rrb_out_ctl[15:0]``
+======= ========================================= ====== ===================================== =====
+
+The read-return bus pins stand 0.32 um apart (five M7 tracks), data bits 0 to 511 and then
+control bits 0 to 15 from west to east, in a band centred on the column channel between the
+slice columns, so over the inner halves of the slices. Each bit enters and leaves at the same
+x and runs straight up on M7. The flow places the west and east pins within their stretches,
+so their exact places, and those of the bus pins after track snapping, are in the final
+layout (build/rop_backend/final/rop_backend.def).
+
+Clocks
+------
+
+Both clocks enter as plain ports on the west edge. The block has no clock generator or
+divider, and every register takes the rising edge.
+
+=========== ================ ================= ================= ==================================
+clock       source           func              shift             relation
+=========== ================ ================= ================= ==================================
+``clk``     chip, west pin   1.0 ns (1.0 GHz)  10 ns (100 MHz)   core, slices and writer
+``reg_clk`` chip, west pin   5.0 ns (200 MHz)  10 ns (100 MHz)   register port only, asynchronous
+                                                                 to ``clk``
+=========== ================ ================= ================= ==================================
+
+In shift the tester drives both clocks at 100 MHz. The constraints carry 30 ps of setup and
+10 ps of hold uncertainty on each clock in both modes, and the jitter of the chip's clock
+source must fit inside them. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, with 5%
+OCV on cells and nets and 10% on the macros, whose views are typical only.
+
+The clock enters at the height of the spine, and the top's tree runs east along the spine to
+the five partition clock pins and the top's own regions. The tree is balanced against the
+partitions' insertion delay, so that the port registers on both sides of each boundary see
+little skew, although the writer's boundary skew was still -51 ps in the first flat timing
+(Views and flat timing, below). Clock gates are integrated clock-gate cells whose test enable is ``scan_en``.
+
+The port budgets count from the mean clock arrival at the block's own registers, not from the
+``clk`` pin. The chip must therefore add the block's insertion delay when it balances ``clk``
+to the neighbours' registers.
+
+====================================== =====================================
+insertion delay, ``clk`` pin to the    *figure from the final run*
+mean register arrival, SS and FF
+clock skew, port skew                  37.8 ps, 22.8 ps on the earlier
+                                       500 x 225.72 um layout
+                                       (runs/signoff_rop_backend_1.rst)
+====================================== =====================================
+
+Port budgets
+------------
+
+The budget of a port is the part of the clock period that lies outside the block. For an
+input it is what the neighbour may spend from the clock edge to the pin (its clock-to-output,
+its wire and buffers, and its skew against the block's mean register arrival). For an output
+it is what the neighbour may spend from the pin up to and including the setup of its capture
+register. The budgets are the specification's limits (signoff/rop_backend.limits.toml).
+
+================================ =========== ============== ==============================
+ports                            clock       outside, max   neighbour
+================================ =========== ============== ==============================
+``quad_*``, ``ret_*``            ``clk``     0.45 ns        quad source, retire
+                                                            acknowledge of the render
+                                                            output
+``rop_*``                        ``clk``     0.40 ns        render output
+``l2_*``                         ``clk``     0.55 ns        L2 link partner
+``rrb_*``                        ``clk``     0.50 ns        L2 slice (in), shader engine
+                                                            (out)
+``reg_req``, ``reg_write``,      ``reg_clk`` 2.0 ns of the  register master
+``reg_addr``, ``reg_wdata``,                 5.0 ns period
+``reg_ack``, ``reg_rdata``
+================================ =========== ============== ==============================
+
+The minimum is 0 on every port. The block meets its own hold with no delay outside it, and
+the neighbour must meet hold at its own capture registers. Every port, the clock pins
+included, is timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load, so a neighbour that loads an output more, or
+drives an input more weakly, needs a buffer at the pin. The functional ports keep these
+budgets in the shift mode.
+
+A few ports need more than the table:
+
+* The writer's ``rop_`` ports reach the east pins through one top buffer each, in the east
+  strip. The writer's own constraints give it 0.55 ns and leave 0.45 ns outside, which is the
+  chip's 0.40 ns plus about 0.05 ns for the top's buffer and wire. ``rop_ready`` drives only
+  the output queue's pop and the port register's enable.
+* ``rop_kind[1]``, ``rop_pix[3]``, ``rop_pix[4]`` and ``rop_pix[10]`` are tied low in the
+  writer and are constant at the port.
+* ``reg_addr[1:0]`` is not read.
+* ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode`` have no
+  budget. The two resets are asynchronous. Inside the block they are bounded at 1.0 ns from
+  the pin to their first synchronizer flop, with no hold check.
+
+The latest top timing is from the earlier 500 x 225.72 um layout on its unfinished route:
++52.7 ps of setup at SS in func (runs/signoff_rop_backend_1.rst), setup met in both modes
+after its fixes, and hold misses of up to 14.4 ps on scan inputs
+(runs/signoff_rop_backend_2_partial.rst). Setup and hold at the top's ports on 500 x 250 um
+are a *figure from the final run*.
+
+Read-return bus
+---------------
+
+The bus carries 512 data bits and 16 control bits from the neighbouring L2 slice to the shader
+engine. The block passes it through unchanged and does not interpret it. It has two pipeline
+stations, ``u_bus_south`` in the south trunk and ``u_bus_north`` in the north trunk, so
+``rrb_out`` is ``rrb_in`` of exactly two ``clk`` cycles before.
+
+============================== ======== ========= =============================================
+figure                         limit    measured  source
+============================== ======== ========= =============================================
+``bus_latency`` (cycles)       4        2         bench of the whole sign-off runs,
+                                                  runs/signoff.csv
+budget outside, each side      0.50 ns            signoff/rop_backend.limits.toml
+============================== ======== ========= =============================================
+
+Each bit's two station flops stand straight over and under its pins, in six rows in the
+middle of each edge trunk, and the bit runs between them on M7 over the slices. On the way it
+passes one inverter, which stands in the spine on the bit's own M7 line, so that each half of
+the run is about 107 um. The stations
+have no reset. ``rrb_out`` is unknown for two cycles after power-up, and the bus keeps flowing
+through a reset of the block. The station flops are scan flops on the top's own chains, so
+``rrb_out`` carries scan data while the chains shift, and the shader engine must ignore the
+bus in test mode.
+
+Supply
+------
+
+Each rail has its own 50 um bump grid. Measured from the block's lower-left corner, VDD bumps
+stand at x = 12.5 + 50i um and y = 12.5 + 50j um, and VSS bumps 25 um further in both
+directions. That gives 10 columns of 5 bumps, 50 bumps a rail. Because the outline is ten
+pitches wide and five high, every copy sees the same bumps, whether the copies repeat east to
+west at 500 um or north to south at 250 um. The chip's bump grid must keep this phase. The
+phase is set twice, by ``first_bump`` in flow/rop_backend.tcl and by ``FIRST`` in
+scripts/bump_sources.py, and the two must be changed together.
+
+The top's M8 and M9 carry 2.0 um straps of both rails every 10 um, VDD at 2.5 + 10k um and VSS
+at 7.5 + 10k um in both directions. A strap of each rail thus runs through each of its bump
+rows (M8) and bump columns (M9), and the straps of the two rails stand 5 um apart. M7 straps
+join the mesh to the partitions' M6 strap pins and to the top's rows, and the staging
+register files have M5 straps of their own. The block's supply pins are its M9 straps.
+
+Sign-off feeds the grid at the bumps. Each bump is given as a pad-sized source on the M9 strap
+under it, as points every 2 um along the strap over a 16 um pad: 450 points a rail in
+signoff/rop_backend.bumps.toml, which is generated by scripts/bump_sources.py. The 16 um pad is
+the project's assumption, and the chip's pad size replaces it. The sources are ideal, so the
+drop below counts from the bump down, and the drop in the bumps and package belongs to the
+chip.
+
+The static drop limit is 2.5% of each rail, 17.5 mV at 0.7 V. It is shared out as 2.0% for the
+top's grid and 0.5% inside each partition, because a cell in a partition sees the top's drop
+to the partition's pin plus the partition's own.
+
+=================== ======= ============================== ======================================
+level               share   measured                       source
+=================== ======= ============================== ======================================
+``mask_slice``      0.5%    0.348%                         runs/signoff_mask_slice_2.rst
+``fragment_writer`` 0.5%    0.384%                         runs/signoff_fragment_writer_3.rst
+``rop_backend``     2.0%    4.76% VDD, 5.94% VSS at the    runs/signoff_rop_backend_2_partial.rst
+                            staging register files, on
+                            the earlier 500 x 225.72 um
+                            layout with one M8 strap a
+                            rail every 50 um
+``rop_backend``     2.0%    *figure from the final run*
+on 500 x 250 um
+=================== ======= ============================== ======================================
+
+The power at the workload was 230.1 mW, 208.7 mW of it in the partitions and register files
+(runs/signoff_rop_backend_1.rst, earlier 500 x 225.72 um layout). At 0.7 V that is about
+330 mA, or about 6.6 mA for each of the 50 bumps of a rail. Every macro figure in it rests on
+typical-only views, so it is an estimate.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and need no timing relation to
+either clock. No register has an asynchronous reset, so each reset passes two synchronizer
+flops of every clock that it reaches, on both edges, before any register uses it.
+
+============== ================ ========================= ======================================
+pin            synchronized in  synchronizer              reaches
+============== ================ ========================= ======================================
+``rst_n``      ``clk``          ``u_core_reset``, then    the top's core logic and, as a
+                                six registered copies in  registered synchronous ``rst_n``,
+                                ``u_core_reset_fanout``   each of the five partitions
+``rst_n``      ``reg_clk``      ``u_core_reset_seen``     the register port, which holds its
+                                                          requests while the core is in reset
+``reg_rst_n``  ``reg_clk``      ``u_port_reset``          the register port
+============== ================ ========================= ======================================
+
+The chip must keep to these rules:
+
+* A reset pulse lasts at least three cycles of the slowest clock that receives it, which is
+  15 ns for both resets with ``reg_clk`` at 200 MHz (the Bidarka-ROP interface, Clocks, resets
+  and test). A slower ``reg_clk`` lengthens it to three of its own periods. Both clocks must
+  run during the pulse, because every register resets synchronously.
+* **Integration requirement.** The chip must reset the L2 link partner's link state and the
+  render output's retire tracking with the same ``rst_n``, because credits and tags from
+  before the reset would otherwise overflow a buffer or retire the wrong tile (the
+  Bidarka-ROP interface, Clocks, resets and test). The backend ignores ``ret_valid``,
+  ``l2_rx_valid`` and ``l2_tx_credit`` while in reset, and both sides of the L2 link start
+  with 8 credits after it.
+* A reset of ``clk`` discards the cached masks, dirty lines included. Before a planned reset,
+  software writes FLUSH (bit 0 of CTRL at 0x004) and waits until it reads 0.
+
+During a core reset ``quad_ready``, ``rop_valid``, ``l2_tx_valid`` and ``l2_rx_credit`` are
+low. The assertion reaches them a few cycles after the pin, through the synchronizer and the
+reset registers, and the testbench judges them from the seventh ``clk`` cycle of a reset
+(testbench README, Tolerances). A reset of ``reg_clk`` alone returns the register port to idle
+and leaves the core and its registers unchanged. An access in flight at that moment may or may
+not have been performed. The interface gives the full rules for register accesses across
+either reset.
+
+In ``test_mode`` the raw pins drive the synchronized resets, so that ATPG controls them. While
+the chains shift the tester holds both resets high.
+
+Scan
+----
+
+The design uses full scan with mux-D flops. The kit's scan flop has only an inverted output,
+so each stage of a chain inverts, and the shift test allows for each chain's parity. Chains
+are stitched by location after the first placement, one set at each level. Each chain stays
+in one clock domain, so there are no lockup latches. Synchronizer flops are not scanned.
+
+=========================== ========================= ===================== ============
+level                       chains                    scan bits             clock
+=========================== ========================= ===================== ============
+``mask_slice``              6 in each of 4 copies     ``[23:0]``, slice k   ``clk``
+                                                      at ``[6k+5:6k]``
+``fragment_writer``         9                         ``[32:24]``           ``clk``
+``rop_backend``             8                         ``[39:33]``           ``clk``
+                                                      ``[40]``              ``reg_clk``
+=========================== ========================= ===================== ============
+
+That is 41 chains (``scan_chain_count`` in flow/LEVEL.tcl), each with its own ``scan_in``
+and ``scan_out`` bit on the west edge. Each chain holds under about 1,500 flops, so a load at
+100 MHz takes under 15 us (the Bidarka-ROP plan, Test).
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns, and ``scan_in`` and
+``scan_out`` have 5.0 ns outside the block on each side, half the period, for the tester and
+the board (constraints/rop_backend.shift.sdc). ``scan_in[40]`` and ``scan_out[40]`` count
+from ``reg_clk``, and the other 40 bits from ``clk``. In func, ``scan_en``, ``test_mode`` and
+``scan_in`` must be held at 0, as the functional constraints assume, and ``scan_out`` carries
+no meaning.
+
+The README records that all 41 chains flush through the final netlists, with setup met in
+shift at every level. At the top that was the earlier 500 x 225.72 um layout, and no run
+record under runs/ holds that check yet. The same layout missed hold in shift by up to
+14.4 ps at FF on four endpoints behind ``scan_in[37]``
+(runs/signoff_rop_backend_2_partial.rst). Scan shift and shift-mode hold on 500 x 250 um are
+a *figure from the final run*.
+
+Views and flat timing
+---------------------
+
+``make handoff`` collects the views of every level in build/handoff, with a manifest that
+gives each file's checksum and the stage and run that made it.
+
+=============================== ==============================================================
+level                           files
+=============================== ==============================================================
+``rop_backend``,                GDS, final netlist, SPEF for SS and FF (one extraction, since
+``mask_slice``,                 the kit has one set of extraction rules), LEF, Liberty at SS,
+``fragment_writer``             TT and FF, func and shift SDC
+=============================== ==============================================================
+
+``make views-LEVEL`` writes each level's LEF and Liberty from its final layout and extracted
+parasitics, under the functional constraints without their driving cells, and each Liberty
+corner in a session of its own. The top's views are written over the partitions' views of the
+same corner. The chip places the block with the top's LEF and can time it early with the
+top's Liberty views.
+
+The partitions' abstracts serve the top's own build. Their LEF is written in the SS session
+and blocks the occupied layers, M1 to M6, except two M6 rows along the slice's long edges
+(below 20 um and above 75 um of its height), which the top routes over. The partitions' M6
+straps are their supply pins. One slice abstract serves all four placements (R0, MY, MX and
+R180). With ``VIEW_STAGE=5_place`` the partitions' targets give early views from the
+placement, which ``make handoff`` refuses.
+
+No view is for sign-off. In the first flat timing the hold inside a slice came out
+up to 161 ps worse than its view gives at SS, and inside the writer 13.7 ps worse at FF
+(runs/flat_timing_1.rst). A chip's sign-off must time the block flat, with the final netlists
+and extracted parasitics of all three levels. ``make flat-timing`` does so in func and shift,
+at SS and FF, flat and by views, one session each. It reads sign-off's netlists and
+parasitics, or those that ``FLAT_NETLIST_<level>`` and ``FLAT_SPEF_<level>`` name (a ``%s``
+there stands for the corner), and each slice instance reads the one slice SPEF.
+``make targets`` then checks the plan's targets that sign-off does not measure, such as the
+outline's aspect ratio and the writer's boundary skew.
+
+==================================== ===================================================
+flat timing                          result
+==================================== ===================================================
+earlier 500 x 225.72 um layout,      +3.8 ps setup at SS, hold -10.2 ps at FF in func
+unfinished route                     and -35.1 ps at FF in shift, writer boundary skew
+                                     -51 ps at SS against 30 ps (runs/flat_timing_1.rst)
+500 x 250 um                         *figure from the final run*
+==================================== ===================================================
+
+Rate and latency
+----------------
+
+These figures come from the bench runs of the whole sign-off runs (runs/signoff.csv), with the
+L2 model answering 20 cycles after a request reaches it.
+
+================================================ ============ ============
+figure                                           limit        measured
+================================================ ============ ============
+quads per 1,000 cycles, working set resident     at least     1,000
+                                                 1,000
+quads per 1,000 cycles, same location            none         1,000
+quads per 1,000 cycles at a 7% miss rate         none         484
+quads per 1,000 cycles at a 62% miss rate        none         78
+quad latency to the writer input (cycles)        at most 12   10
+read-return bus latency (cycles)                 at most 4    2
+================================================ ============ ============
+
+A quad that hits and is not held is offered on ``rop_valid`` 6 cycles after it reaches the
+writer's input, so by cycle 16 after its accept cycle.
+
+Weaknesses and open items
+-------------------------
+
+**Rate under misses.** The bench measured a miss holding its slice for about 50 cycles. The
+writer retires in slot order, so with 64 slots the other three slices stop about 64 cycles
+after the miss. At a 7% miss rate the backend takes 484 quads per 1,000 cycles, about half its
+rate with the working set resident (the Bidarka-ROP plan, Throughput). A slower L2 lengthens
+each miss. More slots or hit-under-miss in the slice would raise the rate, and neither is
+planned.
+
+**Surviving mutants.** These changes to the RTL pass every bench run, because no port can
+show them.
+
+=================== ============================================= ==================================
+level               mutant                                        source
+=================== ============================================= ==================================
+``mask_slice``      a dirty victim's write-back sent while its    testbench README, Not checked
+                    fill is still outstanding, which carries the
+                    same line
+``mask_slice``      the fill engine taking a fill's last beat one testbench README, Not checked
+                    cycle early, which still writes the whole
+                    line
+``fragment_writer`` an output-queue entry's clock gate inverted,  runs/signoff_fragment_writer_3.rst
+                    so that the entry loads half a cycle early,
+                    which no read can see
+``rop_backend``     a wrong clock-gate enable of the staging      testbench README, Not checked
+                    register files that still clocks every write
+=================== ============================================= ==================================
+
+The slice's whole sign-off run left three control mutants alive
+(runs/signoff_mask_slice_2.rst). The bench has since gained the full-scoreboard and
+mask-write-buffer cases for two of them, and the README gives 19 of 20 control mutants killed
+on a rerun. No run record under runs/ holds that rerun yet.
+
+**Open sign-off items.** The top is not signed off. Its first whole run ended SIGNOFF FAIL with
+17 checks passed (runs/signoff_rop_backend_1.rst). signoff/pending lists these items, open at
+the time of writing:
+
+============================ ================================================================
+item                         open at the time of writing
+============================ ================================================================
+routing                      the detailed route stops after four router passes with about
+                             222,000 violations in the router's count (64,808 in sign-off's
+                             first whole run), most in the edge trunks around the read-return
+                             bus stations
+drc                          the layout carries the router's violations (337,709 markers
+                             judged in the first whole run, whose GDS also had the mirrored
+                             slices off their places, since mended)
+lvs                          77 shorts from the unfinished route; the cells and their places
+                             agree since the GDS merge was mended
+drop                         4.76% on VDD and 5.94% on VSS against 2.0%, at the staging
+                             register files in the north-east corner, with their own M5
+                             straps; the top's M7 and M8 grid there is next
+slack                        hold on the unfinished route: -1.0 ps at FF in func (one scan
+                             input of a result station), -12.7 ps at SS and -14.4 ps at FF in
+                             shift (``scan_in[37]`` into the register block's chain, four
+                             endpoints)
+port buffers                 446 render-output ports meet the writer's pins 2 um from the east
+                             edge with no buffer of the top's own: the strip there has no rows
+                             and no supply
+slew                         40 pins at up to 324.4 ps against 320 ps, on the scan-enable tree
+                             and its repair buffers
+record                       runs/signoff.csv is written once the other checks pass
+============================ ================================================================
+
+The 500 x 250 um layout is drawn to answer three of these, and has not been run yet. The
+edge trunks are about 24 um instead of 11.88 um, the 8 um east strip has rows and a buffer on
+each render-output port, and with M8 and M9 straps of each rail every 10 um no point is more
+than 5 um from a strap of either rail. Whether they close is a *figure from the final run*.
+
+**Other limits.** The macro views are typical only, so every timing and power figure that
+involves a macro is an estimate. The top's own LEF and Liberty views have not yet been written
+from a final layout of the 500 x 250 um outline.
