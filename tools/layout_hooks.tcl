@@ -21,3 +21,8 @@ proc hook_routed_repair {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
+
+# Crowded places of a placed or routed layout, by a trial route that changes nothing
+proc hook_routability {report} {
+  check_routability -report_file $report
+}
