@@ -208,3 +208,133 @@ no status rests on it.
        acknowledged at the port is performed again.
      - ``test=reset_core``, ``test=regport``
      - covered by the core reset and register runs (runs/signoff_rop_backend_1.rst)
+
+Review of the 500 x 250 um outline
+----------------------------------
+
+The change of the top's outline from 500 x 225.72 um to 500 x 250 um changed the plan's
+Outline, Channel fill, Pins, Clocks and Power sections, so those sections went again to a
+reviewer who had no part in them, with only the requirements and the changed sections. The
+rows below are its findings, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 12 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - O1
+     - The staging corner's drop was estimated with the average bump current (1.2 mV),
+       although 39 mA a rail flows within about 60 x 35 um there. A sheet model of the
+       2 ohm mesh gives 8 to 11 mV, near the top's 14 mV.
+     - serious
+     - The plan gives the regional estimate and says that sign-off's drop map decides.
+     - sign-off's drop check at the top
+     - STATUS_O1
+   * - O2
+     - Clocking the writer's pin 45 ps late was shown safe only for its port registers. A
+       register at the view's slowest latency is then 45 ps late too, and a short path into
+       it (a scan chain's first flop, reset removal) could miss hold.
+     - serious
+     - The plan has flat timing check every path into and out of the writer, in both modes
+       at both corners.
+     - ``make flat-timing``
+     - STATUS_O2
+   * - O3
+     - The plan's 30 ps appeared as two rules with no reference point: boundary skew, and
+       the offset of a port register from the mean. An offset set at SS can move at FF.
+     - serious
+     - One rule, sign-off's, is stated once with what it is measured from and at which
+       corners, and boundary skew is defined apart from it.
+     - sign-off's clocks check, ``make targets``
+     - STATUS_O3
+   * - O4
+     - The width sum read 481.8 um; it is 487.84 um.
+     - minor
+     - Corrected.
+     - the plan
+     - closed
+   * - O5
+     - The partitions stood off the top's routing tracks (slice column at 62.16 um, writer at
+       54.54 um), so their pins were off the top's tracks.
+     - minor
+     - The partitions are placed with x on 0.432 um and the writer's y on 8.64 um.
+     - the top's detailed route
+     - STATUS_O5
+   * - O6
+     - Row and track counts did not match the core (the core starts 0.54 um in, and the
+       north trunk is 24.28 um).
+     - minor
+     - Row counts inside the core and each trunk's own track counts are given.
+     - the plan
+     - closed
+   * - O7
+     - The claim that the four slices' drops agree within 0.05% had no basis, since the
+       slices see the bumps at different offsets.
+     - minor
+     - Removed. The drop at each slice instance comes from sign-off's drop map.
+     - sign-off's drop check at the top
+     - STATUS_O7
+   * - O8
+     - One inverter a bus bit seemed to invert the data at the north station.
+     - minor
+     - No change to the design: the inverter is the netlist's own, since the scan flop has
+       only an inverted output. The plan says so.
+     - sign-off's equivalence and bench checks at the top
+     - STATUS_O8
+   * - O9
+     - Power figures left over from older outlines (1.44 W/mm2, 4.7 mA).
+     - minor
+     - Recomputed for 500 x 250 um.
+     - the plan
+     - closed
+   * - O10
+     - The writer's own 0.5% share was not analysed.
+     - minor
+     - The writer's sign-off drop check reads it.
+     - runs/signoff_fragment_writer_4.rst
+     - covered: 0.384% (2.69 mV)
+   * - O11
+     - The plan said the top crosses a partition only north to south, and also that the top
+       routes M6 in a band over each slice; the slice's M6 straps cross that band.
+     - minor
+     - Reworded, and the band's track count takes off the slice's straps.
+     - the plan
+     - closed
+   * - O12
+     - A copy placed mirrored would put its straps on the other rail's bumps.
+     - minor
+     - The plan says that copies are placed unrotated on a 500 x 250 um pitch.
+     - the plan
+     - closed
+   * - O13
+     - The bump as a 16 um disc is optimistic, since a pad meets one strap of its rail in
+       each direction.
+     - minor
+     - Sign-off takes each bump as points on the one M9 strap under its pad, which is that
+       narrower contact.
+     - sign-off's drop check at the top
+     - STATUS_O13
+   * - O14
+     - The north trunk's fill rested on where the placer happened to put the color station.
+     - minor
+     - The color station is placed by hand in the north trunk, and the table says so.
+     - the top's detailed route
+     - STATUS_O14
+   * - O15
+     - "About 40%" utilization could not be derived from the plan's table.
+     - minor
+     - The plan gives 67% with its parts.
+     - the plan
+     - closed
+   * - O16
+     - Only the writer's boundary skew was given, though the slices are balanced the same
+       way.
+     - minor
+     - ``make targets`` reads the boundary skew of all five instances at SS and FF.
+     - ``make targets``
+     - STATUS_O16

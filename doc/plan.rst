@@ -232,9 +232,9 @@ an 11.88 um vertical channel east of each, the 95.04 um writer and an 8 um strip
 for the render-output port buffers. That is 487.84 um, and we take 500 um, which is ten 50 um
 bump pitches and leaves the west strip about 62 um. The height is 250 um, five bump pitches, so
 the die is 500 x 250 um (125,000 um2) with an aspect ratio of 2.0, and copies tile the chip
-in both directions on the bump grid. Planned die utilization is about 40%, because the
-outline is set by the slice rows, the channels and the bump pitch rather than by area. The
-sketch is not to scale.
+in both directions on the bump grid. The top's cells, its memories and the partitions,
+with their halos, cover 67% of the die (83,700 of 125,000 um2). The outline is set by the
+slice rows, the channels and the bump pitch rather than by area. The sketch is not to scale.
 
 ::
 

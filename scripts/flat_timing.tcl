@@ -136,6 +136,24 @@ dict for {instance partition} $instances {
   set boundary [get_pins $instance/*]
   figure boundary_setup_$instance [worst_of max -through $boundary]
   figure boundary_hold_$instance [worst_of min -through $boundary]
+
+  # The same by port group (disp_, res_, rst_n and so on), for the plan's port budgets
+  set groups {}
+  foreach pin $boundary {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {$name in {clk scan_en test_mode}} continue
+    if {$name eq "rst_n"} {
+      dict lappend groups rst_n $pin
+    } elseif {[regexp {^([a-z0-9]+_)} $name -> group]} {
+      dict lappend groups $group $pin
+    } else {
+      error "flat timing: no port group for $instance/$name"
+    }
+  }
+  dict for {group pins} $groups {
+    figure group_setup_${instance}_$group [worst_of max -through $pins]
+    figure group_hold_${instance}_$group [worst_of min -through $pins]
+  }
   if {$analysis eq "flat"} {
     set inside [expr {[dict exists $data_pins $instance] ? [dict get $data_pins $instance] : {}}]
     figure inside_setup_$instance [worst_of max -to $inside]

@@ -85,6 +85,29 @@ foreach mode {func shift} {
   }
 }
 
+# Worst flat slack by partition port group, over both corners, for the plan's port budgets
+puts ""
+puts [format "%-6s %-10s %-8s %12s %12s" mode instance group "setup ns" "hold ns"]
+foreach mode {func shift} {
+  set worst {}
+  foreach corner {SS FF} {
+    dict for {key slack} [dict get $figures flat $mode $corner] {
+      if {![regexp {^group_(setup|hold)_(u_[a-z0-9]+)_(.+)$} $key -> check instance group]} continue
+      if {![string is double -strict $slack]} continue
+      set entry [list $instance $group $check]
+      if {![dict exists $worst $entry] || $slack < [dict get $worst $entry]} {
+        dict set worst $entry $slack
+      }
+    }
+  }
+  foreach entry [lsort -unique [lmap key [dict keys $worst] { lrange $key 0 1 }]] {
+    lassign $entry instance group
+    set setup [expr {[dict exists $worst [list $instance $group setup]] ? [dict get $worst [list $instance $group setup]] : "none"}]
+    set hold [expr {[dict exists $worst [list $instance $group hold]] ? [dict get $worst [list $instance $group hold]] : "none"}]
+    puts [format "%-6s %-10s %-8s %12s %12s" $mode $instance $group $setup $hold]
+  }
+}
+
 puts ""
 if {$failed} {
   puts "flat timing: FAIL ($failed)"
