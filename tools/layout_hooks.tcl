@@ -17,9 +17,10 @@ proc hook_drc_count {report} {
 }
 
 # Repair on the routed layout: extract, repair, route the changes again, and undo a round that loses
-proc hook_routed_repair {setup_margin hold_margin} {
+proc hook_routed_repair {setup_margin hold_margin slew_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -design_args [list -slew_margin $slew_margin]
 }
 
 # Crowded places of a placed or routed layout, by a trial route that changes nothing
