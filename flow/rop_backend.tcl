@@ -394,6 +394,41 @@ proc place_bus_repeaters {spine_middle} {
 set tree_ports {scan_en}
 set tree_levels {{30.0 32 BUFx4f_ASAP7_75t_R} {100.0 12 BUFx8_ASAP7_75t_R} {250.0 8 BUFx12f_ASAP7_75t_R}}
 
+# A load far from its driver is reached through repeaters, at most tree_repeat_distance apart along
+# the way, east-west first. Without them the root's wires across the die reached 0.97 ns of slew at
+# the top-level buffers (scratch run of the 500 x 250 um outline). Returns the cells and nets made.
+set tree_repeat_distance 60.0
+set tree_repeater_cell BUFx8_ASAP7_75t_R
+
+proc tree_connect {iterm net from_x from_y to_x to_y name} {
+  global tree_repeat_distance tree_repeater_cell
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($distance / double([dbu $tree_repeat_distance]))) - 1}]
+  set made {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$distance * $index / ($count + 1.0)}]
+    set run_x [expr {abs($to_x - $from_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * $along}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set serial [llength [[block] getInsts]]
+    set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_repeater_cell] ${name}_$serial]
+    set next [odb::dbNet_create [block] ${name}_net_$serial]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    lappend made $repeater $next
+    set net $next
+  }
+  $iterm connect $net
+  return $made
+}
+
 proc place_level_trees {} {
   global tree_ports tree_levels
   foreach port $tree_ports {
@@ -443,13 +478,16 @@ proc place_level_trees {} {
           set sum_y 0
           foreach load $chunk {
             lassign $load iterm x y
-            $iterm disconnect
-            $iterm connect $net
             incr sum_x $x
             incr sum_y $y
           }
           set x [expr {$sum_x / [llength $chunk]}]
           set y [expr {$sum_y / [llength $chunk]}]
+          foreach load $chunk {
+            lassign $load iterm load_x load_y
+            $iterm disconnect
+            set made [concat $made [tree_connect $iterm $net $x $y $load_x $load_y ${port}_tree_repeater]]
+          }
           $buffer setLocation $x $y
           $buffer setPlacementStatus PLACED
           lappend made $buffer $net
@@ -460,8 +498,10 @@ proc place_level_trees {} {
       set loads $next
       incr level
     }
+    lassign [$root getLocation] root_x root_y
     foreach load $loads {
-      [lindex $load 0] connect $trunk
+      lassign $load iterm x y
+      set made [concat $made [tree_connect $iterm $trunk $root_x $root_y $x $y ${port}_tree_repeater]]
     }
     foreach {buffer net} $made {
       set_dont_touch [get_cells [$buffer getName]]

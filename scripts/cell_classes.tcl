@@ -19,7 +19,7 @@ proc cell_class {inst} {
     {^hold} { return hold_buffer }
     {^(clkbuf|clkload|cts|macro_clock_buffer|clone)} { return clock_tree }
     {^port_(in|out)_buffer} { return port_buffer }
-    {_tree_[0-9]+_[0-9]+$} { return tree_buffer }
+    {_tree_([0-9]+_|repeater_)[0-9]+$} { return tree_buffer }
     {^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout|buffer|gate_clone)} { return repair_buffer }
   }
   if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
