@@ -117,3 +117,41 @@ cells-$(1):
 endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call cell_rules,$(level))))
+
+# Pictures of the routed levels for runs/, cut to 64 colours to keep each file small
+ROUTED_PICTURE_WIDTH := 2400
+
+define routed_picture_rules
+.PHONY: picture-routed-$(1)
+picture-routed-$(1):
+	@mkdir -p runs/$(1) $(CHECK_OUT)/pictures
+	@test -f $(CHECK_BUILD)/$(1)/final/$(1).def || { echo "picture $(1): no final DEF"; exit 1; }
+	@env PARTITIONS="$(if $(filter rop_backend,$(1)),$(CHECK_PARTITIONS))" BUILD_ROOT=$(CHECK_BUILD) \
+	  DEF=$(CHECK_BUILD)/$(1)/final/$(1).def PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  PICTURE_OUT=$(CHECK_OUT)/pictures/$(1)_routed.png $(DRAW) scripts/picture_routed.tcl \
+	  > $(CHECK_OUT)/pictures/$(1)_routed.log 2>&1 || { echo "picture $(1): not drawn (log $(CHECK_OUT)/pictures/$(1)_routed.log)"; exit 1; }
+	@convert $(CHECK_OUT)/pictures/$(1)_routed.png -resize 1600x -colors 64 runs/$(1)/routed.png
+	@echo "picture $(1): runs/$(1)/routed.png"
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call routed_picture_rules,$(level))))
+
+# Routing demand of the top's global route, drawn over the die for runs/
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(CHECK_OUT)/maps runs/rop_backend
+	@LEVEL=rop_backend SDC=$(call func_sdc,rop_backend) LAYOUT_HOOKS=$(LAYOUT_HOOKS) DB=$(CHECK_BUILD)/rop_backend/db/7_1_groute.odb \
+	  OUT=$(CHECK_OUT)/maps/congestion $(PNR) scripts/congestion.tcl > $(CHECK_OUT)/maps/congestion.log 2>&1 \
+	  || { echo "congestion map: did not run (log $(CHECK_OUT)/maps/congestion.log)"; exit 1; }
+	@python3 scripts/heatmap.py $(CHECK_OUT)/maps/congestion_demand.csv $(CHECK_OUT)/maps/congestion_outlines.csv \
+	  runs/rop_backend/congestion_500x250.png "routing demand" --fill --full-scale 2.5
+
+# The top's static drop on each rail from sign-off's drop check, drawn over the die for runs/
+.PHONY: drop-maps
+drop-maps:
+	@mkdir -p $(CHECK_OUT)/maps runs/rop_backend
+	@test -f $(CHECK_OUT)/maps/congestion_outlines.csv || $(MAKE) --no-print-directory congestion-map
+	@python3 scripts/drop_points.py $(CHECK_BUILD)/signoff/rop_backend/ir/VDD.voltage.csv 0.7 $(CHECK_OUT)/maps/drop_VDD.csv
+	@python3 scripts/drop_points.py $(CHECK_BUILD)/signoff/rop_backend/ir/VSS.voltage.csv 0 $(CHECK_OUT)/maps/drop_VSS.csv
+	@for rail in VDD VSS; do python3 scripts/heatmap.py $(CHECK_OUT)/maps/drop_$$rail.csv $(CHECK_OUT)/maps/congestion_outlines.csv \
+	  runs/rop_backend/drop_$${rail}_500x250.png "$$rail drop" --points --full-scale 14 || exit 1; done

@@ -5,6 +5,42 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 open_tree_stage $::env(DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Routing demand from the global routes: each net's guides counted in 4 um bins on each signal layer,
+# against the tracks that the bin holds on that layer, summed over the layers
+set bin [dbu 4.0]
+set usage {}
+set pitches {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set guides 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {![dict exists $pitches $layer]} continue
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= ([$box xMax] - 1) / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= ([$box yMax] - 1) / $bin} {incr y} {
+        dict incr usage "$x,$y"
+      }
+    }
+    incr guides
+  }
+}
+if {$guides == 0} {
+  error "congestion: $::env(DB) has no global routes"
+}
+set tracks 0.0
+foreach {layer pitch} $pitches {
+  set tracks [expr {$tracks + 4.0 / $pitch}]
+}
+set out [open $::env(OUT)_demand.csv w]
+puts $out "x0,y0,x1,y1,value"
+dict for {key wires} $usage {
+  lassign [split $key ,] x y
+  puts $out "[expr {$x * 4.0}],[expr {$y * 4.0}],[expr {$x * 4.0 + 4.0}],[expr {$y * 4.0 + 4.0}],[format %.3f [expr {$wires / $tracks}]]"
+}
+close $out
+puts "congestion: $guides guides in [dict size $usage] bins written to $::env(OUT)_demand.csv"
+
 set report $::env(OUT).rpt
 required_hook routability $report
 

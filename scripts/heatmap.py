@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Heat map of boxes or points over a die, with block outlines, written as PNG through ImageMagick.
 
-usage: heatmap.py VALUES.csv OUTLINES.csv OUT.png TITLE [--points] [--scale UNIT]
-VALUES.csv has x0,y0,x1,y1,value (boxes, summed per pixel) or, with --points, x,y,value (points, the
-largest per pixel); OUTLINES.csv has x0,y0,x1,y1,name. Coordinates are in um.
+usage: heatmap.py VALUES.csv OUTLINES.csv OUT.png TITLE [--points | --fill] [--full-scale VALUE]
+VALUES.csv has x0,y0,x1,y1,value (boxes, spread over their pixels and summed, or with --fill painted
+with their value, the largest winning) or, with --points, x,y,value (points, the largest per pixel).
+OUTLINES.csv has x0,y0,x1,y1,name. Coordinates are in um. --full-scale fixes the value drawn red, so
+that two maps compare.
 """
 import csv
 import subprocess
@@ -25,8 +27,15 @@ def colour(fraction):
 
 
 def main():
-    args = [a for a in sys.argv[1:] if not a.startswith("--")]
-    points = "--points" in sys.argv
+    argv = sys.argv[1:]
+    full_scale = None
+    if "--full-scale" in argv:
+        at = argv.index("--full-scale")
+        full_scale = float(argv[at + 1])
+        del argv[at:at + 2]
+    args = [a for a in argv if not a.startswith("--")]
+    points = "--points" in argv
+    fill = "--fill" in argv
     if len(args) != 4:
         raise SystemExit(__doc__)
     values_path, outlines_path, out_path, title = args
@@ -53,10 +62,13 @@ def main():
             area = max(1, (x1 - x0 + 1) * (y1 - y0 + 1))
             for y in range(max(0, y0), min(height, y1 + 1)):
                 for x in range(max(0, x0), min(width, x1 + 1)):
-                    grid[y][x] += value / area
+                    if fill:
+                        grid[y][x] = max(grid[y][x], value)
+                    else:
+                        grid[y][x] += value / area
     if count == 0:
         raise SystemExit(f"heatmap: no values in {values_path}")
-    top = max(max(row) for row in grid) or 1.0
+    top = full_scale if full_scale else (max(max(row) for row in grid) or 1.0)
     pixels = [[colour(grid[y][x] / top) for x in range(width)] for y in range(height)]
     for x0, y0, x1, y1, name in outlines:
         for x in range(int(x0 / PIXEL_UM), min(width, int(x1 / PIXEL_UM) + 1)):
