@@ -521,7 +521,8 @@ feeds only the register-port side in the west strip.
 The writer's view gives the tree its slowest internal clock path (206 ps at SS), but its port
 registers are clocked earlier than that. The first flat timing found them 51 ps ahead of the
 top's registers on the other side (42 ps at FF), against our bound of 30 ps on boundary skew,
-so the tree clocks the writer's pin 45 ps later than the view asks. The south bus station
+so the tree clocks the writer's pin 30 ps later than the view asks (45 ps left the writer's
+``rop_ready`` input 1.0 ps of setup after its hold padding). The south bus station
 takes the read-return inputs with a minimum input delay of zero from the mean arrival, and
 clocked at the mean it needed four or more hold buffers a bit, so the tree clocks it 22 ps
 ahead of the mean.
@@ -631,12 +632,24 @@ Following the reference's regional count (section 2.2.1 sizes the supply by the 
 each region, and section 2.3 the strap width by that current), we size the M7 segments for
 the densest region. With each rail's M8 and M9 straps every 10 um, an M7 strap is tapped every
 10 um, a 10 um segment of it is 7.4 ohm, and the corner's six M7 straps a rail carry about
-6.4 mA each, spread over three or four segments, which drops about 2 mV along them. The
-mesh itself, at p / w = 5, has Rs = 2 ohm a square and drops about 1.2 mV. The top routes no
-signal above M7, so the denser mesh costs no signal tracks: a 10 um pitch puts a strap of the
-right rail through every bump row and column, and keeps the two rails' straps 5 um apart.
-The M7 straps of each rail stay every 10.8 um, since the top's vertical signals use M7 over
-the partitions. The static drop analysis at sign-off checks these figures.
+6.4 mA each, spread over three or four segments, which drops about 2 mV along them. The top
+routes no signal above M7, so the denser mesh costs no signal tracks. A 10 um pitch puts a
+strap of the right rail through every bump row and column. The kit allows no M8 or M9 strap
+over 2 um, so each rail has two 2 um straps every 10 um, 2.5 um apart, and the two rails keep
+0.5 um between them. The mesh then has Rs = 1 ohm a square.
+
+Sign-off feeds a partition's current at the centre of the partition, on its M6 straps, and
+from there it runs along the 0.288 um M6 strap to the nearest M7 strap of its rail. With M7
+straps of each rail every 10.8 um, that run was up to 5.4 um: the writer's centre read 20 mV on
+VDD, 5.4 um from a VDD strap, and 10.5 mV on VSS, whose strap passed within 0.02 um of it, and
+the slices read 13 to 17.5 mV in the same way (the first whole sign-off run of the 500 x 250 um
+top). The M7 straps therefore come in VDD and VSS pairs every 5.4 um, 0.8 um between the two
+straps of a pair, placed so that each pair's middle lies 1.08 um from the slices' centres and
+from the writer's, which lie 2.16 um apart on that grid. They take 20% of M7, where the top's
+vertical wires over the partitions (the read-return bus and the north slices' L2 wires) need
+much less. With one mesh strap a rail, this gave 1.98% (13.9 mV) at slice 0's centre in a
+scratch sign-off run of the drop; the second mesh strap is for margin. The static drop
+analysis at sign-off decides.
 
 Where a bump lies over a slice depends on the slice's place and mirroring: the north slices
 have 8 and 6 VDD bumps over them, the south ones 8 and 6, and a mirrored slice sees its bumps
@@ -646,8 +659,8 @@ estimate, decides.
 
 The figures above are estimates. For the staging corner the spread of 39 mA through a sheet of
 2 ohm a square adds to the M7 figure: a sheet model of the mesh gives 8 to 11 mV there, close
-to the 14 mV share. The static drop analysis at sign-off decides, and the run record of the
-top's drop gives its figure for each region.
+to the 14 mV share, which the second mesh strap halves. The run record of the top's drop gives
+the measured figure for each region.
 
 Partitions carry rails and M5 and M6 straps, with their M6 straps as pins. Their straps run
 east to west across the whole partition, so the top's vertical M7 straps cross each one of

@@ -9,8 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The last hold misses come from the extracted wires, which sign-off reads a few ps worse than the
 # routed estimate. The margin is the flow's own.
 # Sign-off, which extracts afresh, read 0.366 ns against the 0.32 ns limit at slice 2's scan inputs after
-# an ECO that kept no slew margin (scratch run of the 500 x 250 um top), so the repair keeps 15% in hand.
-set eco_slew_margin 15
+# an ECO that kept no slew margin, and 0.344 ns after one that kept 15% (runs of the 500 x 250 um top),
+# so the repair keeps 30% in hand.
+set eco_slew_margin 30
 required_hook routed_repair $setup_margin $hold_margin $eco_slew_margin
 check_placement -verbose
 

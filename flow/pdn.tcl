@@ -22,8 +22,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins are M4 bars, joined by the M5 straps that cross them
+# The bars are 96 nm high. Under a strap of 0.312 um, five cuts a crossing took an M4 pad of the bar's
+# full height, whose 96 nm ends break the rule that M4 may not be an even multiple of its 24 nm minimum
+# high (M4.W.3, 182 markers in the writer's register files in the top's sign-off run). Two cuts a
+# crossing keep the pad 24 nm high.
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_columns 2
 
 level_power_grid
 

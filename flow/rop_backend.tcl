@@ -515,9 +515,11 @@ proc place_level_trees {} {
 # Power grid
 # Rails and M5 and M6 straps in the top's rows, M7 straps over everything to reach the partitions' M6
 # pins, and an M8 and M9 mesh on each rail's bump grid. The top routes no signal above M7, so M8 and M9
-# carry straps of both rails every 10 um. Each rail's bumps sit on its own 50 um grid, VDD at 12.5 + 50i
-# um from the die origin in both directions and VSS 25 um further, and a 10 um pitch puts a strap of the
-# right rail through every bump row and column while the two rails' straps stay 5 um apart. With one M8
+# carry two straps of each rail every 10 um, 2.5 um apart. Each rail's bumps sit on its own 50 um grid,
+# VDD at 12.5 + 50i um from the die origin in both directions and VSS 25 um further, and a 10 um pitch
+# puts the first strap of the right rail through every bump row and column, with 0.5 um between the
+# rails. The second strap doubles the metal of each rail, since the kit allows no strap over 2 um: with
+# one strap a rail every 10 um the top's drop was 1.98% against 2.0%. With one M8
 # strap a rail every 50 um, the current of the staging register files ran up to 25 um along the 0.544 um
 # M7 straps to the nearest M8 strap (about 18 ohm a strap), and the drop there was 6.45% on VSS in the
 # first whole sign-off run and 5.94% in the partial run of the rebuilt top, against 2.0% (estimate in
@@ -527,18 +529,26 @@ set m6_strap_pitch 5.4
 set supply_pin_layers {M9}
 set mesh_width 2.0
 set mesh_pitch 10.0
+set mesh_second 2.5
 set first_bump {VDD 12.5 VSS 37.5}
 
 proc level_power_grid {} {
-  global mesh_pitch mesh_width first_bump core_margin
+  global mesh_pitch mesh_second mesh_width first_bump core_margin
   lassign $core_margin margin_x margin_y
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+  # M7 straps in VDD and VSS pairs every 5.4 um, each pair's middle 1.08 um from the slices' centres and
+  # from the writer's (their centres lie 2.16 um apart on a 5.4 um grid). Sign-off feeds a partition's
+  # current at its centre on its M6 straps, and with single straps every 10.8 um that point lay up to
+  # 5.4 um of M6 from the rail's nearest M7 strap: 20 mV at the writer's centre on VDD, against 10.5 mV
+  # on VSS, whose strap passed within 0.02 um of it.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 4.944
   dict for {net bump} $first_bump {
-    set phase [expr {fmod($bump, $mesh_pitch)}]
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $mesh_pitch \
-      -offset [expr {$phase - $margin_y}] -extend_to_boundary
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $mesh_pitch \
-      -offset [expr {$phase - $margin_x}] -extend_to_boundary
+    foreach shift [list 0.0 $mesh_second] {
+      set phase [expr {fmod($bump + $shift, $mesh_pitch)}]
+      add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $mesh_pitch \
+        -offset [expr {$phase - $margin_y}] -extend_to_boundary
+      add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $mesh_pitch \
+        -offset [expr {$phase - $margin_x}] -extend_to_boundary
+    }
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
@@ -580,9 +590,10 @@ set crosstalk_repair 0
 # buffers. Clocked 22 ps ahead, it stays inside the 30 ps that sign-off allows port registers off the mean.
 # The writer's view gives the tree its slowest internal path (max_clock_tree_path, 206 ps at SS), but its
 # port registers are clocked earlier than that, and the first flat timing found them 51 ps ahead of the
-# top's registers on the other side (42 ps at FF), against the 30 ps bound. Its pin is clocked 45 ps
-# later.
-set clock_pin_offsets {u_bus_south*/CLK -22 u_writer/clk 45}
+# top's registers on the other side (42 ps at FF), against the 30 ps bound. Its pin is clocked 30 ps
+# later. At 45 ps, the hold padding that the writer's rop_ready pin then needed at FF left that input
+# 1.0 ps of setup at SS.
+set clock_pin_offsets {u_bus_south*/CLK -22 u_writer/clk 30}
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
 # margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
 set clock_max_skew 30

@@ -99,14 +99,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized on both edges into every clock that it reaches"
 
-# The writer ties four render-output bits low (kinds 2 and 3 are never sent, and the entry bits of
-# pixels 0 and 1 that are always zero are not stored), and its timing view gives them no clock.
-[[crossing]]
-scheme = "static"
-from = ["u_writer.rop_kind[1]", "u_writer.rop_pix"]
-to = ["rop_kind", "rop_pix"]
-reason = "constant outputs of the writer: rop_kind[1], rop_pix[3], rop_pix[4] and rop_pix[10] are tied low"
-
 # Register port
 # The request and acknowledge are four-phase levels, each passed through a two-flop synchronizer. The
 # address, write flag, write data and read data are held while their level is up, and each side
