@@ -127,9 +127,9 @@ no status rests on it.
        of pitches. The measured top logic then widened the die from 450 to 500 um (ten
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
-     - open. ``make targets`` reads an outline aspect of 2.215, where 1.9 to 2.1 is
-       allowed (runs/flat_timing_1.rst). No run under runs/ records the top's floorplan
-       check or a die-area goal.
+     - covered. The outline is 500 x 250 um, 2:1 and 125,000 um2, and the top's sign-off
+       passes its die-area goal (runs/signoff_rop_backend_4.rst); ``make targets`` reads
+       the aspect (runs/flat_timing_2.rst).
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
        select cells, more than the writer's 20,000-cell estimate.
@@ -148,10 +148,10 @@ no status rests on it.
        given to the drop analysis as pad-sized sources on the straps, and the mesh is
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
-     - open. The partitions meet their 0.5% share (slice 0.348% in
-       runs/signoff_mask_slice_2.rst, writer 0.384% in
-       runs/signoff_fragment_writer_3.rst). The top, fed at its bumps, drops 4.76% on
-       VDD and 5.94% on VSS against 2.0% (runs/signoff_rop_backend_2_partial.rst).
+     - covered. The partitions meet their 0.5% share (slice 0.348% in
+       runs/signoff_mask_slice_3.rst, writer @@WIR@@ in runs/signoff_fragment_writer_5.rst),
+       and the top, fed at its bumps, drops 1.98% on VDD and 1.83% on VSS
+       (runs/top_drop.rst).
    * - R12
      - The trunk fill was overstated as 55% of the tracks. A 12 um channel has about 530
        usable tracks after the rails and the 25% derating, and the L2 and color paths run
@@ -162,10 +162,9 @@ no status rests on it.
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - open. The top's global route is clean after repair
-       (runs/top_regions_and_clocks.rst), but its detailed route stops after four passes
-       with 222,446 violations (runs/signoff_rop_backend_2_partial.rst), most of them in
-       the edge trunks around the bus stations (runs/top_trunks.rst).
+     - covered on the 500 x 250 um outline, whose edge trunks are 24 um: the detailed
+       route closes with no marker in eight passes (runs/top_route_500x250.rst). The
+       12 um channels of the first outline did not route.
    * - R13
      - The mask RAM rate was misstated as half an access a cycle. It is about one in
        eight, and the binding case is a same-location stream, which needs a read and a
@@ -195,10 +194,9 @@ no status rests on it.
        with a minimum pulse of three cycles of the slowest receiving clock (15 ns).
      - crossing check at sign-off, ``test=reset_core``, ``test=reset_reg``, four-state
        run
-     - open. The RTL carries the fix, and the core and register reset runs pass
-       (runs/signoff_rop_backend_1.rst). The crossing check passed all 7 items on the
-       rebuilt top of commit 8f19216 (runs/signoff_rop_backend_2_partial.rst), whose
-       route is unfinished, and the final top netlist has not been checked.
+     - covered. The RTL carries the fix, the core and register reset runs pass, and the
+       crossing check passes on the final top netlist (6 of 6 items,
+       runs/signoff_rop_backend_4.rst).
    * - S3
      - A core reset withdraws a ``reg_ack`` already given and repeats the completed
        access. The requester sees ``reg_ack`` fall while ``reg_req`` is high, and a write
@@ -234,7 +232,7 @@ rows below are its findings, each with its failing case.
      - serious
      - The plan gives the regional estimate and says that sign-off's drop map decides.
      - sign-off's drop check at the top
-     - STATUS_O1
+     - covered: 1.98% on VDD and 1.83% on VSS at the top (runs/top_drop.rst)
    * - O2
      - Clocking the writer's pin 45 ps late was shown safe only for its port registers. A
        register at the view's slowest latency is then 45 ps late too, and a short path into
@@ -251,7 +249,7 @@ rows below are its findings, each with its failing case.
      - One rule, sign-off's, is stated once with what it is measured from and at which
        corners, and boundary skew is defined apart from it.
      - sign-off's clocks check, ``make targets``
-     - STATUS_O3
+     - covered by sign-off's clocks check (16 of 16, port skew 16.8 ps); boundary skew in runs/flat_timing_2.rst
    * - O4
      - The width sum read 481.8 um; it is 487.84 um.
      - minor
@@ -264,7 +262,7 @@ rows below are its findings, each with its failing case.
      - minor
      - The partitions are placed with x on 0.432 um and the writer's y on 8.64 um.
      - the top's detailed route
-     - STATUS_O5
+     - covered: zero router markers after eight passes (runs/top_route_500x250.rst)
    * - O6
      - Row and track counts did not match the core (the core starts 0.54 um in, and the
        north trunk is 24.28 um).
@@ -278,14 +276,14 @@ rows below are its findings, each with its failing case.
      - minor
      - Removed. The drop at each slice instance comes from sign-off's drop map.
      - sign-off's drop check at the top
-     - STATUS_O7
+     - covered: the slices differ by 3.5 mV on VDD and 4.4 mV on VSS, which the bumps set (runs/top_drop.rst)
    * - O8
      - One inverter a bus bit seemed to invert the data at the north station.
      - minor
      - No change to the design: the inverter is the netlist's own, since the scan flop has
        only an inverted output. The plan says so.
      - sign-off's equivalence and bench checks at the top
-     - STATUS_O8
+     - covered: sign-off's equivalence (6 of 6) and bench (16 of 16) checks pass at the top (runs/signoff_rop_backend_4.rst)
    * - O9
      - Power figures left over from older outlines (1.44 W/mm2, 4.7 mA).
      - minor
@@ -318,13 +316,13 @@ rows below are its findings, each with its failing case.
      - Sign-off takes each bump as points on the one M9 strap under its pad, which is that
        narrower contact.
      - sign-off's drop check at the top
-     - STATUS_O13
+     - covered: the drop check feeds each bump at points on the one strap under its pad (runs/top_drop.rst)
    * - O14
      - The north trunk's fill rested on where the placer happened to put the color station.
      - minor
      - The color station is placed by hand in the north trunk, and the table says so.
      - the top's detailed route
-     - STATUS_O14
+     - covered by the clean route (runs/top_route_500x250.rst)
    * - O15
      - "About 40%" utilization could not be derived from the plan's table.
      - minor

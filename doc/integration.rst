@@ -37,8 +37,8 @@ cells                 slice 23,949 each (runs/partition_slew_drop_hold.rst), wri
                       34,669 (README, Targets), top's own 55,235 at global route
                       on the earlier 500 x 225.72 um layout
                       (runs/top_regions_and_clocks.rst)
-cells of the top on   *figure from the final run*
-500 x 250 um
+cells of the top on   43,422 placed, taps and fill aside, from 19,743 synthesized
+500 x 250 um          (the whole sign-off run of commit da8dd07, runs/cells_by_class.rst)
 ===================== ==================================================================
 
 The slices stand in two rows between a south and a north edge trunk, with the spine between
@@ -135,8 +135,8 @@ The port budgets count from the mean clock arrival at the block's own registers,
 to the neighbours' registers.
 
 ====================================== =====================================
-insertion delay, ``clk`` pin to the    *figure from the final run*
-mean register arrival, SS and FF
+insertion delay, ``clk`` pin to the    443 ps at SS (sign-off's clock latency,
+mean register arrival, SS and FF       whole run of commit da8dd07)
 clock skew, port skew                  37.8 ps, 22.8 ps on the earlier
                                        500 x 225.72 um layout
                                        (runs/signoff_rop_backend_1.rst)
@@ -189,7 +189,8 @@ The latest top timing is from the earlier 500 x 225.72 um layout on its unfinish
 +52.7 ps of setup at SS in func (runs/signoff_rop_backend_1.rst), setup met in both modes
 after its fixes, and hold misses of up to 14.4 ps on scan inputs
 (runs/signoff_rop_backend_2_partial.rst). Setup and hold at the top's ports on 500 x 250 um
-are a *figure from the final run*.
+meet both: +10.4 ps of setup at SS in func and +11.4 ps of hold at FF in both modes in the
+whole sign-off run of commit da8dd07 (runs/top_hold.rst).
 
 Read-return bus
 ---------------
@@ -254,8 +255,8 @@ level               share   measured                       source
                             the earlier 500 x 225.72 um
                             layout with one M8 strap a
                             rail every 50 um
-``rop_backend``     2.0%    *figure from the final run*
-on 500 x 250 um
+``rop_backend``     2.0%    1.98% on VDD, 1.83% on VSS
+on 500 x 250 um             (runs/top_drop.rst)
 =================== ======= ============================== ======================================
 
 The power at the workload was 230.1 mW, 208.7 mW of it in the partitions and register files
@@ -341,7 +342,8 @@ shift at every level. At the top that was the earlier 500 x 225.72 um layout, an
 record under runs/ holds that check yet. The same layout missed hold in shift by up to
 14.4 ps at FF on four endpoints behind ``scan_in[37]``
 (runs/signoff_rop_backend_2_partial.rst). Scan shift and shift-mode hold on 500 x 250 um are
-a *figure from the final run*.
+met: all 41 chains of the final netlist flush (``make scan-shift-rop_backend``), and shift-mode
+hold is +11.4 ps at FF in the whole sign-off run of commit da8dd07.
 
 Views and flat timing
 ---------------------

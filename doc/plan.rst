@@ -385,16 +385,17 @@ both get a pipeline station in the top.
 Inserted cells
 ~~~~~~~~~~~~~~
 
-The top's 19,743 synthesized cells become 41,907 placed ones, taps and fill aside, and each
+The top's 19,743 synthesized cells become 43,422 placed ones, taps and fill aside, and each
 class of inserted cells has its cause (the run record of cells by class under runs/):
 
-* Hold buffers (9,990), most of them on scan hops in the west strip and the L2 link corner,
+* Hold buffers (11,566), most of them on scan hops in the west strip and the L2 link corner,
   where a chain passes between registers behind their own clock gates, which the tree clocks
   earlier, and ungated ones. The rest pad port inputs, whose minimum delay is zero from the
-  mean arrival. The south bus station is clocked early so that its 528 inputs need little.
-* Repair buffers (7,316), the repeaters of the trunk nets of up to 480 um.
+  mean arrival, the read-return inputs among them (about four cells a bit, although the south
+  station is clocked about 20 ps early).
+* Repair buffers (7,165), the repeaters of the trunk nets of up to 480 um.
 * Port buffers (2,250), one on each port that switches.
-* The clock tree (1,925) and the scan enable tree (470).
+* The clock tree (2,015) and the scan enable tree (470).
 
 Timing budgets
 --------------

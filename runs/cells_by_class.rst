@@ -3,9 +3,9 @@ Cells by class at every level
 
 Final cells of each level by class, against the cells of its synthesized netlist, from
 ``make cells-LEVEL`` (``scripts/cell_classes.tcl`` on the final database, classes by the names
-that the flow and the tool give inserted cells) on the layouts of commit 5f474bd. The
-partitions' layouts are those that sign-off passed (signoff_mask_slice_3.rst,
-signoff_fragment_writer_4.rst).
+that the flow and the tool give inserted cells) on the layouts of commit da8dd07. The
+slice's layout is the one that sign-off passed (signoff_mask_slice_3.rst), and the writer's was
+rebuilt with two cuts a crossing under its register files (signoff_fragment_writer_5.rst).
 
 ::
 
@@ -41,20 +41,20 @@ signoff_fragment_writer_4.rst).
     filler and decap        36,764
     ===================== ========
 
-    rop_backend: 19,743 cells synthesized, 41,907 placed without tap and fill
+    rop_backend: 19,743 cells synthesized, 43,422 placed without tap and fill
     
     ===================== ========
     class                    cells
     ===================== ========
     logic                    9,551
     flops and clock gates   10,405
-    clock tree               1,925
+    clock tree               2,015
     scan enable tree           470
-    hold buffers             9,990
-    repair buffers           7,316
+    hold buffers            11,566
+    repair buffers           7,165
     port buffers             2,250
     tap cells                9,191
-    filler and decap       160,205
+    filler and decap       160,836
     ===================== ========
 
 The synthesized counts are the instance lines of each netlist; the synthesis log of the top
@@ -62,45 +62,45 @@ counts 19,752, nine more, which it counts before the netlist is written.
 
 Hold and repair buffers of the top by zone, on the global route of the 500 x 225.72 um top
 (old GR, its build of commit 8f19216), on the global route of the 500 x 250 um top (new GR) and
-on its final layout after the ECO stage (commit 5f474bd):
+on its final layout after the ECO stage (commit da8dd07):
 
 =============== ========= ========= ========= ========= ========= =========
 zone            hold      hold      hold      repair    repair    repair
                 old GR    new GR    final     old GR    new GR    final
 =============== ========= ========= ========= ========= ========= =========
-west strip          3,604     4,728     6,349     2,729       426       429
-north trunk            78        27        28     6,349     2,107     2,107
-south trunk         5,121       902     1,155     4,206     1,483     1,484
-spine                  61        16        21     2,260       838       841
-column channel         28         0         0     2,975     1,361     1,361
-east channel           35        42        60     2,663       898       898
-staging corner        608       227       249       355        51        51
-link corner         1,451       966     1,724     1,181       136       136
-east strip            115       390       404         1         9         9
-all                11,101     7,298     9,990    22,719     7,309     7,316
+west strip          3,604     3,406     5,494     2,729       467       483
+north trunk            78        63        69     6,349     1,974     1,999
+south trunk         5,121     2,130     2,132     4,206     1,336     1,348
+spine                  61        10        16     2,260       897       907
+column channel         28         7         8     2,975     1,352     1,352
+east channel           35        46        62     2,663       845       847
+staging corner        608       623       625       355        55        59
+link corner         1,451     1,721     2,674     1,181       168       168
+east strip            115       423       486         1         2         2
+all                11,101     8,429    11,566    22,719     7,096     7,165
 =============== ========= ========= ========= ========= ========= =========
 
 Why the top still carries them
 ------------------------------
 
-* **Hold buffers, west strip (6,349).** Most pad scan hops. The chains are stitched by place,
+* **Hold buffers, west strip (5,494).** Most pad scan hops. The chains are stitched by place,
   so a chain passes from the dispatch queues' entries, each behind a clock gate of its own, to
   ungated registers of the register block and back. In the one such path read in full (a hop
   from a dispatch entry to a register-block counter), the gated entry was clocked 39 ps before
   its ungated neighbour at FF, and two hold cells padded the hop. Of the strip's hold buffers,
-  4,947 follow a dispatch entry; how many of them pad scan hops and how many functional paths
-  was not counted. The port inputs
-  with a minimum delay of zero from the mean arrival take the rest (quad color, coverage and
-  address, 799).
-* **Hold buffers, L2 link corner (1,724).** The same for the link's receive and transmit queue
-  entries (1,492), and its 128 receive ports.
-* **Hold buffers, south trunk (1,155).** The read-return inputs. The south station is clocked
-  about 20 ps ahead of the mean, which took this from 5,121 to 902 at global route, and the ECO
-  added the rest on the extracted wires.
-* **Repair buffers (7,316).** Repeaters on the long trunk nets: slice results to the writer,
+  4,072 follow a dispatch entry; how many of them pad scan hops and how many functional paths
+  was not counted. The quad input ports, whose minimum delay is zero from the mean arrival, take
+  most of the rest (quad color, coverage and address, about 900).
+* **Hold buffers, L2 link corner (2,674).** The same for the link's receive and transmit queue
+  entries (1,930), and its 128 receive ports (264).
+* **Hold buffers, south trunk (2,132).** The read-return inputs, about four cells a bit. The
+  south station is clocked about 20 ps ahead of the mean. That left 902 at global route on the
+  layout of commit 5f474bd, and 2,130 on this one, whose tree differs; clocking the station
+  further ahead is bounded by sign-off's 30 ps rule on port registers.
+* **Repair buffers (7,165).** Repeaters on the long trunk nets: slice results to the writer,
   the north slices' L2 wires to the south-east corner, and the color path, each up to 480 um.
 * **Port buffers (2,250).** One on every port that switches, as sign-off asks.
-* **Clock tree (1,925) and scan enable tree (470).** One tree for 10,225 registers, 116 clock
+* **Clock tree (2,015) and scan enable tree (470).** One tree for 10,225 registers, 116 clock
   gates and the five partitions' pins, and the designed scan enable tree with its repeaters.
 
 Not done: re-stitching the chains by clock arrival, which would remove most of the scan hold
