@@ -613,6 +613,7 @@ set hold_buffer_percent 40
 # where the top has no horizontal layer (2,074 gcell edges short at global route). The one input,
 # rop_ready, keeps its repair, since kept too it missed hold at FF by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
+set eco_repad_ports {rop_ready}
 
 # The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
 # which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'

@@ -236,12 +236,14 @@ def main():
                     channels[f"{name_a}_{name_b}"] = max(box_a[0], box_b[0]) - min(box_a[2], box_b[2])
                 elif overlap_x > 0:
                     channels[f"{name_a}_{name_b}"] = max(box_a[1], box_b[1]) - min(box_a[3], box_b[3])
-        north = max(box[3] for _, box in slices)
-        south = min(box[1] for _, box in slices)
-        channels["north_trunk"] = die_y_high - north
-        channels["south_trunk"] = south - die_y_low
         for name, gap in sorted(channels.items()):
             target(f"channel_{name}_um", f"{gap:.2f}", f"<={CHANNEL_LIMIT_UM:.0f}", 0 <= gap <= CHANNEL_LIMIT_UM)
+        # The edge trunks lie between a slice row and the die edge, not between two partitions, so the
+        # bound on channels does not hold for them; their width is reported
+        north = max(box[3] for _, box in slices)
+        south = min(box[1] for _, box in slices)
+        for name, gap in (("north", die_y_high - north), ("south", south - die_y_low)):
+            target(f"edge_trunk_{name}_um", f"{gap:.2f}", "none", gap > 0)
     else:
         note(f"found {len(slices)} placed slices at the top, expected 4")
         target("channel_um", None, f"<={CHANNEL_LIMIT_UM:.0f}", False)
