@@ -149,7 +149,7 @@ no status rests on it.
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
      - covered. The partitions meet their 0.5% share (slice 0.348% in
-       runs/signoff_mask_slice_3.rst, writer @@WIR@@ in runs/signoff_fragment_writer_5.rst),
+       runs/signoff_mask_slice_3.rst, writer 0.466% in runs/signoff_fragment_writer_5.rst),
        and the top, fed at its bumps, drops 1.98% on VDD and 1.83% on VSS
        (runs/top_drop.rst).
    * - R12

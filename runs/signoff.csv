@@ -69,3 +69,39 @@ mask_slice,setup_slack_ns,0.037764
 mask_slice,synth_cells,18200
 mask_slice,timed_endpoints,25336
 mask_slice,wire_length_um,233884
+rop_backend,bench_backpressure_quads,128
+rop_backend,bench_bus_latency,2
+rop_backend,bench_cycles,11319
+rop_backend,bench_free_index_kinds,8
+rop_backend,bench_full_last_beat_fills_min,24
+rop_backend,bench_held_quads,812
+rop_backend,bench_hold_cycles,297
+rop_backend,bench_low_miss_quads_per_kcycle,484
+rop_backend,bench_low_miss_rate_pct,7
+rop_backend,bench_miss_quads_per_kcycle,78
+rop_backend,bench_miss_rate_pct,62
+rop_backend,bench_miss_write_backs,888
+rop_backend,bench_quad_latency_max,10
+rop_backend,bench_quads_per_kcycle,1000
+rop_backend,bench_reg_ack_bound_checks,108
+rop_backend,bench_reg_ack_latency_max,3
+rop_backend,bench_same_location_per_kcycle,1000
+rop_backend,bench_scoreboard_depth,48
+rop_backend,bench_stream_latency_max,10
+rop_backend,bench_victim_behind_miss,3
+rop_backend,bench_window_end_ns,7028
+rop_backend,bench_window_fills,0
+rop_backend,bench_window_start_ns,3028
+rop_backend,cell_area_um2,6723.38
+rop_backend,core_area_um2,124117
+rop_backend,die_area_um2,125000
+rop_backend,excepted_endpoints,332
+rop_backend,exceptions,19
+rop_backend,hold_slack_ns,0.011444
+rop_backend,max_delays_ns,1
+rop_backend,period_ns,1
+rop_backend,power_mw,226.071
+rop_backend,setup_slack_ns,0.010444
+rop_backend,synth_cells,19743
+rop_backend,timed_endpoints,47421
+rop_backend,wire_length_um,952772
