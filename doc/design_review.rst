@@ -62,10 +62,10 @@ no status rests on it.
        wire, 0.55 ns inside.
      - partition timing at each level, flat timing at SS and FF with the slice in all four
        placements
-     - open. Flat timing with all four slice instances flat, on the parasitics of the
-       top's unfinished route, meets setup at SS by 3.8 ps but misses hold by 10.2 ps at
-       FF in func and by 35.1 ps at FF in shift. The writer's boundary skew is -51 ps at
-       SS against 30 ps (runs/flat_timing_1.rst).
+     - covered. Flat timing with all four slice instances flat, on sign-off's parasitics of
+       every level, meets setup and hold in func and shift at SS and FF (+17.4 ps setup at
+       SS, +6.9 ps hold at FF), and the boundary skew is within 30 ps at every instance
+       (runs/flat_timing_2.rst).
    * - R4
      - The six output-queue macros hold only the 384 data bits, so the address, tag and
        kind of 64 queued writes have nowhere to go.
@@ -128,7 +128,7 @@ no status rests on it.
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
      - covered. The outline is 500 x 250 um, 2:1 and 125,000 um2, and the top's sign-off
-       passes its die-area goal (runs/signoff_rop_backend_4.rst); ``make targets`` reads
+       passes its die-area goal (runs/signoff_rop_backend_5.rst); ``make targets`` reads
        the aspect (runs/flat_timing_2.rst).
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
@@ -241,7 +241,8 @@ rows below are its findings, each with its failing case.
      - The plan has flat timing check every path into and out of the writer, in both modes
        at both corners.
      - ``make flat-timing``
-     - STATUS_O2
+     - covered: flat timing meets setup and hold in both modes at both corners, every path
+       into and out of the writer included (runs/flat_timing_2.rst)
    * - O3
      - The plan's 30 ps appeared as two rules with no reference point: boundary skew, and
        the offset of a port register from the mean. An offset set at SS can move at FF.
@@ -283,7 +284,7 @@ rows below are its findings, each with its failing case.
      - No change to the design: the inverter is the netlist's own, since the scan flop has
        only an inverted output. The plan says so.
      - sign-off's equivalence and bench checks at the top
-     - covered: sign-off's equivalence (6 of 6) and bench (16 of 16) checks pass at the top (runs/signoff_rop_backend_4.rst)
+     - covered: sign-off's equivalence (6 of 6) and bench (16 of 16) checks pass at the top (runs/signoff_rop_backend_5.rst)
    * - O9
      - Power figures left over from older outlines (1.44 W/mm2, 4.7 mA).
      - minor
@@ -335,4 +336,5 @@ rows below are its findings, each with its failing case.
      - minor
      - ``make targets`` reads the boundary skew of all five instances at SS and FF.
      - ``make targets``
-     - STATUS_O16
+     - covered: boundary skew of all five instances lies between -13 and -3 ps at SS and FF
+       (runs/flat_timing_2.rst)

@@ -33,12 +33,8 @@ partitions            four ``mask_slice`` (``u_slice0`` to ``u_slice3``), one
 macros                30: 16 fakeram_256x128 and 4 fakeram7_128x64 in the slices, 6
                       fakeregfile_64x64 in the writer, 4 fakeregfile_64x64 for color
                       staging in the top
-cells                 slice 23,949 each (runs/partition_slew_drop_hold.rst), writer
-                      34,669 (README, Targets), top's own 55,235 at global route
-                      on the earlier 500 x 225.72 um layout
-                      (runs/top_regions_and_clocks.rst)
-cells of the top on   43,422 placed, taps and fill aside, from 19,743 synthesized
-500 x 250 um          (the whole sign-off run of commit da8dd07, runs/cells_by_class.rst)
+cells                 placed, taps and fill aside: slice 24,093 each, writer 35,054, top
+                      41,015 (runs/cells_by_class.rst and the whole sign-off runs)
 ===================== ==================================================================
 
 The slices stand in two rows between a south and a north edge trunk, with the spine between
@@ -185,12 +181,8 @@ A few ports need more than the table:
   budget. The two resets are asynchronous. Inside the block they are bounded at 1.0 ns from
   the pin to their first synchronizer flop, with no hold check.
 
-The latest top timing is from the earlier 500 x 225.72 um layout on its unfinished route:
-+52.7 ps of setup at SS in func (runs/signoff_rop_backend_1.rst), setup met in both modes
-after its fixes, and hold misses of up to 14.4 ps on scan inputs
-(runs/signoff_rop_backend_2_partial.rst). Setup and hold at the top's ports on 500 x 250 um
-meet both: +10.4 ps of setup at SS in func and +11.4 ps of hold at FF in both modes in the
-whole sign-off run of commit da8dd07 (runs/top_hold.rst).
+The top meets its port budgets: +33.2 ps of setup at SS in func and +7.9 ps of hold at
+FF in both modes (runs/signoff_rop_backend_5.rst).
 
 Read-return bus
 ---------------
@@ -248,20 +240,14 @@ to the partition's pin plus the partition's own.
 =================== ======= ============================== ======================================
 level               share   measured                       source
 =================== ======= ============================== ======================================
-``mask_slice``      0.5%    0.348%                         runs/signoff_mask_slice_2.rst
-``fragment_writer`` 0.5%    0.384%                         runs/signoff_fragment_writer_3.rst
-``rop_backend``     2.0%    4.76% VDD, 5.94% VSS at the    runs/signoff_rop_backend_2_partial.rst
-                            staging register files, on
-                            the earlier 500 x 225.72 um
-                            layout with one M8 strap a
-                            rail every 50 um
-``rop_backend``     2.0%    1.98% on VDD, 1.83% on VSS
-on 500 x 250 um             (runs/top_drop.rst)
+``mask_slice``      0.5%    0.348%                         runs/signoff_mask_slice_3.rst
+``fragment_writer`` 0.5%    0.466%                         runs/signoff_fragment_writer_5.rst
+``rop_backend``     2.0%    1.98% on VDD, 1.83% on VSS        runs/top_drop.rst
 =================== ======= ============================== ======================================
 
-The power at the workload was 230.1 mW, 208.7 mW of it in the partitions and register files
-(runs/signoff_rop_backend_1.rst, earlier 500 x 225.72 um layout). At 0.7 V that is about
-330 mA, or about 6.6 mA for each of the 50 bumps of a rail. Every macro figure in it rests on
+The power at the workload is 226.0 mW, 208.7 mW of it in the partitions and register
+files (runs/signoff_rop_backend_5.rst). At 0.7 V that is about 323 mA, or about
+6.5 mA for each of the 50 bumps of a rail. Every macro figure in it rests on
 typical-only views, so it is an estimate.
 
 Resets
@@ -337,13 +323,9 @@ from ``reg_clk``, and the other 40 bits from ``clk``. In func, ``scan_en``, ``te
 ``scan_in`` must be held at 0, as the functional constraints assume, and ``scan_out`` carries
 no meaning.
 
-The README records that all 41 chains flush through the final netlists, with setup met in
-shift at every level. At the top that was the earlier 500 x 225.72 um layout, and no run
-record under runs/ holds that check yet. The same layout missed hold in shift by up to
-14.4 ps at FF on four endpoints behind ``scan_in[37]``
-(runs/signoff_rop_backend_2_partial.rst). Scan shift and shift-mode hold on 500 x 250 um are
-met: all 41 chains of the final netlist flush (``make scan-shift-rop_backend``), and shift-mode
-hold is +11.4 ps at FF in the whole sign-off run of commit da8dd07.
+All 41 chains of the top's final netlist, and every chain of the partitions', flush
+(``make scan-shift-LEVEL``), and the shift mode meets setup (+769 ps at SS) and hold
+(+7.9 ps at FF) at the top (runs/signoff_rop_backend_5.rst).
 
 Views and flat timing
 ---------------------
@@ -388,7 +370,9 @@ flat timing                          result
 earlier 500 x 225.72 um layout,      +3.8 ps setup at SS, hold -10.2 ps at FF in func
 unfinished route                     and -35.1 ps at FF in shift, writer boundary skew
                                      -51 ps at SS against 30 ps (runs/flat_timing_1.rst)
-500 x 250 um                         *figure from the final run*
+500 x 250 um, commit eceb3ea         +17.4 ps setup at SS in func, hold +26.3 ps at SS
+                                     and +6.9 ps at FF in both modes, boundary skew
+                                     -13 to -3 ps (runs/flat_timing_2.rst)
 ==================================== ===================================================
 
 Rate and latency
@@ -446,42 +430,13 @@ The slice's whole sign-off run left three control mutants alive
 mask-write-buffer cases for two of them, and the README gives 19 of 20 control mutants killed
 on a rerun. No run record under runs/ holds that rerun yet.
 
-**Open sign-off items.** The top is not signed off. Its first whole run ended SIGNOFF FAIL with
-17 checks passed (runs/signoff_rop_backend_1.rst). signoff/pending lists these items, open at
-the time of writing:
-
-============================ ================================================================
-item                         open at the time of writing
-============================ ================================================================
-routing                      the detailed route stops after four router passes with about
-                             222,000 violations in the router's count (64,808 in sign-off's
-                             first whole run), most in the edge trunks around the read-return
-                             bus stations
-drc                          the layout carries the router's violations (337,709 markers
-                             judged in the first whole run, whose GDS also had the mirrored
-                             slices off their places, since mended)
-lvs                          77 shorts from the unfinished route; the cells and their places
-                             agree since the GDS merge was mended
-drop                         4.76% on VDD and 5.94% on VSS against 2.0%, at the staging
-                             register files in the north-east corner, with their own M5
-                             straps; the top's M7 and M8 grid there is next
-slack                        hold on the unfinished route: -1.0 ps at FF in func (one scan
-                             input of a result station), -12.7 ps at SS and -14.4 ps at FF in
-                             shift (``scan_in[37]`` into the register block's chain, four
-                             endpoints)
-port buffers                 446 render-output ports meet the writer's pins 2 um from the east
-                             edge with no buffer of the top's own: the strip there has no rows
-                             and no supply
-slew                         40 pins at up to 324.4 ps against 320 ps, on the scan-enable tree
-                             and its repair buffers
-record                       runs/signoff.csv is written once the other checks pass
-============================ ================================================================
-
-The 500 x 250 um layout is drawn to answer three of these, and has not been run yet. The
-edge trunks are about 24 um instead of 11.88 um, the 8 um east strip has rows and a buffer on
-each render-output port, and with M8 and M9 straps of each rail every 10 um no point is more
-than 5 um from a strap of either rail. Whether they close is a *figure from the final run*.
+**Sign-off.** Every level passes sign-off with the present lock: mask_slice and
+fragment_writer with 29 and 28 checks (runs/signoff_mask_slice_3.rst,
+runs/signoff_fragment_writer_5.rst) and the top with 29 (runs/signoff_rop_backend_5.rst), and
+signoff/pending is empty. Flat timing of the three levels together meets setup and hold in both
+modes at both corners (runs/flat_timing_2.rst). Release 1.0, a rebuild from a clean clone with
+``signoff run ... --release`` at each level, has not been run.
 
 **Other limits.** The macro views are typical only, so every timing and power figure that
-involves a macro is an estimate. The top's own LEF and Liberty views have not yet been written
-from a final layout of the 500 x 250 um outline.
+involves a macro is an estimate. The top's own LEF and Liberty views are written by
+``make handoff`` from its final layout, one corner a session.

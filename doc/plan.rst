@@ -385,10 +385,10 @@ both get a pipeline station in the top.
 Inserted cells
 ~~~~~~~~~~~~~~
 
-The top's 19,743 synthesized cells become 43,422 placed ones, taps and fill aside, and each
+The top's 19,743 synthesized cells become 41,015 placed ones, taps and fill aside, and each
 class of inserted cells has its cause (the run record of cells by class under runs/):
 
-* Hold buffers (11,566), most of them on scan hops in the west strip and the L2 link corner,
+* Hold buffers (9,159), most of them on scan hops in the west strip and the L2 link corner,
   where a chain passes between registers behind their own clock gates, which the tree clocks
   earlier, and ungated ones. The rest pad port inputs, whose minimum delay is zero from the
   mean arrival, the read-return inputs among them (about four cells a bit, although the south
@@ -461,25 +461,26 @@ ports, which case analysis holds.
 partition           ports      modes       input output hold inside beyond top's worst flat slack (ps)
                                                                     top    share
 =================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
-``mask_slice``      ``disp_``  func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``res_``   func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``ret_``   func, shift 600   -      0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``l2_``    func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``cfg_``   func, shift 600   -      0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``stat_``  func, shift -     600    0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``rst_n``  func, shift 600   -      0    400    -      600   not measured in flat_timing_1
-``mask_slice``      ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 not measured in flat_timing_1
-``fragment_writer`` ``res_``   func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``fragment_writer`` ``slot_``  func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``fragment_writer`` ``color_`` func, shift 600   600    0    400    -      600   not measured in flat_timing_1
-``fragment_writer`` ``rop_``   func, shift 450   450    0    550    400    50    not measured in flat_timing_1
-``fragment_writer`` ``stat_``  func, shift -     600    0    400    -      600   not measured in flat_timing_1
-``fragment_writer`` ``rst_n``  func, shift 600   -      0    400    -      600   not measured in flat_timing_1
-``fragment_writer`` ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 not measured in flat_timing_1
+``mask_slice``      ``disp_``  func, shift 600   600    0    400    -      600   +153 / +118                  
+``mask_slice``      ``res_``   func, shift 600   600    0    400    -      600   +178 / +37                   
+``mask_slice``      ``ret_``   func, shift 600   -      0    400    -      600   +238 / +116                  
+``mask_slice``      ``l2_``    func, shift 600   600    0    400    -      600   +153 / +100                  
+``mask_slice``      ``cfg_``   func, shift 600   -      0    400    -      600   +309 / +107                  
+``mask_slice``      ``stat_``  func, shift -     600    0    400    -      600   +284 / +107                  
+``mask_slice``      ``rst_n``  func, shift 600   -      0    400    -      600   +240 / +128                  
+``mask_slice``      ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 +4,192 / +81                 
+``fragment_writer`` ``res_``   func, shift 600   600    0    400    -      600   +305 / +27                   
+``fragment_writer`` ``slot_``  func, shift 600   600    0    400    -      600   +262 / +54                   
+``fragment_writer`` ``color_`` func, shift 600   600    0    400    -      600   +152 / +49                   
+``fragment_writer`` ``rop_``   func, shift 450   450    0    550    400    50    +17 / +8                     
+``fragment_writer`` ``stat_``  func, shift -     600    0    400    -      600   +305 / +210                  
+``fragment_writer`` ``rst_n``  func, shift 600   -      0    400    -      600   +337 / +178                  
+``fragment_writer`` ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 +4,107 / +165                
 =================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
 
-Flat timing (runs/flat_timing_1.rst) gives the worst slack over the whole hierarchy for each
-mode and corner, not for each port group, so the last column is still open.
+The last column gives the worst setup and hold slack through the group's pins, over every
+instance of the partition and both corners, in the mode listed first (flat timing of commit
+eceb3ea, runs/flat_timing_2.rst; the scan ports' figures are in shift).
 ``make check-budgets`` compares every other column with the partitions' SDC files, and with the
 top's SDC where a port runs straight to a top pin.
 

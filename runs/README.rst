@@ -7,7 +7,7 @@ reached. Placement and global-route figures are estimates from placement or glob
 final figures come from extracted parasitics. Overflow is the count of gcell edges short of tracks,
 after the global route's repair for the partitions and before it for the top (whose stage skips the
 repair on an overflowed route). DRC counts the router's violations. Area is the standard-cell area
-without fillers and taps. The runs come from the work tree on commits 497b8a0 to a2e9433, and the
+without fillers and taps. The runs come from the work tree on commits 497b8a0 to eceb3ea, and the
 records beside this file cover each run that decided something. The top's last row has no extracted
 figures, because the extractor keeps no parasitics for a layout with shorts.
 
@@ -44,6 +44,8 @@ rop_backend, regions legalized              global route n/a      n/a       n/a 
 rop_backend, regions end, clocks, rop nets  global route +21.5    0         +13.6 / +2.9    0        n/a        7,861    top_regions_and_clocks.rst
 rop_backend, four router passes             final        n/a      n/a       n/a             0        224,551    7,861    top_trunks.rst
 rop_backend, staging straps, fixes of run 1  final        n/a      n/a       n/a             0        222,446    7,917    signoff_rop_backend_1.rst
+fragment_writer, two cuts under the files   final        +83.0    0         +23.9 / +7.2    0        0          6,708    signoff_fragment_writer_5.rst
+rop_backend, 500 x 250, ECO on rop_ready    final        +30.6    0         +26.3 / +7.9    0        0          6,572    signoff_rop_backend_5.rst
 =========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
 
 Whole sign-off runs are recorded beside this table. The partitions' first runs are
@@ -52,7 +54,12 @@ signoff_fragment_writer_2.rst, which was stopped after it found the output-port 
 partition's row "port buffers, shift hold" and the row after it carry that fault. The placement stage
 was mended, and the rows "ports renamed" and "wide M5 over the queue" come from rebuilt layouts, whose
 whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.rst) pass. The top's first whole run is
-signoff_rop_backend_1.rst (17 pass).
+signoff_rop_backend_1.rst (17 pass). The top of 500 x 250 um was built in a scratch series recorded in
+top_route_500x250.rst; its whole runs are signoff_rop_backend_3.rst (22 pass), signoff_rop_backend_4.rst
+(SIGNOFF PASS, layout of commit da8dd07) and signoff_rop_backend_5.rst (SIGNOFF PASS, layout of
+commit eceb3ea, whose figures the README gives). Flat timing of that layout is flat_timing_2.rst, and
+the records top_drop.rst, top_hold.rst, top_slew.rst, top_skew.rst and cells_by_class.rst give the
+cause and fix of each class of its misses.
 
 The slice's RTL changed between its first two rows (16,902 cells at placement in the first, 18,899 in
 the second). The trial rows of the 450 um top in top_channels.rst are scratch sessions, not flow stages.

@@ -92,16 +92,16 @@ rop_backend,bench_victim_behind_miss,3
 rop_backend,bench_window_end_ns,7028
 rop_backend,bench_window_fills,0
 rop_backend,bench_window_start_ns,3028
-rop_backend,cell_area_um2,6723.38
+rop_backend,cell_area_um2,6583.02
 rop_backend,core_area_um2,124117
 rop_backend,die_area_um2,125000
 rop_backend,excepted_endpoints,332
 rop_backend,exceptions,19
-rop_backend,hold_slack_ns,0.011444
+rop_backend,hold_slack_ns,0.007943
 rop_backend,max_delays_ns,1
 rop_backend,period_ns,1
-rop_backend,power_mw,226.071
-rop_backend,setup_slack_ns,0.010444
+rop_backend,power_mw,226.045
+rop_backend,setup_slack_ns,0.033193
 rop_backend,synth_cells,19743
 rop_backend,timed_endpoints,47421
-rop_backend,wire_length_um,952772
+rop_backend,wire_length_um,951583

@@ -18,24 +18,25 @@ the south bus station is clocked about 20 ps before the mean, which its inputs c
 
 The flat hold inside the writer came from the top's tree, which clocked the writer's pin early
 against its view's slowest path; with the pin clocked 30 ps later (runs/top_skew.rst), flat hold
-at FF is +7.2 ps at the writer's boundary and inside it.
+at FF is +6.9 ps at the writer's boundary and inside it. The ECO now pads at a hold margin of
+3 ps, since sign-off's hold at FF matched the flow's final figure within 0.1 ps at 8 ps.
 
 Before and after
 ----------------
 
 ================================= ============================= ==============================
-figure                            8f19216, partial run          da8dd07, whole run
+figure                            8f19216, partial run          eceb3ea, whole run
 ================================= ============================= ==============================
-hold, func, SS / FF               met / -1.0 ps                 +26.3 ps / +11.4 ps
-hold, shift, SS / FF              -12.7 ps / -14.4 ps           +26.3 ps / +11.4 ps
-hold buffers at the top           11,101 at global route        11,566 final
-flat hold at FF, func             -10.2 ps (writer)             +7.2 ps (flat_timing_2.rst)
+hold, func, SS / FF               met / -1.0 ps                 +26.3 ps / +7.9 ps
+hold, shift, SS / FF              -12.7 ps / -14.4 ps           +26.3 ps / +7.9 ps
+hold buffers at the top           11,101 at global route        9,159 final
+flat hold at FF, func             -10.2 ps (writer)             +6.9 ps (flat_timing_2.rst)
 ================================= ============================= ==============================
 
-From sign-off (runs/signoff_rop_backend_3.rst and the whole run of commit da8dd07)::
+From sign-off (runs/signoff_rop_backend_5.rst)::
 
-    PASS  slack        36 of 36 items passed, 390 s
+    PASS  slack        36 of 36 items passed
 
-Not checked: where the 11,566 hold buffers go is counted in runs/cells_by_class.rst, but not
+Not checked: where the 9,159 hold buffers go is counted in runs/cells_by_class.rst, but not
 which of them pad scan hops and which functional paths; re-stitching the chains by clock arrival
 was not tried.

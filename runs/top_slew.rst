@@ -20,16 +20,16 @@ Before and after
 ----------------
 
 ================================= ============================= ==============================
-figure                            8f19216, partial run          da8dd07, whole run
+figure                            8f19216, partial run          eceb3ea, whole run
 ================================= ============================= ==============================
 pins over 320 ps at SS            40, up to 324.4 ps            none
 scan enable tree                  repair's buffers              470 cells (tree and repeaters)
-clock slew at registers (TT)      45.2 ps (first whole run)     38.7 ps
+clock slew at registers (TT)      45.2 ps (first whole run)     38.8 ps
 ================================= ============================= ==============================
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 381 s
+    PASS  electrical   13 of 13 items passed
 
 Not checked: the tree's own slew was not read level by level; sign-off's electrical check reads
 every pin of it.

@@ -155,3 +155,13 @@ drop-maps:
 	@python3 scripts/drop_points.py $(CHECK_BUILD)/signoff/rop_backend/ir/VSS.voltage.csv 0 $(CHECK_OUT)/maps/drop_VSS.csv
 	@for rail in VDD VSS; do python3 scripts/heatmap.py $(CHECK_OUT)/maps/drop_$$rail.csv $(CHECK_OUT)/maps/congestion_outlines.csv \
 	  runs/rop_backend/drop_$${rail}_500x250.png "$$rail drop" --points --full-scale 14 || exit 1; done
+
+# Picture of the top's GDS, with both partitions merged in place, for runs/
+.PHONY: picture-gds
+picture-gds:
+	@mkdir -p $(CHECK_OUT)/pictures runs/rop_backend
+	@klayout -zz -r scripts/gds_picture.py -rd gds_file=$(CHECK_BUILD)/rop_backend/final/rop_backend.gds \
+	  -rd out_file=$(CHECK_OUT)/pictures/rop_backend_gds.png > $(CHECK_OUT)/pictures/rop_backend_gds.log 2>&1 \
+	  || { echo "gds picture: not drawn (log $(CHECK_OUT)/pictures/rop_backend_gds.log)"; exit 1; }
+	@convert $(CHECK_OUT)/pictures/rop_backend_gds.png -colors 64 runs/rop_backend/gds.png
+	@echo "gds picture: runs/rop_backend/gds.png"
