@@ -48,6 +48,21 @@ writer's rop_ready input: repair had padded that input for hold on placement est
 hold cells, 86 ps at SS, and after routing it read +30.9 ps of hold at FF. The ECO stage now takes
 those cells off and pads the port again on the extracted wires, with a hold margin of 3 ps.
 
+The worst twenty paths
+----------------------
+
+``scripts/flat_timing.tcl`` writes the worst twenty paths of each group, one an endpoint. In
+func at SS, 19 of the worst 20 of the clock ``clk`` start at the ``rop_ready`` pin and end at the
+enables of the writer's six output-queue register files and their clock gate (+17.4 to +46.2 ps):
+the writer takes ``rop_ready`` into its queue's load in the same cycle, so the chip's 400 ps, the
+top's port buffer and hold padding, and the writer's path to its register files share one
+period. The twentieth is inside slice 0, from a mask memory's read to the merge's layout register
+(+47.0 ps), the slice's own longest path. The register-port group's worst paths, between
+``reg_clk`` and ``clk`` registers, keep more than 768 ps. A wire over a slice or a bus station's
+place sets none of them. The one fix at the cause that stays inside the top is the ECO's
+re-padding of ``rop_ready`` (above); more margin would need the writer to register
+``rop_ready``, a change to its RTL that no failing figure asks for now.
+
 Not checked
 -----------
 

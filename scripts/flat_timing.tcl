@@ -219,6 +219,6 @@ if {$analysis eq "flat" && $propagated} {
 close $results
 
 # Worst paths for the record
-report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/$tag.setup.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $out_dir/$tag.setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/$tag.hold.rpt
 puts "flat timing: $tag written to $out_dir"
