@@ -2,7 +2,7 @@
 
 CHECK_THREADS := 3
 
-# Four-state simulation of a netlist from an unknown start: kit cells from Liberty, no timing
+# Four-state simulation of a netlist from an unknown start, with kit cells from Liberty and no timing
 FOUR_STATE_SIM := poppy sim -nospecify --threads 1 --build-threads 1 --seed 1
 
 # Flat timing runs in the placer's timer, which reads a 120,000-cell hierarchy in seconds where

@@ -16,7 +16,7 @@ proc hook_drc_count {report} {
   detailed_route_num_drvs
 }
 
-# Repair on the routed layout: extract, repair, route the changes again, and undo a round that loses
+# Repair on the routed layout, which extracts, repairs, reroutes the changes and undoes a round that loses
 proc hook_routed_repair {setup_margin hold_margin slew_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \

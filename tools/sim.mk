@@ -1,6 +1,5 @@
 # Testbench of rop_backend in Poppy, in four states
-#   make sim                          every run listed in design.json, seed SIM_SEED
-#   make sim-one RUN="+test=miss"     one run
+
 # poppy sim exits 1 on $error or a failed assertion, and the bench's own verdict is its
 # last line, BENCH PASS or BENCH FAIL.
 
@@ -12,7 +11,7 @@ SIM_POPPY := poppy sim -f tb/files.f --top rop_backend_tb --threads 1 --seed $(S
 
 SIM_RUN_COUNT = $(shell python3 -c "import json; print(len(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))")
 
-# Judge one log: $(1) log file, $(2) exit code, $(3) the run's plusargs
+# Verdict on one log ($(1) log file, $(2) exit code, $(3) the run's plusargs)
 define sim_judge
 last=$$(grep -v '^- ' $(1) | tail -n 1); \
 if [ $(2) -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Error|Assertion' $(1); then \
@@ -31,6 +30,7 @@ sim-files:
 	want = d['files'] + d['bench']['files']; \
 	sys.exit(0 if listed == want else 'tb/files.f does not follow $(SIM_DESIGN)')"
 
+# Every run listed in design.json, seed SIM_SEED
 sim: sim-files
 	@mkdir -p $(SIM_OUT)
 	@test "$(SIM_RUN_COUNT)" -gt 0 || { echo "no bench runs in $(SIM_DESIGN)"; exit 1; }
@@ -44,6 +44,7 @@ sim: sim-files
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# One run, such as RUN="+test=miss"
 sim-one: sim-files
 	@test -n "$(RUN)" || { echo 'give the run, as RUN="+test=NAME +seed=N"'; exit 1; }
 	@mkdir -p $(SIM_OUT)

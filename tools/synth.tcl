@@ -1,5 +1,4 @@
 # Synthesis of one level at the slow corner
-# Settings come from make through the environment (SYNTH_TOP, SYNTH_RTL, SYNTH_BLACKBOXES, SYNTH_SDC, SYNTH_OUT, THREADS).
 
 set top $::env(SYNTH_TOP)
 set out_dir $::env(SYNTH_OUT)
@@ -12,7 +11,7 @@ read_liberty -dont_use $synth_dont_use_cells [concat [corner_libs SS] $macro_lib
 read_lef $tech_lef
 read_lef [concat $cell_lefs $macro_lefs]
 
-# Registers pair by name with the RTL, and none holds its complement, so the equivalence check can pair them.
+# Registers keep their RTL names and polarity, so that the equivalence check can pair them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
