@@ -123,7 +123,7 @@ route-$(1): cts-$(1)
 	  $(BUILD)/$(1)/db/7_1_groute.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/detailed_route.tcl
 
-# ECO on the routed layout, where a level has one: the functional mode first, then hold in shift
+# ECO on the routed layout, functional mode first and then hold in shift
 eco-$(1): route-$(1)
 ifneq ($(filter $(1),$(ECO_LEVELS)),)
 	@$(STAGE) $(BUILD)/$(1)/stamps/eco_func $(BUILD)/$(1)/logs/7_3_eco_func.log "$(BUILD)/$(1)/db/7_3_eco_func.odb" \

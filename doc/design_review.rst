@@ -7,15 +7,15 @@ concrete cases through it step by step (area and pin counts against the floorpla
 budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and reported only the faults that they could show, each
 with its failing case. The plan was then fixed. Rows R1 to R13 come from that review, and S1
-to S3 from a second review of the plan. Every fix below is in the Bidarka-ROP plan and the
-Bidarka-ROP interface.
+to S3 from a second review of the plan. The fixes below are all in the Bidarka-ROP plan and
+the Bidarka-ROP interface.
 
-A row is marked covered only once its test or run exists and passes. Each status names the
-run that shows it, a record under runs/ or a figure in runs/signoff.csv. The bench runs
-named below are the entries of the testbench, which sign-off's bench check runs on the RTL
-and its gate-level check on the netlists. The protocol models' results are given with the
-models (Protocol models, Results). The four-state simulation has no record under runs/, so
-no status rests on it.
+A row is marked covered only once its test or run exists and passes. Each status names the run
+that shows it, either a record under runs/ or a figure in runs/signoff.csv. The testbench
+entries named below (``test=...``) are run by sign-off's bench check on the RTL and by its
+gate-level check on the netlists. The results of the protocol models are given in Protocol
+models, Results. The four-state simulation has no record under runs/, so no status rests on
+it.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ no status rests on it.
        measured with a resident working set, and the plan states the rate for a given
        miss rate.
      - ``test=workload``, ``test=miss``, message model (``make model``)
-     - open, as a stated weakness. At a 7% miss rate the bench measures 484 quads per
+     - open, as a stated weakness. At a 7% miss rate the testbench measures 484 quads per
        1,000 cycles (``bench_low_miss_quads_per_kcycle`` in runs/signoff.csv), because a
        miss blocks its slice and the writer retires in order, so the other slices stop
        behind it. The workload and miss runs pass (runs/signoff_rop_backend_1.rst).
@@ -122,14 +122,14 @@ no status rests on it.
        226 um, 2:1 then needs about 450 um, and bumps that alternate east to west on a
        50 um pitch repeat only every 100 um.
      - serious
-     - About 2:1 at 226 um high, with each rail on its own 50 um bump grid and the two
+     - About 2:1 at 226 um high, with each rail on a separate 50 um bump grid and the two
        grids staggered, so the pattern repeats every 50 um and the width is a whole number
        of pitches. The measured top logic then widened the die from 450 to 500 um (ten
        pitches).
      - floorplan target script in CI, die-area goal at RTL freeze
-     - covered. The outline is 500 x 250 um, 2:1 and 125,000 um2, and the top's sign-off
-       passes its die-area goal (runs/signoff_rop_backend_5.rst); ``make targets`` reads
-       the aspect (runs/flat_timing_2.rst).
+     - covered. The outline is 500 x 250 um, 2:1 and 125,000 um2, the top's sign-off
+       passes its die-area goal (runs/signoff_rop_backend_5.rst), and ``make targets``
+       reads the aspect ratio (runs/flat_timing_2.rst).
    * - R10
      - A 64-entry reorder table with four write ports needs about 6,000 flops and 12,000
        select cells, more than the writer's 20,000-cell estimate.
@@ -144,7 +144,7 @@ no status rests on it.
      - A top share of 1.75% of the static drop is below what a measured case of the kit
        gave at twice the bump density (1.3% to 2.7%).
      - serious
-     - 2.0% for the top and 0.5% in each partition. Each rail has its own 50 um bump grid,
+     - 2.0% for the top and 0.5% in each partition. Each rail has a separate 50 um bump grid,
        given to the drop analysis as pad-sized sources on the straps, and the mesh is
        sized from the estimated current.
      - static drop at each level, a first drop run at placement
@@ -162,7 +162,7 @@ no status rests on it.
        413, 286 and 413 wires, so the slice's low-rate pins move to its spine edge
        (384, 344 and 384).
      - first global route of the top (overflow and congestion map)
-     - covered on the 500 x 250 um outline, whose edge trunks are 24 um: the detailed
+     - covered on the 500 x 250 um outline, whose edge trunks are 24 um. Its detailed
        route closes with no marker in eight passes (runs/top_route_500x250.rst). The
        12 um channels of the first outline did not route.
    * - R13
@@ -210,10 +210,10 @@ no status rests on it.
 Review of the 500 x 250 um outline
 ----------------------------------
 
-The change of the top's outline from 500 x 225.72 um to 500 x 250 um changed the plan's
-Outline, Channel fill, Pins, Clocks and Power sections, so those sections went again to a
-reviewer who had no part in them, with only the requirements and the changed sections. The
-rows below are its findings, each with its failing case.
+Moving the top's outline from 500 x 225.72 um to 500 x 250 um changed the Outline, Channel
+fill, Pins, Clocks and Power sections of the plan. Those sections went again to a reviewer
+who had no part in them and was given only the requirements and the changed sections. Rows
+O1 to O16 are the faults found, each with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ rows below are its findings, each with its failing case.
      - serious
      - The plan gives the regional estimate and says that sign-off's drop map decides.
      - sign-off's drop check at the top
-     - covered: 1.98% on VDD and 1.83% on VSS at the top (runs/top_drop.rst)
+     - covered, with 1.98% on VDD and 1.83% on VSS at the top (runs/top_drop.rst)
    * - O2
      - Clocking the writer's pin 45 ps late was shown safe only for its port registers. A
        register at the view's slowest latency is then 45 ps late too, and a short path into
@@ -241,18 +241,19 @@ rows below are its findings, each with its failing case.
      - The plan has flat timing check every path into and out of the writer, in both modes
        at both corners.
      - ``make flat-timing``
-     - covered: flat timing meets setup and hold in both modes at both corners, every path
-       into and out of the writer included (runs/flat_timing_2.rst)
+     - covered. Flat timing meets setup and hold in both modes at both corners, all paths
+       into and out of the writer included (runs/flat_timing_2.rst).
    * - O3
-     - The plan's 30 ps appeared as two rules with no reference point: boundary skew, and
+     - The plan's 30 ps appeared as two rules with no reference point, boundary skew and
        the offset of a port register from the mean. An offset set at SS can move at FF.
      - serious
      - One rule, sign-off's, is stated once with what it is measured from and at which
        corners, and boundary skew is defined apart from it.
      - sign-off's clocks check, ``make targets``
-     - covered by sign-off's clocks check (16 of 16, port skew 16.8 ps); boundary skew in runs/flat_timing_2.rst
+     - covered by sign-off's clocks check (16 of 16, port skew 16.8 ps,
+       runs/signoff_rop_backend_5.rst), with boundary skew in runs/flat_timing_2.rst
    * - O4
-     - The width sum read 481.8 um; it is 487.84 um.
+     - The width sum read 481.8 um instead of 487.84 um.
      - minor
      - Corrected.
      - the plan
@@ -263,12 +264,12 @@ rows below are its findings, each with its failing case.
      - minor
      - The partitions are placed with x on 0.432 um and the writer's y on 8.64 um.
      - the top's detailed route
-     - covered: zero router markers after eight passes (runs/top_route_500x250.rst)
+     - covered, with zero router markers after eight passes (runs/top_route_500x250.rst)
    * - O6
      - Row and track counts did not match the core (the core starts 0.54 um in, and the
        north trunk is 24.28 um).
      - minor
-     - Row counts inside the core and each trunk's own track counts are given.
+     - Row counts inside the core and separate track counts for each trunk are given.
      - the plan
      - closed
    * - O7
@@ -277,14 +278,16 @@ rows below are its findings, each with its failing case.
      - minor
      - Removed. The drop at each slice instance comes from sign-off's drop map.
      - sign-off's drop check at the top
-     - covered: the slices differ by 3.5 mV on VDD and 4.4 mV on VSS, which the bumps set (runs/top_drop.rst)
+     - covered. The slices differ by 3.5 mV on VDD and 4.4 mV on VSS, which the bumps
+       set (runs/top_drop.rst).
    * - O8
      - One inverter a bus bit seemed to invert the data at the north station.
      - minor
-     - No change to the design: the inverter is the netlist's own, since the scan flop has
-       only an inverted output. The plan says so.
+     - No change to the design. The inverter is part of the netlist because the scan flop
+       has only an inverted output, and the plan says so.
      - sign-off's equivalence and bench checks at the top
-     - covered: sign-off's equivalence (6 of 6) and bench (16 of 16) checks pass at the top (runs/signoff_rop_backend_5.rst)
+     - covered. Sign-off's equivalence (6 of 6) and bench (16 of 16) checks pass at the
+       top (runs/signoff_rop_backend_5.rst).
    * - O9
      - Power figures left over from older outlines (1.44 W/mm2, 4.7 mA).
      - minor
@@ -292,14 +295,14 @@ rows below are its findings, each with its failing case.
      - the plan
      - closed
    * - O10
-     - The writer's own 0.5% share was not analysed.
+     - The writer's 0.5% share was not analysed.
      - minor
      - The writer's sign-off drop check reads it.
      - runs/signoff_fragment_writer_4.rst
-     - covered: 0.384% (2.69 mV)
+     - covered, with 0.384% (2.69 mV)
    * - O11
-     - The plan said the top crosses a partition only north to south, and also that the top
-       routes M6 in a band over each slice; the slice's M6 straps cross that band.
+     - The plan said that the top crosses a partition only north to south, and also that
+       the top routes M6 in a band over each slice, which the slice's M6 straps cross.
      - minor
      - Reworded, and the band's track count takes off the slice's straps.
      - the plan
@@ -317,7 +320,8 @@ rows below are its findings, each with its failing case.
      - Sign-off takes each bump as points on the one M9 strap under its pad, which is that
        narrower contact.
      - sign-off's drop check at the top
-     - covered: the drop check feeds each bump at points on the one strap under its pad (runs/top_drop.rst)
+     - covered. The drop check feeds each bump at points on the one strap under its pad
+       (runs/top_drop.rst).
    * - O14
      - The north trunk's fill rested on where the placer happened to put the color station.
      - minor
@@ -336,5 +340,5 @@ rows below are its findings, each with its failing case.
      - minor
      - ``make targets`` reads the boundary skew of all five instances at SS and FF.
      - ``make targets``
-     - covered: boundary skew of all five instances lies between -13 and -3 ps at SS and FF
-       (runs/flat_timing_2.rst)
+     - covered. The boundary skew of all five instances lies between -13 and -3 ps at SS
+       and FF (runs/flat_timing_2.rst).

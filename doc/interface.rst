@@ -3,12 +3,12 @@ Bidarka-ROP interface
 
 Bidarka-ROP is the 8x MSAA coverage-mask backend of one render-output partition. It takes
 quads of 2 x 2 pixels with their sample coverage and color, merges the coverage into a
-fragment mask that it keeps for every tile, and sends one render-output write for each quad
+fragment mask that it keeps for each tile, and sends one render-output write for each quad
 that covers a sample. Four mask slices cache the masks and exchange them with L2 over a
-credit link, and the fragment writer puts the writes back into quad order. This page gives
-what is seen at the ports of ``rop_backend`` and of its partitions ``mask_slice`` and
-``fragment_writer``, and in the control registers. The Bidarka-ROP plan gives the
-floorplan, budgets and clocking behind these ports.
+credit link, and the fragment writer puts the writes back into quad order. The ports of
+``rop_backend`` and of its partitions ``mask_slice`` and ``fragment_writer`` and the control
+registers are specified here, and the floorplan, budgets and clocking behind them in the
+Bidarka-ROP plan.
 
 Conventions
 -----------
@@ -33,7 +33,7 @@ pixels, numbered ``pixel = {py, px}``. Each pixel has eight samples.
 Fragment mask
 -------------
 
-The backend keeps one 128-bit mask word for every quad of every tile it has seen.
+The backend keeps one 128-bit mask word for each quad of each tile it has seen.
 
 ========== ============================================================================
 bits       content
@@ -52,7 +52,7 @@ Merge
 ~~~~~
 
 A quad brings 8 bits of coverage ``c`` for each pixel, sample ``s`` of pixel ``p`` at
-``quad_cov[8*p + s]``. Each pixel is merged on its own, from its old indices ``I[s]`` and
+``quad_cov[8*p + s]``. Each pixel is merged separately, from its old indices ``I[s]`` and
 count ``n``:
 
 * ``c == 0``: the pixel is unchanged and is not written.
@@ -83,19 +83,19 @@ link and the choice of scoreboard entries are free.
 Slices and the mask cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every quad of a tile goes to slice ``{tile_x[1] ^ tile_y[0], tile_x[0] ^ tile_y[1]}``. This
+All quads of a tile go to slice ``{tile_x[1] ^ tile_y[0], tile_x[0] ^ tile_y[1]}``. This
 is the slice number in rop_tag and in the L2 headers.
 
 Each slice caches the masks of 256 tiles in 128 sets of two ways. The set of a tile is
 ``{tile_y[4:2], tile_x[3:0]}``, and the whole tile address is compared. A miss fills an
 invalid way of the set if there is one (way 0 first), and otherwise the way that a lookup
-hit least recently. Every line is invalid after a core reset. A line becomes dirty when a
+hit least recently. All lines are invalid after a core reset. A line becomes dirty when a
 quad with coverage is merged into it, even if its mask words do not change, and clean when
 it is filled or flushed. Only dirty lines are written back, on eviction or by a flush.
 
 A miss sends its fill request at once, and a slice has at most one fill outstanding. The
 quads of the slice ahead of the missing quad are merged before the victim is read, and the
-missing quad and every quad behind it are merged after the fill. A dirty victim is copied
+missing quad and all quads behind it are merged after the fill. A dirty victim is copied
 into the slice's write-back buffer before the fill is written, and its write-back leaves
 once the fill data has arrived and been written. A fill request for a tile whose
 write-back is still in that buffer waits until the write-back has been sent. Within one
@@ -156,8 +156,8 @@ equal-color merge), in the order of the lowest pixel that uses it. Unused entrie
 fields of unwritten pixels are zero. Colors are compared as 64-bit patterns.
 
 Writes leave in acceptance order. Because the writer takes the slices' results in that
-order too, a quad that is held in its slice, or waits there on a fill, holds back every
-later write. While rop_ready is low the writes wait in an output queue of 64. Once it is
+order too, a quad that is held in its slice, or waits there on a fill, holds back all
+later writes. While rop_ready is low the writes wait in an output queue of 64. Once it is
 full, quads are still accepted until 64 more wait behind it, or fewer when they crowd into
 one slice, so up to 128 quads that write can be taken while no write is transferred.
 Nothing is lost, and retire acknowledges are still taken meanwhile.
@@ -172,8 +172,8 @@ ret_valid         in  1     ignored the render output has retired one write
 ret_tag           in  8     ignored that write's rop_tag
 ================= === ===== ======= =======================================================
 
-There is exactly one acknowledge for each write, in any order, in the cycle of the write's
-transfer or any later cycle. An acknowledge reaches the scoreboard of slice ``ret_tag[7:6]``
+Each write gets one acknowledge, in any order, in the cycle of the write's transfer or any
+later cycle. An acknowledge reaches the scoreboard of slice ``ret_tag[7:6]``
 three cycles after it is sampled and retires one write of entry ``ret_tag[5:0]``. An
 acknowledge for an entry with no unretired write is ignored.
 
@@ -190,12 +190,12 @@ entry.
 
 A quad that writes is held in its slice in these cases:
 
-* It changes the layout of a tile with unretired writes. It waits until every one of them
-  has been acknowledged, so its write is offered only after those acknowledges.
+* It changes the layout of a tile with unretired writes. It waits until all of them have
+  been acknowledged, so its write is offered only after those acknowledges.
 * Its tile has no entry and all 48 are in use. It waits until one is freed.
 * Its tile already has 63 unretired writes. It waits until one is acknowledged.
 
-A quad with no coverage is never held. A hold stops only its own slice. The other slices
+A quad with no coverage is not held. A hold stops only the held quad's slice. The other slices
 keep merging until their results back up in the writer, but no later write of any slice is
 offered before the held one.
 
@@ -215,7 +215,7 @@ l2_rx_credit      out 1     0       the backend has moved one flit out of its 8-
 ================= === ===== ======= =======================================================
 
 Both sides start with 8 credits after a reset of ``clk``, and a side sends a flit only
-while it holds a credit. Every message starts with a header flit:
+while it holds a credit. Each message starts with a header flit:
 
 =========== ================================================================
 bits        content
@@ -254,11 +254,11 @@ Latency
 Cycles are counted from the accept cycle (quad_valid and quad_ready both high), which is
 cycle 0. A quad accepted while nothing that STATUS bit 1 counts is in progress, that hits
 in its slice and is not held, reaches the writer's input register in cycle 10 and is
-offered on rop_valid in cycle 16. The writer's part is exactly 6 cycles from its input
-register to the first cycle of rop_valid whenever no earlier write is waiting, so the quad
-latency is counted as the rop_valid cycle minus 6. Two quads to one location in
-consecutive cycles cost no extra cycle unless the second is held. The read-return bus takes
-exactly two cycles from rrb_in to rrb_out.
+offered on rop_valid in cycle 16. Whenever no earlier write is waiting, the writer takes 6
+cycles from its input register to the first cycle of rop_valid, and the quad latency is
+counted as the rop_valid cycle minus 6. Two quads to one location in consecutive cycles cost
+no extra cycle unless the second is held. The read-return bus takes two cycles from rrb_in
+to rrb_out.
 
 Read-return bus (south in, north out)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +324,8 @@ scan_out          out 41    0       one bit per scan chain, driven low until the
                                     are stitched
 ================= === ===== ======= =======================================================
 
-scan_en must stay low in functional operation, because it opens every clock gate and so
-overwrites stored quads.
+scan_en must stay low in functional operation, because it opens all clock gates and would
+overwrite stored quads.
 
 Control registers
 -----------------
@@ -380,8 +380,8 @@ bits   name             meaning
 STATUS is 0 in reset. Its idle bit is set from the third cycle after the core leaves reset
 when no quad has come in.
 
-Every write to CTRL sets FORCE_EXPANDED and HOLD_INPUT from its data and starts a flush
-whenever bit 0 is 1. Writing 0 to bit 0 never stops a flush, and writing back a value read
+Each write to CTRL sets FORCE_EXPANDED and HOLD_INPUT from its data and starts a flush
+whenever bit 0 is 1. Writing 0 to bit 0 does not stop a flush, and writing back a value read
 while FLUSH reads 1 starts another flush. The bits act on traffic in flight as follows:
 
 * HOLD_INPUT. quad_ready is low from the second cycle after the write is performed in the
@@ -395,15 +395,15 @@ while FLUSH reads 1 starts another flush. The bits act on traffic in flight as f
   at one point in acceptance order, but the slices can switch at different points. Only
   rop_kind changes, never a mask word or a layout.
 * FLUSH. The flush covers the quads that have reached their slice when the flush request
-  gets there, which is after reg_req rises and before reg_ack rises. It never covers a quad
+  gets there, which is after reg_req rises and before reg_ack rises. It does not cover a quad
   accepted after reg_ack rises, and a quad still waiting in the top's queues may fall on
   either side. Each slice finishes its covered quads (a held one waits for its
   acknowledges), writes back each dirty line exactly once in set order, and only then goes
-  on with later quads. The lines stay valid and become clean. L2 then holds every tile's
-  mask words with all covered quads merged, until later quads change them. To flush every
-  accepted quad, set HOLD_INPUT and wait for STATUS idle first.
+  on with later quads. The lines stay valid and become clean. L2 then holds the mask words
+  of all tiles with all covered quads merged, until later quads change them. To flush all
+  accepted quads, set HOLD_INPUT and wait for STATUS idle first.
 
-FLUSH reads 0 once every slice has handed its last write-back to the link. The last flits
+FLUSH reads 0 once all slices have handed their last write-back to the link. The last flits
 can still wait in the top for link credits, so L2 is complete only when the link has gone
 quiet. A FLUSH write while a flush is running makes each slice flush again after its
 current flush, or widens one that has not yet started, and FLUSH reads 1 until that is done
@@ -418,7 +418,7 @@ waits on its fill or on the writer, and a cycle in which two slices are held add
 Resets
 ------
 
-Both resets are asynchronous and active low. Each passes two flops of every clock domain
+Both resets are asynchronous and active low. Each passes two flops of each clock domain
 that it reaches, on both edges, so it must stay low for at least three cycles of the
 slowest of those clocks (15 ns for rst_n and reg_rst_n). rst_n reaches ``clk`` and
 ``reg_clk``, and reg_rst_n reaches ``reg_clk`` only.
@@ -575,10 +575,10 @@ or resource go as follows.
 Partition ports
 ---------------
 
-Every partition port is driven by a flop and received by a flop, except clk, rst_n, the
+Each partition port is driven by a flop and received by a flop, except clk, rst_n, the
 scan pins and the writer's rop_ready, which steers the writer's output queue in the cycle
 that it arrives. ``rst_n`` of a partition is synchronous and active low, and comes from a
-register in the top, so every partition enters and leaves reset in the same cycle as the
+register in the top, so all partitions enter and leave reset in the same cycle as the
 top.
 
 ``mask_slice`` (four instances, ``u_slice0`` to ``u_slice3``)
@@ -629,8 +629,8 @@ stat_writeback    out 1     0       pulse per write-back
 stat_hold         out 1     0       pulse per held cycle
 ================= === ===== ======= =======================================================
 
-A slice raises stat_flush_busy in the third cycle after cfg_flush and holds it until every
-dirty line has been sent. A slice sends a result only while it holds a result credit, and a
+A slice raises stat_flush_busy in the third cycle after cfg_flush and holds it until all
+dirty lines have been sent. A slice sends a result only while it holds a result credit, and a
 beat only while it holds an L2 credit. Credits for transmitted beats can return some cycles
 after the beat leaves, because the top frees two beats with each data flit.
 

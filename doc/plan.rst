@@ -11,9 +11,9 @@ outline, the pin sides and the power bumps are planned so that all copies see th
 surroundings.
 
 This plan and the Bidarka-ROP interface together are the specification. The interface
-holds every port, protocol and register, and the outcome wherever requests meet on one
-address. This plan covers the design behind those ports and explains the interface's
-ordering and reset rules.
+defines the ports, protocols and registers and what happens when requests meet on one
+address, and the plan describes the design behind them and the reasons for the ordering and
+reset rules.
 
 Levels and memories
 -------------------
@@ -43,12 +43,12 @@ color staging   fakeregfile_64x64 4 in the top   one slot, one macro for each pi
 output queue    fakeregfile_64x64 6 in writer    one 384-bit write across the six
 =============== ================= ============== ==========================================================
 
-Valid, dirty and LRU bits are flops beside the tag RAM, so a core reset clears them. Each
-macro is reached through a wrapper, one for each macro type, and so are the clock gate and
-the synchronizer. The kit ships no model for fakeram7_128x64 and a fakeregfile model with
-the wrong ports, so we write our own models, with plain writes (the kit's fakeram model ORs
-the new word into the old one). All macro views are typical only, so any figure here that
-depends on macro timing or power is an estimate.
+The valid, dirty and LRU bits are flops beside the tag RAM, which lets a core reset clear
+them. Each macro type has a wrapper, and so do the clock gate and the synchronizer. The PDK
+has no model for fakeram7_128x64 and a fakeregfile model with the wrong ports, so we use
+replacement models with plain writes (the PDK's fakeram model ORs the new word into the old
+one). The macro views are typical only, and any figure here that depends on macro timing or
+power is an estimate.
 
 How a quad moves
 ----------------
@@ -128,15 +128,15 @@ macro in each cycle. It works because the write buffer coalesces back-to-back wr
 location and the issue stage passes the merged mask forward, so the macro is read only for
 the first quad of the stream.
 
-A miss holds its slice for F cycles, from the tag compare that misses until the squashed
-quads issue again. With L2 answering 20 cycles after a request reaches it, the bench measured
-F at about 50 cycles for a single clean miss (the fill request reaches L2 11 cycles after the
-quad was accepted, and the write leaves about 60 cycles after it). A slice serves a quarter
-of the quads, so if the slices were independent the rate would be about min(1, 4 / (1 + mF))
-quads a clock at m misses per quad. They are not, because the writer retires in slot order:
-a miss also holds the slots of every later quad, and with 64 slots the other slices stop
-about 64 cycles after the miss. Misses in several slices overlap and add up. The rate that
-this specification states for a given miss rate is therefore the measured one:
+A miss holds its slice for F cycles, from the tag compare that misses until the squashed quads
+issue again. With L2 answering 20 cycles after a request reaches it, the testbench measured F
+at about 50 cycles for a single clean miss (the fill request reaches L2 11 cycles after the
+quad was accepted, and the write leaves about 60 cycles after it). A slice serves a quarter of
+the quads, so if the slices were independent the rate would be about min(1, 4 / (1 + mF))
+quads a clock at m misses per quad. They are not independent, because the writer retires in
+slot order. A miss also holds the slots of all later quads, and with 64 slots the other slices
+stop about 64 cycles after the miss. Misses in several slices overlap and add up, so the rate
+that the specification states for a given miss rate is the measured one:
 
 ============================ ==================== ===================================
 traffic                      miss rate            quads per 1,000 cycles
@@ -146,9 +146,9 @@ resident set plus new tiles  7%                   484
 1,536 random tiles           62%                  78
 ============================ ==================== ===================================
 
-These figures come from the bench's workload and miss runs (the commit that last changed
-this table), with the L2 model answering 20 cycles after a request. More slots or
-hit-under-miss in the slice would raise the middle row; neither is planned.
+These figures come from the testbench's workload and miss runs (the commit that last
+changed this table), with the L2 model answering 20 cycles after a request. More slots or
+hit-under-miss in the slice would raise the middle row, and neither is planned.
 
 Floorplan
 ---------
@@ -158,7 +158,7 @@ Partition sizes
 
 Partitions start at 52% utilization of the area outside their macros and halos. Until the
 first synthesis we take 0.13 um2 for the average cell. Each macro gets a 2 um halo on
-every side.
+all sides.
 
 ================================= ======================== ================ =================
 item                              slice                    writer           top's own
@@ -179,9 +179,7 @@ With halos a fakeram_256x128 takes 20.72 x 88.0 um (1,823 um2), a fakeram7_128x6
 macros stand upright side by side with their pins facing the logic, so they need 88 um of
 height and 83 um of width. A few rows along the trunk edge keep room for the port
 registers, which gives a row height of 95 um, and 13,324 um2 over 95 um gives the 140 um
-width. The tag macro sits beside the mask macros.
-
-The writer's 7,373 um2 is planned as about 80 x 95 um.
+width. The tag macro is placed beside the mask macros.
 
 Cell counts of the committed RTL (SCOREBOARD_DEPTH 48), from the flow's synthesis and placement
 reports of commit 8d0ee88, against the first estimates:
@@ -201,31 +199,30 @@ total, placed       120,000                 135,090
 The total counts the slice four times. The writer and the top are larger than estimated because
 their queues are flops (the writer's result queues and flop output queue, the top's dispatch
 queues and bus stations), and the slice is smaller because even the deepest allowed scoreboard
-does not reach its estimate. Neither is padded or cut to reach an estimate.
+does not reach its estimate. No level is padded or cut to reach an estimate.
 
 The first synthesis and placement (the flow's first runs, recorded under runs/) gave larger
 cells than the 0.13 um2 we started from: 0.19 um2 on average in the slice, 0.25 um2 in the
 writer and 0.21 um2 in the top, because most of the design is flops and ASAP7's flops with
 their output inverters are large. The placed slice is 148 x 95 um and the writer 95 x 140 um
-at 52% (the writer stands upright beside the east edge). The top's own logic came to about
+at 52% (the writer is placed upright beside the east edge). The top-level logic came to about
 20,000 cells and 6,300 um2 instead of 12,000 cells and 1,560 um2, and it needs about
 12,000 um2 at 52%. Its units other than the stations (port register, input queue, hash,
 slot allocator, dispatch queues, retire router, register block and reset synchronizers)
 take about 10,000 um2 of that, so the west strip must be about 50 um wide, not 20 um. The
 first placement with a 28 um strip put most of this logic into the trunks, and a trial
-global route of it overflowed on every horizontal layer over the slices.
+global route of it overflowed on all horizontal layers over the slices.
 
 Outline
 ~~~~~~~
 
 The top routes on M1 to M7, and M7 is vertical. Over a partition the top has M7 alone, except
 for M6 in a 20 um band along each slice's trunk edge, so east-west top wires run in three
-horizontal channels: a north trunk and a south trunk along the die edges and a spine between
-the two slice rows. The
-spine lies between two partitions and is 11.88 um, under the 12 um bound on channels. The
-edge trunks lie between a slice row and the die edge, so that bound does not apply to them.
-They take the read-return bus stations, the ports' buffers, the repeaters of the long trunk
-nets and the slices' trunk pins, and each is about 24 um.
+horizontal channels, a north trunk and a south trunk along the die edges and a spine between
+the two slice rows. The spine lies between two partitions and is 11.88 um wide, under the
+12 um bound on channels. The edge trunks lie between a slice row and the die edge, and that
+bound does not apply to them. They take the read-return bus stations, the ports' buffers, the
+repeaters of the long trunk nets and the slices' trunk pins, and each is about 24 um.
 
 Across the width we need the west strip (about 50 um), two slice columns of 155.52 um with
 an 11.88 um vertical channel east of each, the 95.04 um writer and an 8 um strip east of it
@@ -253,34 +250,33 @@ slice rows, the channels and the bump pitch rather than by area. The sketch is n
     +--------+-------------------------------------+--------------------+
        62        155.5     11.9     155.5    11.9        95        8 um
 
-The four slices are mirrored copies (R0, MY, MX, R180) of one abstract, with their signal
-pins on the edge that faces their trunk. The read-return bus crosses the slice array on M7
-in a band over the inner halves of the slices, with its stations in the north and south
-trunks beside the band and one inverter a bit in the spine under the band, so that each bit
-runs straight from station to station in two halves of about 107 um. The inverter is the
-netlist's own (ASAP7's scan flop has only an inverted output), so the north station captures
-the bit with its polarity restored. The path has a full cycle, 970 ps after uncertainty, and
-takes about 200 ps. The L2 wires of the
-north-row slices continue over the writer on M7 to the south-east corner. The top's logic
-is kept in the west strip and the two east corners by placement regions, so that the
-channels hold stations, repeaters, port buffers, and the clock and hold buffers that these
-need.
+The four slices are mirrored copies (R0, MY, MX, R180) of one abstract, with their signal pins
+on the edge that faces their trunk. The read-return bus crosses the slice array on M7 in a
+band over the inner halves of the slices, with its stations in the north and south trunks
+beside the band and one inverter a bit in the spine under the band, so that each bit runs
+straight from station to station in two halves of about 107 um. The inverter is in the netlist
+(ASAP7's scan flop has only an inverted output), so the north station captures the bit with
+its polarity restored. The path has a full cycle, 970 ps after uncertainty, and takes about
+200 ps. The L2 wires of the north-row slices continue over the writer on M7 to the south-east
+corner. The top's logic is kept in the west strip and the two east corners by placement
+regions, so that the channels hold stations, repeaters, port buffers, and the clock and hold
+buffers that these need.
 
-Each partition's pins stand on its own routing tracks, so the partitions are placed where those
-tracks fall on the top's. Tracks count from the die's origin, M5 every 0.048 um and sites every
-0.054 um, so the west slice column starts on a multiple of 0.432 um (62.208 um). The east column
-then starts 0.216 um off that grid, which is what its mirrored slices need, and the writer
-again on it (397.008 um, leaving a 7.95 um east strip). The writer's west and east pins are on
-M4 and M6, so its y is a multiple of 8.64 um (the row, M4 and M6 pitches), 51.84 um, 2.7 um
-below the spine's centre. In the first runs every partition stood between 0.006 and 0.042 um
-off the top's tracks, and each of its pins took a jog.
+The pins of a partition are on the partition's routing tracks, so each partition is placed
+where those tracks coincide with the top's. Tracks count from the die's origin, M5 every
+0.048 um and sites every 0.054 um, so the west slice column starts on a multiple of 0.432 um
+(62.208 um). The east column then starts 0.216 um off that grid, which is what its mirrored
+slices need, and the writer again on it (397.008 um, leaving a 7.95 um east strip). The
+writer's west and east pins are on M4 and M6, so its y is a multiple of 8.64 um (the row, M4
+and M6 pitches), 51.84 um, 2.7 um below the spine's centre. In the first runs each partition
+stood between 0.006 and 0.042 um off the top's tracks, and each of its pins took a jog.
 
 The staging register files stand in the north-east corner with their north edges level with
-the north slices' outer edge. A copy of the block is placed unrotated (R0) on a 500 x 250 um
-pitch: mirrored, its straps would land on the other rail's bumps.
+the north slices' outer edge. Copies of the block are placed unrotated (R0) on a 500 x 250 um
+pitch, because a mirrored copy would put its straps on the other rail's bumps.
 
-The first outline was 500 x 225.72 um, with 11.88 um edge trunks. Its top did not route:
-its detailed route left about 222,000 violations after four passes, in the edge trunks
+The first outline was 500 x 225.72 um, with 11.88 um edge trunks, and its top did not
+route. The detailed route left about 222,000 violations after four passes, in the edge trunks
 around the bus stations, where hold buffers, repair buffers and port buffers shared 44 rows
 with the trunk wires (the record of the top's trunks under runs/). The 24 um of height it
 lacked against 2:1 went into the two edge trunks.
@@ -288,7 +284,7 @@ lacked against 2:1 went into the two edge trunks.
 Outline at 52%
 ~~~~~~~~~~~~~~
 
-The floorplan stage sizes each partition from its synthesized netlist, with every flop counted as
+The floorplan stage sizes each partition from its synthesized netlist, with each flop counted as
 its scan twin, at 52% of the area outside the macros and their halos, and snaps the core to the
 site grid. The top's outline then follows from the partitions, the channels and the bump pitch.
 The partitions' figures come from the flow's floorplan logs at commit a2e9433, and the top's from
@@ -345,7 +341,7 @@ about 44 M2 tracks, and the platform's 25% derating of what is left gives about 
 trunk (23.76 um) has 660, 495 and 371 tracks and the north trunk (24.28 um) 674, 505 and 379,
 about 88 of them under the rails, and about 1,080 after derating. Over each slice the top
 also has M6 in a 20 um band along the slice's trunk edge, 312 tracks less the four pairs of
-the slice's own M6 straps that cross it, about 280.
+the slice's M6 straps that cross it, about 280.
 
 An early count gave about 310, 265 and 310 wires in the north trunk, spine and south trunk.
 Counted again with the port widths of the Bidarka-ROP interface (Partition ports), the wires
@@ -371,8 +367,8 @@ That leaves 384 wires in each edge trunk and 344 in the spine.
 The color path's station stands in the north trunk rather than the spine (its rows are placed
 by hand, above the bus station), so the north trunk carries the color as well, about 650
 wires against its 1,080 tracks (60%), the south trunk 384 (36%) and the spine the 21 wires of
-the table less the color, plus the bus repeaters' short stubs. On the
-first outline the edge trunks had 540 tracks for the same wires and the cells of the trunks'
+the table less the color, plus the bus repeaters' short stubs. On the first outline the
+edge trunks had 540 tracks for the same wires and the cells of the trunks'
 44 rows, and their detailed route did not close. On the 500 x 250 um outline the router's
 routability estimate after global route reports that the design will route, with its
 tightest spot at 117% of what detailed routing fills with ease and 4% of the die over 100%.
@@ -451,8 +447,8 @@ counts from the period of the first mode listed, 1,000 ps in ``func`` and 10,000
 ``shift``. The functional ports keep their ``func`` delays in ``shift``. All figures are in
 ps, and a dash marks a direction in which a group has no port.
 
-The outside delay is the top's own, except at ports that run straight to a top pin of the same
-name. There the top's own budget at that pin lies beyond the top (the chip's 400 ps for
+The outside delay is the top's, except at ports that run straight to a top pin of the same
+name. There the top-level budget at that pin lies beyond the top (the chip's 400 ps for
 ``rop_``, and the tester's 5,000 ps for the scan ports), and the top keeps the rest for its
 wire. The clock has no budget, and neither have ``scan_en`` and, in ``func``, the scan data
 ports, which case analysis holds.
@@ -478,10 +474,10 @@ partition           ports      modes       input output hold inside beyond top's
 ``fragment_writer`` ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 +4,107 / +165                
 =================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
 
-The last column gives the worst setup and hold slack through the group's pins, over every
-instance of the partition and both corners, in the mode listed first (flat timing of commit
+The last column gives the worst setup and hold slack through the group's pins, over all
+instances of the partition and both corners, in the mode listed first (flat timing of commit
 eceb3ea, runs/flat_timing_2.rst; the scan ports' figures are in shift).
-``make check-budgets`` compares every other column with the partitions' SDC files, and with the
+``make check-budgets`` compares all other columns with the partitions' SDC files, and with the
 top's SDC where a port runs straight to a top pin.
 
 
@@ -529,11 +525,11 @@ takes the read-return inputs with a minimum input delay of zero from the mean ar
 clocked at the mean it needed four or more hold buffers a bit, so the tree clocks it 22 ps
 ahead of the mean.
 
-Sign-off's rule on port registers is the one rule on clock offsets here: at every corner,
-each register on a port path is clocked within 30 ps of the mean arrival of the level's own
-registers (clock gates and partitions left out, early and late arrivals averaged). Clocks
+Sign-off's rule on port registers is the only rule on clock offsets. At each corner, a
+register on a port path must be clocked within 30 ps of the mean arrival at the registers of
+its level (clock gates and partitions left out, early and late arrivals averaged). Clocks
 built mostly of wire scale less from SS to FF than those built of cells, so an offset set at
-SS can move at FF, and sign-off's clocks check reads both. Boundary skew, our own bound of
+SS can move at FF, and sign-off's clocks check reads both. Boundary skew, our bound of
 30 ps, is the difference of the mean clock arrivals at the port registers on the two sides of
 a partition's boundary, from flat timing at SS and FF, for the writer and each slice instance.
 Shifting the writer's pin moves all its registers, not only the port registers, so flat
@@ -556,9 +552,8 @@ here (Bidarka-ROP design review, S2). Because the flops reset synchronously, tha
 is a data change asynchronous to the capturing clock. It would violate setup and hold at
 thousands of flops, so one edge could reset some bits of a register and not others, and
 the register port could be left partly reset (for example an acknowledge flop cleared and
-its request state not). The cost
-of synchronizing both edges is that the assertion takes effect two cycles late, which the
-reset rules of the Bidarka-ROP interface allow for.
+its request state not). The cost of synchronizing both edges is that the assertion takes
+effect two cycles late, which the reset rules of the Bidarka-ROP interface allow for.
 
 A reset pulse must last at least three cycles of the slowest clock that receives it, so
 that at least two of that clock's edges fall clearly inside it and each receiving domain
@@ -578,25 +573,25 @@ Estimate
 
 The macros take 16 x 3.0 + 4 x 1.5 + 10 x 1.2 = 66 mW at the specification's figures. We
 estimate about 80 mW of logic at 1 GHz, which gives 146 mW, or about 210 mA at 0.7 V, and
-1.17 W/mm2 over the 500 x 250 um die. Both parts are estimates, the macro part because it rests on
-typical-only figures and the logic part until the workload's activity gives a measured
-figure.
+1.17 W/mm2 over the 500 x 250 um die. Both parts are estimates, the macro part because it
+rests on typical-only figures and the logic part until the workload's activity gives a
+measured figure.
 
 The static drop limit of 2.5% of each rail is shared out as 2.0% for the top's grid and
 0.5% inside each partition, because a cell in a partition sees the top's drop to the
-partition pin plus the partition's own drop from that pin.
+partition pin plus the partition's drop from that pin.
 
 Bumps
 ~~~~~
 
-Each rail has its own 50 um bump grid, and the two grids are staggered by 25 um in both
+Each rail has a separate 50 um bump grid, and the two grids are staggered by 25 um in both
 directions. We place VDD bumps at x = 12.5 + 50i and y = 12.5 + 50j and VSS bumps 25 um
 further in each direction, with the chip's grid fixing the final offset. The pattern then
 repeats every 50 um, and since the 500 um width is a whole number of pitches all 32 copies
 see the same bumps. This follows the method of the bump-grid case study in the Fall 2015
 IEEE Solid-State Circuits Magazine, which sets a repeated block's width to a whole number
-of bump pitches. The die holds 10 columns of 5 bumps of each rail, 50 a rail. Each
-bump is given to the static drop analysis as a pad-sized source on the M9 straps under it.
+of bump pitches. The die holds 10 columns of 5 bumps of each rail, 50 a rail. Each bump
+is given to the static drop analysis as a pad-sized source on the M9 straps under it.
 
 Mesh
 ~~~~
@@ -614,7 +609,8 @@ reference's factor k = 2 as our margin.
 
 Each bump feeds its rail over a 50 x 50 um cell, which we treat as a disc of radius
 R = 50 / sqrt(pi) = 28.2 um, fed from a pad of radius r = 8 um (a 16 um pad) and drawing
-at most I = 5.1 mA, the figure of an early 450 um outline, which bounds the 4.2 mA above. A mesh of sheet resistance Rs then drops about
+at most I = 5.1 mA (the figure of an early 450 um outline, which bounds the 4.2 mA above).
+A mesh of sheet resistance Rs then drops about
 
     V = I Rs (ln(R/r) - 1/2) / (2 pi) = 0.121 I Rs.
 
@@ -635,34 +631,34 @@ each region, and section 2.3 the strap width by that current), we size the M7 se
 the densest region. With each rail's M8 and M9 straps every 10 um, an M7 strap is tapped every
 10 um, a 10 um segment of it is 7.4 ohm, and the corner's six M7 straps a rail carry about
 6.4 mA each, spread over three or four segments, which drops about 2 mV along them. The top
-routes no signal above M7, so the denser mesh costs no signal tracks. A 10 um pitch puts a
-strap of the right rail through every bump row and column. The kit allows no M8 or M9 strap
+routes no signal above M7, and the denser mesh costs no signal tracks. A 10 um pitch puts a
+strap of the right rail through each bump row and column. The PDK allows no M8 or M9 strap
 over 2 um, so each rail has two 2 um straps every 10 um, 2.5 um apart, and the two rails keep
 0.5 um between them. The mesh then has Rs = 1 ohm a square.
 
 Sign-off feeds a partition's current at the centre of the partition, on its M6 straps, and
 from there it runs along the 0.288 um M6 strap to the nearest M7 strap of its rail. With M7
-straps of each rail every 10.8 um, that run was up to 5.4 um: the writer's centre read 20 mV on
-VDD, 5.4 um from a VDD strap, and 10.5 mV on VSS, whose strap passed within 0.02 um of it, and
-the slices read 13 to 17.5 mV in the same way (the first whole sign-off run of the 500 x 250 um
-top). The M7 straps therefore come in VDD and VSS pairs every 5.4 um, 0.8 um between the two
-straps of a pair, placed so that each pair's middle lies 1.08 um from the slices' centres and
-from the writer's, which lie 2.16 um apart on that grid. They take 20% of M7, where the top's
-vertical wires over the partitions (the read-return bus and the north slices' L2 wires) need
-much less. With one mesh strap a rail, this gave 1.98% (13.9 mV) at slice 0's centre in a
-scratch sign-off run of the drop; the second mesh strap is for margin. The static drop
-analysis at sign-off decides.
+straps of each rail every 10.8 um, that run was up to 5.4 um long. In the first whole sign-off
+run of the 500 x 250 um top, the writer's centre read 20 mV on VDD, 5.4 um from a VDD strap,
+and 10.5 mV on VSS, whose strap passed within 0.02 um of it. The slices read 13 to 17.5 mV for
+the same reason. The M7 straps therefore come in VDD and VSS pairs every 5.4 um, 0.8 um
+between the two straps of a pair, placed so that each pair's middle lies 1.08 um from the
+slices' centres and from the writer's, which lie 2.16 um apart on that grid. They take 20% of
+M7, where the top's vertical wires over the partitions (the read-return bus and the north
+slices' L2 wires) need much less. With one mesh strap a rail, this gave 1.98% (13.9 mV) at the
+centre of slice 0 in a scratch sign-off run of the drop, and the second mesh strap is margin.
+The static drop analysis at sign-off decides.
 
-Where a bump lies over a slice depends on the slice's place and mirroring: the north slices
+Where the bumps fall over a slice depends on its position and mirroring. The north slices
 have 8 and 6 VDD bumps over them, the south ones 8 and 6, and a mirrored slice sees its bumps
-at other offsets. The four slices therefore need not show the same drop. Sign-off's drop map
+at other offsets, so the four slices need not show the same drop. Sign-off's drop map
 gives the top's worst drop at each slice instance's supply pins, and that figure, not an
 estimate, decides.
 
-The figures above are estimates. For the staging corner the spread of 39 mA through a sheet of
-2 ohm a square adds to the M7 figure: a sheet model of the mesh gives 8 to 11 mV there, close
-to the 14 mV share, which the second mesh strap halves. The run record of the top's drop gives
-the measured figure for each region.
+The figures above are estimates. In the staging corner the spread of 39 mA through a sheet of
+2 ohm a square adds to the M7 figure. A sheet model of the mesh gives 8 to 11 mV there, close
+to the 14 mV share, and the second mesh strap halves it. The run record of the top's drop
+gives the measured figure for each region.
 
 Partitions carry rails and M5 and M6 straps, with their M6 straps as pins. Their straps run
 east to west across the whole partition, so the top's vertical M7 straps cross each one of
@@ -671,7 +667,7 @@ them in any of the four placements.
 Test
 ----
 
-The design uses full scan with mux-D flops. The kit's scan flop (SDFH) has only an inverted
+The design uses full scan with mux-D flops. The PDK's scan flop (SDFH) has only an inverted
 output, so each stage of a chain inverts and the shift test allows for each chain's parity.
 Chains are stitched by location after the first global placement, one set at each level.
 Each chain stays in one clock domain, so no lockup latches are needed, and no chain ends on
@@ -716,7 +712,7 @@ SCOREBOARD_DEPTH slice cells   run
 
 Each step of 16 entries adds about 2,000 cells, about 130 cells an entry. Even at 48 the
 slice stays below its 22,000-cell estimate, so the depth is 48 and the slice's planned size is
-about 18,000 cells at synthesis. The slice is not padded to reach the estimate.
+about 18,000 cells at synthesis.
 
 Ordering and reset decisions
 ----------------------------
@@ -807,18 +803,18 @@ repeat them many times.
 Other checks:
 
 * The protocol is model-checked in Murphi before the slice RTL is written (``make model``,
-  outside CI). One model covers the messages between a slice, the link and L2, and one the
-  slice pipeline cycle by cycle with its tags, write-back buffer, scoreboard and only the
-  stalls and bypasses stated here. Both run at the smallest size at which requests collide
-  and check ownership, data, order and deadlock. Each counterexample becomes a test in
-  tests/cases.
+  outside CI). The message model covers the messages between a slice, the link and L2, and the
+  pipeline model covers the slice pipeline cycle by cycle with its tags, write-back buffer,
+  scoreboard and only the stalls and bypasses stated here. Both run at the smallest size at
+  which requests collide and check ownership, data, order and deadlock. Each counterexample
+  becomes a test in tests/cases.
 * Each testbench run is repeated on the synthesized netlist and on the final netlist, from
   random starting states and from all ones.
-* A short four-state simulation shows that no control output (``quad_ready``,
-  ``rop_valid``, ``l2_tx_valid``, ``l2_rx_credit``, ``reg_ack``) is unknown after reset.
+* A short four-state simulation shows that no control output (``quad_ready``, ``rop_valid``,
+  ``l2_tx_valid``, ``l2_rx_credit``, ``reg_ack``) is unknown after reset.
 * A scan shift simulation passes a pattern through each chain.
-* Equivalence is proved between the RTL and the synthesized netlist in CI, and with the
-  final netlist at sign-off.
+* Equivalence is proved between the RTL and the synthesized netlist in CI, and with the final
+  netlist at sign-off.
 * Flat timing covers both levels at SS and FF with the slice in all four placements.
 * A script in CI holds the placed design to the floorplan and scan targets of this plan
   (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
@@ -826,12 +822,10 @@ Other checks:
 Model-checking findings
 -----------------------
 
-Two Murphi models (``make model``, outside CI) check the protocols at the smallest size at
-which requests collide: one holds the messages between a slice, the top's L2 link and L2
-together with the render-output write and retire rule, and the other holds the slice
-pipeline cycle by cycle. Both pass with no error and with liveness proved (3.3 million and
-1.0 million states, 98 s and 122 s in the run recorded in the model folder's README). What
-they leave out is listed there. Writing them fixed these rules of the slice:
+The message model also holds the render-output write and retire rule. Both models pass
+with no error and with liveness proved (3.3 million and 1.0 million states, 98 s and 122 s,
+in the run given in Protocol models, Results), and Protocol models lists what they leave
+out. Writing the models fixed these rules of the slice:
 
 * The write-back buffer holds one line. A miss with a dirty victim waits until it is empty.
 * The write-back leaves once no requested fill is outstanding. It must not wait for a fill
@@ -850,4 +844,4 @@ they leave out is listed there. Writing them fixed these rules of the slice:
 * A miss squashes the missing quad and the quad issuing behind it. Issue stays blocked until
   the fill is in, and the missing quad issues first.
 
-Each counterexample is a directed case of the bench's miss and same-location runs.
+Each counterexample is a directed case of the testbench's miss and same-location runs.

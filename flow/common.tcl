@@ -54,7 +54,7 @@ proc open_stage {db} {
   read_constraints
 }
 
-# Slow and fast corners, for the stages from the clock tree on, which repair hold at both
+# Slow and fast corners, for hold repair from the clock tree on
 proc read_timing_corners {} {
   global macro_libs
   define_corners SS FF
@@ -65,7 +65,7 @@ proc read_timing_corners {} {
   }
 }
 
-# A stage behind the clock tree: both corners, and port delays that count from the tree's mean arrival
+# Stage behind the clock tree, at both corners, with port delays from the tree's mean arrival
 proc open_tree_stage {db {sdc ""}} {
   set ::clock_tree_built 1
   read_timing_corners

@@ -1,4 +1,4 @@
-# Clock tree: one register tree from the clock pin, with the SRAMs hung on its leaves
+# Clock tree from the clock pin, with the SRAMs hung on its leaves
 
 source [file join [file dirname [info script]] common.tcl]
 

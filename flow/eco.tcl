@@ -6,10 +6,9 @@ open_tree_stage $db_dir/$::env(ECO_FROM).odb $::env(ECO_SDC)
 hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Ports whose hold padding is done again on the extracted wires (eco_repad_ports). Repair padded them
-# on estimates of the placement, and some of them came out padded far past their need, at the cost of
-# setup: the writer's rop_ready input took three hold cells, 86 ps at SS, and read +30.9 ps of hold at
-# FF after routing. Those cells go before the routed repair pads the port again.
+# The hold cells of eco_repad_ports are removed before the routed repair pads those ports again,
+# because repair on placement estimates padded some far past their need at the cost of setup. The
+# writer's rop_ready input took three hold cells (86 ps at SS) and read +30.9 ps of hold at FF after routing.
 if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
   set padding {}
   foreach port $eco_repad_ports {

@@ -41,9 +41,9 @@ proc place_level_macros {core_width} {
 # top's overflow at global route.
 set pin_layers_horizontal {M4 M6}
 set clock_pin_layer M4
-# West pins keep to the heights where the top has east-west room beside the writer: its spine and the
-# slices' open M6 rows on either side of it, about 44 to 96 um up the writer as the top placed it. Spread
-# over the whole edge, their wires overflowed 722 gcell edges in the top's column channel.
+# West pins keep to about 44 to 96 um up the writer, where the top has east-west room beside it in the
+# spine and the slices' open M6 rows. Spread over the whole edge, their wires overflowed 722 gcell edges
+# in the top's column channel.
 set west_pin_band {44.5 96.0}
 
 proc place_level_pins {clock_y} {
@@ -76,11 +76,9 @@ set m5_strap_pitch 3.24
 set m6_strap_pitch 5.4
 set supply_pin_layers {M6}
 
-# The register files feed through 8 um M4 bars. Crossed by one or two core straps, they dropped 7.4 mV
-# at the macros, so straps of their own cross each bar every 2.16 um. Each register file draws about
-# 9.6 mA at the workload, and with 0.12 um straps the M5-to-M6 cuts above it carried 0.7 mA each, for
-# 4.06 mV (0.58%) in sign-off's drop check. Straps of 0.312 um take more cuts a crossing, and with the
-# macros' power alone a grid-only analysis fell from 5.9 to 2.4 mV. They cover 29% of M5 over the macros.
+# Straps of 0.312 um cross each register file's 8 um M4 bars every 2.16 um, because the bars dropped
+# 7.4 mV at the macros with only the core straps. The wide straps take more cuts a crossing than 0.12 um
+# ones, which left 4.06 mV (0.58%) in sign-off's drop check. They cover 29% of M5 over the macros.
 proc level_power_grid {} {
   add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.228 -pitch 2.16 -offset 0.4
   add_pdn_connect -grid sram -layers {M5 M6}

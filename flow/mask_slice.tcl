@@ -24,7 +24,7 @@ set m6_strap_pitch 5.4
 set scan_chain_count 6
 
 # Mask macros stand in two back-to-back pairs with their pin edges towards the logic bands.
-# West band: bank 0 (MY, at the west edge) and bank 1 (R0). East band: bank 2 (MY) and bank 3 (R0, at the east edge).
+# Banks 0 (MY, at the west edge) and 1 (R0) face the west band, banks 2 (MY) and 3 (R0, at the east edge) the east band.
 # The tag macro stands in the middle band, its back against bank 1, with the front end of the pipeline around it.
 proc place_level_macros {core_width} {
   global macro_halo band_shares

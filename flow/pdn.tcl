@@ -1,4 +1,4 @@
-# Power grid: rails, M5 and M6 straps, macro connections
+# Power grid with rails, M5 and M6 straps and macro connections
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -38,12 +38,12 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Every port that switches gets a buffer of the level's own, as sign-off asks, also where the port meets
-# only a partition's pin. A port that a tie cell drives does not switch. The buffers are kept from later
-# repair, which would remove a buffer on a path that it does not time. The tool's port buffering would
-# pass over the ports that the functional constraints hold constant (scan and test controls). An input
-# that roots a tree (scan enable, reset) gets a strong buffer, because the usual one drove the first
-# level of the slice's scan enable tree to 372 ps at SS, over the 320 ps limit.
+# Port buffers
+# Every switching port gets a buffer of the level's own, as sign-off asks, even where it meets only a
+# partition's pin. They are inserted here rather than by the tool's port buffering, which passes over
+# the ports that the functional constraints hold constant, and later repair keeps off them because it
+# removes buffers on paths that it does not time. An input that roots a tree (scan enable, reset) gets
+# a strong buffer, because the usual one drove the slice's scan enable tree to 372 ps at SS.
 set tree_port_buffer BUFx12f_ASAP7_75t_R
 set tree_port_loads 32
 set index 0

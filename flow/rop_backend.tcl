@@ -3,19 +3,17 @@
 set partition_names {mask_slice fragment_writer}
 
 # Floorplan
-# Two rows of slices between a north trunk, the spine and a south trunk, with the west strip for input,
+# Two rows of slices lie between a north trunk, the spine and a south trunk, with the west strip for input,
 # hash and registers and the east column for the writer, the staging macros and the L2 link. The die is
-# 500 x 250 um (derived in the Bidarka-ROP plan, Outline at 52%). The spine and the column channel are a
-# whole number of rows under 12 um. The two edge trunks lie between a slice row and the die edge, and take the rest of the
-# height, about 24 um each, for the read-return bus stations, their port buffers and the repeaters of the
-# long trunk nets. The width is a whole number of 50 um bump pitches, and what is left over widens the
-# west strip.
+# 500 x 250 um, a whole number of 50 um bump pitches wide, and the spine and column channel are a whole
+# number of rows under 12 um. The edge trunks take the rest of the height, about 24 um each, because they
+# hold the bus stations, their port buffers and the repeaters of the long trunk nets.
 set channel 11.88
 set die_height 250.0
 set bump_pitch 50.0
 set west_strip_least 50.0
-# The strip between the writer and the east edge holds the render-output port buffers: 2 um of the
-# writer's halo and a row area wider than the M5 strap pitch, so that it has a pair of supply straps.
+# The strip east of the writer holds the render-output port buffers. It is 2 um of the writer's halo
+# and a row area wider than the M5 strap pitch, so that it gets a pair of supply straps.
 set east_margin 8.0
 set macro_halo 2.0
 set core_margin {0.432 0.54}
@@ -38,7 +36,7 @@ proc level_core_box {cell_area} {
   list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$die_height - $margin_y}]
 }
 
-# Height of the south edge trunk, a whole number of rows; the north trunk takes what is left
+# South edge trunk height, in whole rows
 proc edge_trunk {die_height slice_height} {
   global channel
   snap_down [expr {($die_height - $channel - 2 * $slice_height) / 2}] 0.27
@@ -56,10 +54,9 @@ proc place_level_macros {core_width} {
   lassign [partition_size fragment_writer] writer_width writer_height
 
   # Slice array, from the west strip eastwards
-  # Each partition's pins lie on its own routing tracks, so it is placed where those fall on the top's:
-  # x on 0.432 um (the site and the M5 pitch) and the writer's y on 8.64 um (the row, M4 and M6 pitches).
-  # Off the top's tracks, as at 0.006 to 0.042 um in the first runs, every pin took a jog, and the
-  # router's markers crowded the slices' trunk edges.
+  # Partitions are placed on the top's tracks (x on 0.432 um, the writer's y on 8.64 um), because their
+  # pins lie on their own tracks. Off by 0.006 to 0.042 um, every pin took a jog and the router's markers
+  # crowded the slices' trunk edges.
   set west_strip [snap_down [expr {$die_width - $east_margin - $writer_width - 2 * $slice_width - 2 * $channel}] 0.432]
   set columns [list $west_strip [expr {$west_strip + $slice_width + $channel}]]
   set writer_x [expr {$west_strip + 2 * $slice_width + 2 * $channel}]
@@ -108,7 +105,7 @@ proc place_level_pins {anchor} {
   place_clock_pin clk M4 [expr {$die_height / 2}] left
   place_clock_pin reg_clk M4 [expr {$die_height / 2 - 20.0}] left
 
-  # Read-return bus: bit k enters and leaves at the same x, so that it runs straight up on M7
+  # Each read-return bit enters and leaves at the same x, so that it runs straight up on M7.
   set bus_centre [expr {([lindex $columns 0] + [lindex $columns 1] + $slice_width) / 2}]
   set bus_bits {}
   for {set bit 0} {$bit < 512} {incr bit} {
@@ -144,25 +141,21 @@ proc place_level_pins {anchor} {
 }
 
 # Placement regions
-# The top's logic stays out of the channels, which carry the crossing wires: the front end, dispatch
-# queues, retire router, register block and reset synchronizers in the west strip, the staging logic in
-# the north-east corner and the L2 link in the south-east corner. Synthesis names registers by unit but
-# not the gates between them, so each gate takes the unit that most of its neighbours belong to. The
-# regions are inclusive, so that repair and clock buffers may still go anywhere.
+# The top's logic is kept out of the channels, which carry the crossing wires. Synthesis names registers
+# by unit but not the gates between them, so each gate takes the unit of most of its neighbours. The
+# regions are inclusive, so that repair and clock buffers can still go anywhere.
 set region_units {
   west_strip {u_input_queue u_slot_allocator u_dispatch u_retire_router u_register_port u_control_registers u_core_reset u_port_reset}
   staging_corner {u_color_staging}
   link_corner {u_l2_link}
 }
 set region_fanout_limit 40
-# The color station is the midpoint of the path from the port register to the staging register files,
-# and joins no region. Held in the spine, it drew the color path up the column channel and doubled the
-# overflow at global route. Placed freely, it sat in the north trunk's first rows against slice 0's
-# pins, where repair packed 860 slew buffers in front of its inputs and the rows reached 95%
-# (scratch run of the 500 x 250 um outline). It is placed by hand instead (place_color_station).
+# The color station joins no region and is placed by hand (place_color_station). Held in the spine it
+# doubled the overflow at global route, and placed freely it sat against slice 0's pins, where repair
+# packed 860 slew buffers in front of it (scratch run of the 500 x 250 um outline).
 set region_exceptions {u_color_staging.station_}
 
-# Unit of every standard cell: by name, then by its neighbours on nets of moderate fanout
+# Unit of every standard cell, by name or else by its neighbours on nets of moderate fanout
 proc cell_units {} {
   global region_units region_fanout_limit region_exceptions
   set units {}
@@ -340,11 +333,9 @@ proc place_color_station {north_middle east} {
 }
 
 # Bus repeaters
-# Between the two stations each bit passes one inverter, which synthesis leaves free. Placed by the tool,
-# it went to the column channel, and repair strung up to eleven buffers a bit along it, the only rows
-# between the trunks. Of the 2,002 nets in that channel's crowded stretch, 1,325 came from the south
-# station (scratch run of the 500 x 250 um outline). Each bit's inverter stands instead in the spine, on the bit's
-# own M7 line, so that the bit runs straight from station to station in two halves of 107 um.
+# Each bit's inverter between the two stations is placed in the spine on the bit's own M7 line, so that
+# the bit runs straight from station to station. Placed freely, the inverters went to the column channel,
+# where repair strung up to eleven buffers a bit (scratch run of the 500 x 250 um outline).
 set repeater_rows 4
 set repeater_cell INVx3_ASAP7_75t_R
 
@@ -387,16 +378,15 @@ proc place_bus_repeaters {spine_middle} {
 }
 
 # Scan enable tree
-# The scan enable reaches every scan flop and clock gate of the top and the five partitions' pins. Left to
-# repair, its tree ended with 40 pins at up to 324 ps of slew at SS against 320 ps. It is built here by
-# region instead: leaf buffers for at most 32 pins in each 30 um tile, branches over 100 um and 250 um
-# squares, each at the centre of what it drives, and the port's buffer at the root. Repair keeps off it.
+# The scan enable tree is built here by region and kept from repair, because repair's own tree left
+# 40 pins at up to 324 ps of slew at SS against 320 ps. Leaf buffers drive at most 32 pins in each
+# 30 um tile, and branches stand at the centre of 100 um and 250 um squares.
 set tree_ports {scan_en}
 set tree_levels {{30.0 32 BUFx4f_ASAP7_75t_R} {100.0 12 BUFx8_ASAP7_75t_R} {250.0 8 BUFx12f_ASAP7_75t_R}}
 
-# A load far from its driver is reached through repeaters, at most tree_repeat_distance apart along
-# the way, east-west first. Without them the root's wires across the die reached 0.97 ns of slew at
-# the top-level buffers (scratch run of the 500 x 250 um outline). Returns the cells and nets made.
+# Repeaters at most tree_repeat_distance apart, east-west first
+# Without them the root's wires across the die reached 0.97 ns of slew (scratch run of the
+# 500 x 250 um outline).
 set tree_repeat_distance 60.0
 set tree_repeater_cell BUFx8_ASAP7_75t_R
 
@@ -513,17 +503,11 @@ proc place_level_trees {} {
 }
 
 # Power grid
-# Rails and M5 and M6 straps in the top's rows, M7 straps over everything to reach the partitions' M6
-# pins, and an M8 and M9 mesh on each rail's bump grid. The top routes no signal above M7, so M8 and M9
-# carry two straps of each rail every 10 um, 2.5 um apart. Each rail's bumps sit on its own 50 um grid,
-# VDD at 12.5 + 50i um from the die origin in both directions and VSS 25 um further, and a 10 um pitch
-# puts the first strap of the right rail through every bump row and column, with 0.5 um between the
-# rails. The second strap doubles the metal of each rail, since the kit allows no strap over 2 um: with
-# one strap a rail every 10 um the top's drop was 1.98% against 2.0%. With one M8
-# strap a rail every 50 um, the current of the staging register files ran up to 25 um along the 0.544 um
-# M7 straps to the nearest M8 strap (about 18 ohm a strap), and the drop there was 6.45% on VSS in the
-# first whole sign-off run and 5.94% in the partial run of the rebuilt top, against 2.0% (estimate in
-# the Bidarka-ROP plan, Mesh).
+# The M8 and M9 mesh carries two 2 um straps of each rail every 10 um, 2.5 um apart, because the kit
+# allows no wider strap and one strap a rail left the top's drop at 1.98% against the 2.0% limit. The
+# 10 um pitch puts a strap of the right rail through every bump row and column (VDD bumps at 12.5 + 50i um,
+# VSS 25 um further). A mesh strap every 50 um dropped 6.45% on VSS at the staging register files in
+# the first whole sign-off run.
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set supply_pin_layers {M9}
@@ -535,11 +519,9 @@ set first_bump {VDD 12.5 VSS 37.5}
 proc level_power_grid {} {
   global mesh_pitch mesh_second mesh_width first_bump core_margin
   lassign $core_margin margin_x margin_y
-  # M7 straps in VDD and VSS pairs every 5.4 um, each pair's middle 1.08 um from the slices' centres and
-  # from the writer's (their centres lie 2.16 um apart on a 5.4 um grid). Sign-off feeds a partition's
-  # current at its centre on its M6 straps, and with single straps every 10.8 um that point lay up to
-  # 5.4 um of M6 from the rail's nearest M7 strap: 20 mV at the writer's centre on VDD, against 10.5 mV
-  # on VSS, whose strap passed within 0.02 um of it.
+  # M7 straps stand in VDD and VSS pairs every 5.4 um, each pair's middle 1.08 um from the partitions'
+  # centres, because sign-off feeds a partition's current at its centre. With single straps every 10.8 um
+  # the writer's centre lay up to 5.4 um of M6 from the nearest VDD strap and dropped 20 mV.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 4.944
   dict for {net bump} $first_bump {
     foreach shift [list 0.0 $mesh_second] {
@@ -569,30 +551,25 @@ proc level_power_grid {} {
 set scan_chain_count 8
 
 # Placement
-# The top's logic is packed into its regions at a lower density than the partitions', so that hold and
-# clock buffers find room next to their registers. At 0.60 hold repair after global route found the rows
-# full where 431 of its fixes belonged.
+# The top's regions are placed at a lower density than the partitions, so that hold and clock buffers
+# find room next to their registers. At 0.60 hold repair after global route found the rows full for
+# 431 of its fixes.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
 
 # Repair against crosstalk
-# The router's repair also buffers nets into and over hardened blocks for sharper edges against
-# crosstalk, which sign-off does not judge (its timing has no crosstalk terms, and its slew limit is
-# Liberty's, 320 ps at SS). At global route it put 11,000 to 12,000 buffers on such nets, most of them
-# in the edge trunks' first rows against the slices' pins, where the rows reached 95% and the first
-# detailed-route pass left most of its markers (scratch runs of the 500 x 250 um outline).
+# Crosstalk buffering of nets into and over hardened blocks is turned off, because sign-off has no
+# crosstalk terms. At global route it put 11,000 to 12,000 buffers against the slices' pins, where the
+# rows reached 95% (scratch runs of the 500 x 250 um outline).
 set crosstalk_repair 0
 
 # Clock tree and repair (ps)
-# Clock targets on purpose, built into the tree. The south bus station takes the read-return inputs with
-# a minimum input delay of zero from the mean arrival. Clocked at the mean, each bit took four or more hold
-# buffers. Clocked 22 ps ahead, it stays inside the 30 ps that sign-off allows port registers off the mean.
-# The writer's view gives the tree its slowest internal path (max_clock_tree_path, 206 ps at SS), but its
-# port registers are clocked earlier than that, and the first flat timing found them 51 ps ahead of the
-# top's registers on the other side (42 ps at FF), against the 30 ps bound. Its pin is clocked 30 ps
-# later. At 45 ps, the hold padding that the writer's rop_ready pin then needed at FF left that input
-# 1.0 ps of setup at SS.
+# Clock targets on purpose
+# The south bus station is clocked 22 ps ahead, because its read-return inputs have a minimum input delay
+# of zero and took four or more hold buffers a bit at the mean arrival. The writer's pin is clocked 30 ps
+# later, because its port registers came 51 ps ahead of the top's registers in the first flat timing
+# against a 30 ps bound. At 45 ps the hold padding on rop_ready left it 1.0 ps of setup at SS.
 set clock_pin_offsets {u_bus_south*/CLK -22 u_writer/clk 30}
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. The hold
 # margin leaves room for flat timing, which reads hold inside a partition a few ps worse than alone.
@@ -600,22 +577,19 @@ set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
 set hold_margin 8
-# The fractional hold cells are freed for the top's hold repair: each takes a port bit's padding in one
-# cell, where the barred set left four or more buffers of 16 ps at FF on each read-return input (4,340 in
-# the south trunk at commit 5136b7d, runs/top_trunks.rst).
+# The fractional hold cells are freed for the top's hold repair, because each pads a port bit in one
+# cell where the barred set took four or more buffers (4,340 in the south trunk at commit 5136b7d, runs/top_trunks.rst).
 set level_allowed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Every scan input and every port register needs hold padding, which passes the repair's default cap of
 # buffers at a fifth of the cells.
 set hold_buffer_percent 40
-# The render-output outputs pass the writer's pins, 6 um of the east strip and a port buffer there. Repair
-# keeps off them, because with no rows in the strip hold repair once buffered 257 of them west of the
-# writer, though after the tree their hold at FF was 4.3 ps and more, and their wires crossed the writer,
-# where the top has no horizontal layer (2,074 gcell edges short at global route). The one input,
-# rop_ready, keeps its repair, since kept too it missed hold at FF by 3.8 ps in sign-off.
+# Repair keeps off the render-output outputs, because with no rows in the east strip hold repair once
+# buffered 257 of them west of the writer and their wires crossed it (2,074 gcell edges short at global
+# route). Their hold at FF was 4.3 ps or more without it. The input rop_ready keeps its repair, because
+# without it hold at FF missed by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
 set eco_repad_ports {rop_ready}
 
-# The staging gate clocks only the four staging register files. The tree gave each its own leaf buffer,
-# which found room only west of the writer, 75 um from its macro, with 507 ps of slew and the macros'
-# clock 400 ps late. The gate beside them now drives them itself, as its strongest cell.
+# The staging gate drives its four register files itself, as its strongest cell. The tree's own leaf
+# buffers for them found room only west of the writer, 75 um away, with 507 ps of slew.
 set macro_gate_cell ICGx8DC_ASAP7_75t_R

@@ -1,4 +1,4 @@
-# GDS of a level from its final DEF: placed cells stay instances, each filled from its own GDS
+# GDS of a level from its final DEF, with placed cells kept as instances of their own GDS
 
 import re
 import sys

@@ -68,7 +68,8 @@ module slice_input_queue (
     end
   end
 
-  // oldest quad not yet issued, straight from the input register when the queue has none
+  // oldest quad not yet issued
+  // It comes straight from the input register while the queue holds none.
   assign stored_waiting = issue_pointer != tail;
   assign candidate_quad = stored_waiting ? entry[issue_pointer[2:0]] : arrive_quad;
   assign candidate_pointer = issue_pointer;

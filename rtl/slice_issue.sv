@@ -91,8 +91,8 @@ module slice_issue (
   assign match_merge = merge_valid && (candidate_location == merge_quad[57:32]);
   assign match_steer = steer_valid && (candidate_location == {steer_quad, steer_tile});
 
-  // A quad matching the steer stage finds that quad's write in the write buffer one cycle later, unless the
-  // quad ahead writes nothing; then the RAM or an older buffer entry holds the mask.
+  // A quad matching the steer stage finds that quad's write in the write buffer one cycle later. If the quad
+  // ahead writes nothing, the RAM or an older buffer entry holds the mask instead.
   assign read_needed = !(match_tag || match_merge || (match_steer && steer_writes));
 
   // write buffer room

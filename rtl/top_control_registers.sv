@@ -149,8 +149,9 @@ module top_control_registers (
     end
   end
 
-  // Flush: a slice raises stat_flush_busy a few cycles after cfg_flush reaches it, so FLUSH
-  // reads 1 for at least 15 cycles and then until every slice is done.
+  // flush
+  // FLUSH reads 1 for at least 15 cycles and then until every slice is done, because a slice
+  // raises stat_flush_busy only a few cycles after cfg_flush reaches it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;

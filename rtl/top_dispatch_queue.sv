@@ -46,7 +46,8 @@ module top_dispatch_queue (
 
   assign enqueue_word = {enqueue_slot, enqueue_quad, enqueue_tile, enqueue_cov};
 
-  // send when a credit is left; the empty and credit flags are registered to keep enqueue short
+  // send when a credit is left
+  // The empty and credit flags are registered to keep the enqueue path short.
   assign send = has_credit && (!bypass || enqueue);
   assign push = enqueue && !(bypass && has_credit);
   assign pop = send && !bypass;

@@ -74,7 +74,7 @@ module top_input_queue (
     port_color <= quad_color;
   end
 
-  // tile hash: quad_addr holds {tile_y, tile_x, quad}
+  // tile hash of {tile_y, tile_x, quad}
   assign port_slice[1] = port_addr[3] ^ port_addr[14];
   assign port_slice[0] = port_addr[2] ^ port_addr[15];
 
@@ -166,7 +166,8 @@ module top_input_queue (
     endcase
   end
 
-  // ready for the next cycle, worked out for both values of quad_valid, which arrives late
+  // ready for the next cycle
+  // Both values of quad_valid are worked out ahead, because quad_valid arrives late.
   assign ready_if_not = 3'(remaining) + 3'(port_valid) < 3'(DEPTH);
   assign ready_if_accept = 3'(remaining) + 3'(port_valid) < 3'(DEPTH - 1);
 

@@ -1,8 +1,8 @@
-// Receive side of the L2 link: 128-bit flits split into 64-bit beats for the slices
+// Receive side of the L2 link, splitting 128-bit flits into 64-bit beats for the slices
 // Flits from L2 wait in an eight-flit buffer, for which L2 holds the credits. The flit at the
 // head moves into a flit register, and l2_rx_credit returns its buffer entry. Each message goes
-// to the slice named in its header: the header flit becomes a header beat, and each data flit
-// becomes two beats, low half first. A beat is sent only while the top holds a credit for that
+// to the slice named in its header, as a header beat for the header flit and two beats, low
+// half first, for each data flit. A beat is sent only while the top holds a credit for that
 // slice's nine-beat receive buffer.
 module top_l2_receive (
   input  logic         clk,

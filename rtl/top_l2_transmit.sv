@@ -1,4 +1,4 @@
-// Transmit side of the L2 link: four slice ports onto one 128-bit flit stream
+// Transmit side of the L2 link, merging four slice ports into one 128-bit flit stream
 // A message is taken whole from one slice before the next is started, and slices are served
 // round robin at message boundaries. A slice's header beat becomes a header flit carrying the
 // slice number, and its data beats are packed two to a flit, the earlier beat in the low half.

@@ -3,8 +3,8 @@
 // which the core synchronizes. The core answers with an acknowledge level and read data that it
 // holds until the request falls. Once we see the acknowledge (and the core out of reset) we take
 // the data, raise reg_ack and drop the internal request, whether or not reg_req is still high,
-// so a completed access is never repeated. reg_ack then stays high until reg_req falls, even
-// through a core reset. The next internal request waits until the core's acknowledge is low.
+// so a completed access is never repeated. reg_ack stays high until reg_req falls, even through
+// a core reset, and the next internal request waits until the core's acknowledge is low.
 module top_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -43,7 +43,7 @@ module top_register_port (
   // its way through the synchronizer, so no request starts in the first two cycles after reset.
   assign settled = settle == 2'd2;
 
-  // An acknowledge that arrives while the core is in reset is ignored; a request still up is
+  // An acknowledge that arrives while the core is in reset is ignored, and a request still up is
   // performed again once the core is running.
   assign start = reg_req && !reg_ack && !request && !acknowledge_seen && settled && core_running;
   assign complete = request && acknowledge_seen && core_running;

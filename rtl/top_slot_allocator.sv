@@ -40,7 +40,8 @@ module top_slot_allocator (
     end
   end
 
-  // a slot for a quad accepted in the next cycle; a release in this cycle is not counted
+  // slot for the next quad
+  // A release in this cycle is not counted.
   assign slot_left = accept ? slots_in_use < 7'd63 : slots_in_use < 7'd64;
   assign idle = slots_in_use == 7'd0;
 

@@ -8,11 +8,12 @@ final figures come from extracted parasitics. Overflow is the count of gcell edg
 after the global route's repair for the partitions and before it for the top (whose stage skips the
 repair on an overflowed route). DRC counts the router's violations. Area is the standard-cell area
 without fillers and taps. The runs come from the work tree on commits 497b8a0 to eceb3ea, and the
-records beside this file cover each run that decided something. The top's last row has no extracted
-figures, because the extractor keeps no parasitics for a layout with shorts.
+records beside this file cover each run that decided something. The top's two final rows with router
+markers have no extracted figures, because the extractor keeps no parasitics for a layout with
+shorts.
 
-The partitions' macro views are typical only, so every figure that involves SRAM or register-file
-timing is an estimate. Every top figure rests on the partitions' abstracts (LEF and Liberty).
+The partitions' macro views are typical only, so any figure that involves SRAM or register-file
+timing is an estimate. All top figures rest on the partitions' abstracts (LEF and Liberty).
 
 =========================================== ============ ======== ========= =============== ======== ========== ======== ==================================
 run                                         stage        setup    TNS       hold SS / FF    overflow DRC        area um2 record
@@ -51,15 +52,16 @@ rop_backend, 500 x 250, ECO on rop_ready    final        +30.6    0         +26.
 Whole sign-off runs are recorded beside this table. The partitions' first runs are
 signoff_mask_slice_1.rst (22 checks pass), signoff_fragment_writer_1.rst (18 pass) and
 signoff_fragment_writer_2.rst, which was stopped after it found the output-port net fault. Each
-partition's row "port buffers, shift hold" and the row after it carry that fault. The placement stage
-was mended, and the rows "ports renamed" and "wide M5 over the queue" come from rebuilt layouts, whose
-whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.rst) pass. The top's first whole run is
-signoff_rop_backend_1.rst (17 pass). The top of 500 x 250 um was built in a scratch series recorded in
-top_route_500x250.rst; its whole runs are signoff_rop_backend_3.rst (22 pass), signoff_rop_backend_4.rst
-(SIGNOFF PASS, layout of commit da8dd07) and signoff_rop_backend_5.rst (SIGNOFF PASS, layout of
-commit eceb3ea, whose figures the README gives). Flat timing of that layout is flat_timing_2.rst, and
-the records top_drop.rst, top_hold.rst, top_slew.rst, top_skew.rst and cells_by_class.rst give the
-cause and fix of each class of its misses.
+partition's row "port buffers, shift hold" and the row after it carry that fault. The placement
+stage was mended, and the rows "ports renamed" and "wide M5 over the queue" come from rebuilt
+layouts, whose whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.rst) pass. The top's
+first whole run is signoff_rop_backend_1.rst (17 pass). The top of 500 x 250 um was built in a
+scratch series recorded in top_route_500x250.rst. Its whole runs are signoff_rop_backend_3.rst (22
+pass), signoff_rop_backend_4.rst (SIGNOFF PASS, layout of commit da8dd07) and
+signoff_rop_backend_5.rst (SIGNOFF PASS, layout of commit eceb3ea, whose figures the project README
+gives). Flat timing of that layout is flat_timing_2.rst, and the records top_drop.rst, top_hold.rst,
+top_slew.rst, top_skew.rst and cells_by_class.rst give the cause and fix of each class of its
+misses.
 
 The slice's RTL changed between its first two rows (16,902 cells at placement in the first, 18,899 in
 the second). The trial rows of the 450 um top in top_channels.rst are scratch sessions, not flow stages.

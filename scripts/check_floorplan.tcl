@@ -126,7 +126,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   }
   judge halo_setting [expr {$macro_halo == $halo_target}] "flow halo $macro_halo um, target $halo_target um"
 
-  # Macros: count, orientation, pin edges towards logic, rows kept out of the halos
+  # Macro count, orientation, pin edges and halos
   dict for {master count} [dict get $target macros] {
     set found [find_macros_of $master]
     judge macro_count/$master [expr {[llength $found] == $count}] "[llength $found] placed, $count planned"
@@ -172,7 +172,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   judge pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] of $count signal pins off their planned edge [lrange $wrong 0 4]"
   judge pin_layers [expr {[llength $high] == 0}] "[llength $high] pins above [dict get $target layer]"
 
-  # Top outline: bump pitches, channels, slice orientations, the writer at the east edge
+  # Top outline, channels and partition places
   if {$level eq "rop_backend"} {
     set die [[block] getDieArea]
     set width [microns [$die dx]]

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """The plan's port budgets against the partitions' SDC files (make check-budgets)."""
 
-# The SDC files are compared, not sign-off's [[timing.port]] entries: every timer reads the SDC, and
-# those entries are only the floors that sign-off holds the SDC to.
+# The SDC files are compared rather than sign-off's [[timing.port]] entries, because every timer reads
+# the SDC and those entries are only the floors that sign-off holds it to.
 
 import argparse
 import glob

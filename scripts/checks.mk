@@ -81,7 +81,8 @@ flat-timing-estimate:
 targets:
 	@python3 scripts/measure_targets.py --build $(CHECK_BUILD) --flat $(FLAT_OUT)
 
-# The plan's port budgets against the partitions' SDC files; BUDGET_PLAN can name a copy of the section
+# Port budget table of the plan against the partitions' SDC files
+# BUDGET_PLAN can name a copy of the section.
 BUDGET_PLAN := doc/plan.rst
 BUDGET_BAD := tests/cases/port_budgets_bad.rst
 

@@ -37,7 +37,7 @@ early() {
   $make $target && signoff run signoff/$level.toml -j $threads --early $database --out $out/early_$level
 }
 
-# Top: lock, design description, testbench, coverage and mutants
+# Top lock, design description, testbench, coverage and mutants
 step signoff_top signoff run signoff/rop_backend.toml -j 8 --only lock,design,bench,coverage,mutants --out $out/signoff_top
 
 # Main partition through placement, its equivalence to the RTL, and its floorplan and scan targets

@@ -5,8 +5,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 open_tree_stage $::env(DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Routing demand from the global routes: each net's guides counted in 4 um bins on each signal layer,
-# against the tracks that the bin holds on that layer, summed over the layers
+# Routing demand of the global routes, as guides against tracks in 4 um bins, summed over the layers
 set bin [dbu 4.0]
 set usage {}
 set pitches {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -44,7 +43,7 @@ puts "congestion: $guides guides in [dict size $usage] bins written to $::env(OU
 set report $::env(OUT).rpt
 required_hook routability $report
 
-# Crowded places: x0 y0 x1 y1 and the markers that the router's first pass would leave there
+# Crowded places, with the markers that the router's first pass would leave there
 set out [open $::env(OUT).csv w]
 puts $out "x0,y0,x1,y1,value"
 set places 0

@@ -137,7 +137,7 @@ dict for {instance partition} $instances {
   figure boundary_setup_$instance [worst_of max -through $boundary]
   figure boundary_hold_$instance [worst_of min -through $boundary]
 
-  # The same by port group (disp_, res_, rst_n and so on), for the plan's port budgets
+  # The same by port group (disp_, res_, rst_n and so on), for the port budget table
   set groups {}
   foreach pin $boundary {
     set name [lindex [split [get_full_name $pin] /] end]

@@ -85,7 +85,7 @@ foreach mode {func shift} {
   }
 }
 
-# Worst flat slack by partition port group, over both corners, for the plan's port budgets
+# Worst flat slack by partition port group, over both corners, for the port budget table
 puts ""
 puts [format "%-6s %-10s %-8s %12s %12s" mode instance group "setup ns" "hold ns"]
 foreach mode {func shift} {

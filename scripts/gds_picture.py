@@ -1,4 +1,5 @@
-# Picture of a GDS, drawn by KLayout: klayout -zz -r scripts/gds_picture.py -rd gds_file=IN -rd out_file=OUT.png
+# Picture of a GDS, drawn by KLayout
+# usage: klayout -zz -r scripts/gds_picture.py -rd gds_file=IN -rd out_file=OUT.png
 import pya
 
 view = pya.LayoutView()

@@ -202,7 +202,7 @@ def main():
                f"{START_UTILIZATION:.0f}+-{UTILIZATION_TOLERANCE:.0f}",
                value is not None and abs(value - START_UTILIZATION) <= UTILIZATION_TOLERANCE)
 
-    # Outline of the top: aspect and bump grid
+    # Top outline, aspect and bump grid
     top = layouts[TOP]
     if top:
         x_low, y_low, x_high, y_high = top["die"]
@@ -216,7 +216,7 @@ def main():
         target("outline_aspect", None, f"{ASPECT:.1f}+-{ASPECT_TOLERANCE:.1f}", False)
         target("outline_width_bump_pitches", None, "whole", False)
 
-    # Channels at the top: between facing slices, and the trunks from the slice rows to the die edges
+    # Channels between facing slices, and the edge trunks
     slices = []
     if top:
         for instance, master, location in top["components"]:
@@ -238,8 +238,8 @@ def main():
                     channels[f"{name_a}_{name_b}"] = max(box_a[1], box_b[1]) - min(box_a[3], box_b[3])
         for name, gap in sorted(channels.items()):
             target(f"channel_{name}_um", f"{gap:.2f}", f"<={CHANNEL_LIMIT_UM:.0f}", 0 <= gap <= CHANNEL_LIMIT_UM)
-        # The edge trunks lie between a slice row and the die edge, not between two partitions, so the
-        # bound on channels does not hold for them; their width is reported
+        # The channel bound does not hold for the edge trunks, because they lie between a slice row and
+        # the die edge. Their width is only reported.
         north = max(box[3] for _, box in slices)
         south = min(box[1] for _, box in slices)
         for name, gap in (("north", die_y_high - north), ("south", south - die_y_low)):
