@@ -8,15 +8,13 @@ one 384-bit write per quad to the render output on its east edge, where it also 
 lines with L2. A 528-bit read-return bus from L2 to the shader engine passes through it from
 the south edge to the north edge.
 
-The ports, their protocols and the control registers are defined in the Bidarka-ROP
-interface, and the design behind them in the Bidarka-ROP plan. This page adds what the chip
-needs to place the block, connect it, feed it and time it.
+The ports, protocols and control registers are defined in the Bidarka-ROP interface and the
+design behind them in the Bidarka-ROP plan. These notes cover what the chip needs to place,
+connect, supply and time the block.
 
-The top's outline is 500 x 250 um. No layout or sign-off run of that outline is recorded
-under runs/ yet. A layout figure below is therefore either the latest one from the earlier
-500 x 225.72 um layout, marked as such with the run record that made it, or it reads *figure
-from the final run*. Bench figures come from simulation of the RTL and do not depend on the
-layout.
+The top's outline is 500 x 250 um. Each layout figure below names the run that made it, and
+the few that come from the earlier 500 x 225.72 um layout are marked as such. Testbench
+figures come from simulation of the RTL and do not depend on the layout.
 
 Outline and placement
 ---------------------
@@ -26,8 +24,8 @@ item                  value
 ===================== ==================================================================
 outline               500 x 250 um (125,000 um2), 2:1 east to west, ten bump pitches by
                       five
-routing layers        signals on M1 to M7 (M7 vertical), supply mesh on M8 and M9; the
-                      partitions use M1 to M6
+routing layers        signals on M1 to M7 (M7 vertical) and the supply mesh on M8 and M9,
+                      with the partitions on M1 to M6
 partitions            four ``mask_slice`` (``u_slice0`` to ``u_slice3``), one
                       ``fragment_writer`` (``u_writer``)
 macros                30: 16 fakeram_256x128 and 4 fakeram7_128x64 in the slices, 6
@@ -37,13 +35,13 @@ cells                 placed, taps and fill aside: slice 24,093 each, writer 35,
                       41,015 (runs/cells_by_class.rst and the whole sign-off runs)
 ===================== ==================================================================
 
-The slices stand in two rows between a south and a north edge trunk, with the spine between
-the rows. The writer stands at the east edge, with the color staging register files in the
-north-east corner above it and the L2 link in the south-east corner below it. The top's own
-front end, dispatch queues, retire router, register block and reset synchronizers sit in the
-west strip. The zones below follow from flow/rop_backend.tcl and the partitions' sizes
-(slice 155.52 x 95.04 um, writer 95.04 x 140.40 um). They are computed from the script, and
-the final layout may differ from them by a site or a row.
+The slices are placed in two rows between a south and a north edge trunk, with the spine
+between the rows. The writer is placed at the east edge, with the color staging register
+files in the north-east corner above it and the L2 link in the south-east corner below it.
+The top-level front end, dispatch queues, retire router, register block and reset
+synchronizers are in the west strip. The zones below are computed from the floorplan script
+(flow/rop_backend.tcl) and the partition sizes (slice 155.52 x 95.04 um, writer 95.04 x
+140.40 um), and the final layout may differ from them by a site or a row.
 
 =========================== ======================= ======================
 zone                        x (um)                  y (um)
@@ -66,15 +64,15 @@ staging corner              385.07 to 500           194.94 to 250
 L2 link corner              385.07 to 500           0 to 54.54
 =========================== ======================= ======================
 
-The spine and the column channels are 11.88 um wide. The edge trunks are 23.76 um (south) and
-24.28 um (north), because they hold the read-return bus stations with their port buffers
-beside the repeaters of the long trunk nets. The 8 um east strip has rows of its own, and each
-render-output port has a buffer there between the writer's pin and the die edge.
+The spine and the column channels are 11.88 um wide. The edge trunks are 23.76 um (south)
+and 24.28 um (north), because they hold the read-return bus stations with their port buffers
+beside the repeaters of the long trunk nets. The 8 um east strip has its own rows, with a
+buffer for each render-output port between the writer's pin and the die edge.
 
 Pins
 ----
 
-Every signal pin is on the edge of its interface. West and east pins are on the horizontal
+Each signal pin is on the edge of its interface. West and east pins are on the horizontal
 layers M4 and M6, at least two tracks apart, and north and south pins on M7.
 
 ======= ========================================= ====== ===================================== =====
@@ -97,15 +95,15 @@ north   ``rrb_out_data[511:0]``,                  M7     the same x as each bit'
 The read-return bus pins stand 0.32 um apart (five M7 tracks), data bits 0 to 511 and then
 control bits 0 to 15 from west to east, in a band centred on the column channel between the
 slice columns, so over the inner halves of the slices. Each bit enters and leaves at the same
-x and runs straight up on M7. The flow places the west and east pins within their stretches,
-so their exact places, and those of the bus pins after track snapping, are in the final
-layout (build/rop_backend/final/rop_backend.def).
+x and runs straight up on M7. The flow places the west and east pins within their
+stretches, and their final positions, like those of the bus pins after track snapping, are
+in the final layout (build/rop_backend/final/rop_backend.def).
 
 Clocks
 ------
 
 Both clocks enter as plain ports on the west edge. The block has no clock generator or
-divider, and every register takes the rising edge.
+divider, and all registers are clocked on the rising edge.
 
 =========== ================ ================= ================= ==================================
 clock       source           func              shift             relation
@@ -120,13 +118,14 @@ In shift the tester drives both clocks at 100 MHz. The constraints carry 30 ps o
 source must fit inside them. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, with 5%
 OCV on cells and nets and 10% on the macros, whose views are typical only.
 
-The clock enters at the height of the spine, and the top's tree runs east along the spine to
-the five partition clock pins and the top's own regions. The tree is balanced against the
-partitions' insertion delay, so that the port registers on both sides of each boundary see
-little skew, although the writer's boundary skew was still -51 ps in the first flat timing
-(Views and flat timing, below). Clock gates are integrated clock-gate cells whose test enable is ``scan_en``.
+The clock enters at the height of the spine, and the top-level tree runs east along the
+spine to the five partition clock pins and the top's regions. The tree is balanced against
+the partitions' insertion delay, so that the port registers on both sides of each boundary
+see little skew. Even so, the first flat timing found -51 ps of boundary skew at the writer
+(see Views and flat timing). Clock gates are integrated clock-gate cells with their test
+enable on ``scan_en``.
 
-The port budgets count from the mean clock arrival at the block's own registers, not from the
+The port budgets count from the mean clock arrival at the block's registers, not from the
 ``clk`` pin. The chip must therefore add the block's insertion delay when it balances ``clk``
 to the neighbours' registers.
 
@@ -162,16 +161,16 @@ ports                            clock       outside, max   neighbour
 ``reg_ack``, ``reg_rdata``
 ================================ =========== ============== ==============================
 
-The minimum is 0 on every port. The block meets its own hold with no delay outside it, and
-the neighbour must meet hold at its own capture registers. Every port, the clock pins
-included, is timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load, so a neighbour that loads an output more, or
-drives an input more weakly, needs a buffer at the pin. The functional ports keep these
-budgets in the shift mode.
+The minimum is 0 on all ports. The block meets its hold with no delay outside it, and the
+neighbour must meet hold at its capture registers. All ports, the clock pins included, are
+timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load, and a neighbour that loads an output
+more, or drives an input more weakly, needs a buffer at the pin. The functional ports keep
+these budgets in the shift mode.
 
 A few ports need more than the table:
 
 * The writer's ``rop_`` ports reach the east pins through one top buffer each, in the east
-  strip. The writer's own constraints give it 0.55 ns and leave 0.45 ns outside, which is the
+  strip. The writer's constraints give it 0.55 ns and leave 0.45 ns outside, which is the
   chip's 0.40 ns plus about 0.05 ns for the top's buffer and wire. ``rop_ready`` drives only
   the output queue's pop and the port register's enable.
 * ``rop_kind[1]``, ``rop_pix[3]``, ``rop_pix[4]`` and ``rop_pix[10]`` are tied low in the
@@ -181,81 +180,80 @@ A few ports need more than the table:
   budget. The two resets are asynchronous. Inside the block they are bounded at 1.0 ns from
   the pin to their first synchronizer flop, with no hold check.
 
-The top meets its port budgets: +33.2 ps of setup at SS in func and +7.9 ps of hold at
-FF in both modes (runs/signoff_rop_backend_5.rst).
+The top meets its port budgets with +33.2 ps of setup at SS in func and +7.9 ps of hold
+at FF in both modes (runs/signoff_rop_backend_5.rst).
 
 Read-return bus
 ---------------
 
 The bus carries 512 data bits and 16 control bits from the neighbouring L2 slice to the shader
 engine. The block passes it through unchanged and does not interpret it. It has two pipeline
-stations, ``u_bus_south`` in the south trunk and ``u_bus_north`` in the north trunk, so
-``rrb_out`` is ``rrb_in`` of exactly two ``clk`` cycles before.
+stations, ``u_bus_south`` in the south trunk and ``u_bus_north`` in the north trunk, and
+``rrb_out`` follows ``rrb_in`` by two ``clk`` cycles.
 
 ============================== ======== ========= =============================================
 figure                         limit    measured  source
 ============================== ======== ========= =============================================
-``bus_latency`` (cycles)       4        2         bench of the whole sign-off runs,
+``bus_latency`` (cycles)       4        2         testbench in the whole sign-off runs,
                                                   runs/signoff.csv
 budget outside, each side      0.50 ns            signoff/rop_backend.limits.toml
 ============================== ======== ========= =============================================
 
-Each bit's two station flops stand straight over and under its pins, in six rows in the
-middle of each edge trunk, and the bit runs between them on M7 over the slices. On the way it
-passes one inverter, which stands in the spine on the bit's own M7 line, so that each half of
-the run is about 107 um. The stations
-have no reset. ``rrb_out`` is unknown for two cycles after power-up, and the bus keeps flowing
-through a reset of the block. The station flops are scan flops on the top's own chains, so
-``rrb_out`` carries scan data while the chains shift, and the shader engine must ignore the
-bus in test mode.
+The two station flops of a bit are placed directly over and under its pins, in six rows in
+the middle of each edge trunk, and the bit runs between them on M7 over the slices. On the
+way it passes one inverter, placed in the spine on the bit's M7 line, which splits the run
+into two halves of about 107 um. The stations have no reset. ``rrb_out`` is unknown for two
+cycles after power-up, and the bus keeps flowing through a reset of the block. The station
+flops are scan flops on the top-level chains, so ``rrb_out`` carries scan data while the
+chains shift, and the shader engine must ignore the bus in test mode.
 
 Supply
 ------
 
-Each rail has its own 50 um bump grid. Measured from the block's lower-left corner, VDD bumps
-stand at x = 12.5 + 50i um and y = 12.5 + 50j um, and VSS bumps 25 um further in both
+Each rail has a separate 50 um bump grid. Measured from the block's lower-left corner, VDD
+bumps are at x = 12.5 + 50i um and y = 12.5 + 50j um, and VSS bumps 25 um further in both
 directions. That gives 10 columns of 5 bumps, 50 bumps a rail. Because the outline is ten
-pitches wide and five high, every copy sees the same bumps, whether the copies repeat east to
+pitches wide and five high, all copies see the same bumps, whether the copies repeat east to
 west at 500 um or north to south at 250 um. The chip's bump grid must keep this phase. The
 phase is set twice, by ``first_bump`` in flow/rop_backend.tcl and by ``FIRST`` in
 scripts/bump_sources.py, and the two must be changed together.
 
 The top's M8 and M9 carry 2.0 um straps of both rails every 10 um, VDD at 2.5 + 10k um and VSS
 at 7.5 + 10k um in both directions. A strap of each rail thus runs through each of its bump
-rows (M8) and bump columns (M9), and the straps of the two rails stand 5 um apart. M7 straps
+rows (M8) and bump columns (M9), and the straps of the two rails are 5 um apart. M7 straps
 join the mesh to the partitions' M6 strap pins and to the top's rows, and the staging
 register files have M5 straps of their own. The block's supply pins are its M9 straps.
 
 Sign-off feeds the grid at the bumps. Each bump is given as a pad-sized source on the M9 strap
-under it, as points every 2 um along the strap over a 16 um pad: 450 points a rail in
-signoff/rop_backend.bumps.toml, which is generated by scripts/bump_sources.py. The 16 um pad is
-the project's assumption, and the chip's pad size replaces it. The sources are ideal, so the
-drop below counts from the bump down, and the drop in the bumps and package belongs to the
-chip.
+under it, as points every 2 um along the strap over a 16 um pad. That makes 450 points a rail,
+listed in signoff/rop_backend.bumps.toml, which is generated by scripts/bump_sources.py. The
+16 um pad is the project's assumption, and the chip's pad size replaces it. The sources are
+ideal, so the drop below counts from the bump down, and the drop in the bumps and package
+belongs to the chip.
 
 The static drop limit is 2.5% of each rail, 17.5 mV at 0.7 V. It is shared out as 2.0% for the
 top's grid and 0.5% inside each partition, because a cell in a partition sees the top's drop
-to the partition's pin plus the partition's own.
+to the partition's pin plus the drop inside the partition.
 
 =================== ======= ============================== ======================================
 level               share   measured                       source
 =================== ======= ============================== ======================================
 ``mask_slice``      0.5%    0.348%                         runs/signoff_mask_slice_3.rst
 ``fragment_writer`` 0.5%    0.466%                         runs/signoff_fragment_writer_5.rst
-``rop_backend``     2.0%    1.98% on VDD, 1.83% on VSS        runs/top_drop.rst
+``rop_backend``     2.0%    1.98% on VDD, 1.83% on VSS     runs/top_drop.rst
 =================== ======= ============================== ======================================
 
 The power at the workload is 226.0 mW, 208.7 mW of it in the partitions and register
-files (runs/signoff_rop_backend_5.rst). At 0.7 V that is about 323 mA, or about
-6.5 mA for each of the 50 bumps of a rail. Every macro figure in it rests on
-typical-only views, so it is an estimate.
+files (runs/signoff_rop_backend_5.rst). At 0.7 V that is about 323 mA, or about 6.5 mA
+for each of the 50 bumps of a rail. The macro part of it rests on typical-only views and is
+an estimate.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and need no timing relation to
 either clock. No register has an asynchronous reset, so each reset passes two synchronizer
-flops of every clock that it reaches, on both edges, before any register uses it.
+flops of each clock that it reaches, on both edges, before any register uses it.
 
 ============== ================ ========================= ======================================
 pin            synchronized in  synchronizer              reaches
@@ -272,8 +270,8 @@ The chip must keep to these rules:
 
 * A reset pulse lasts at least three cycles of the slowest clock that receives it, which is
   15 ns for both resets with ``reg_clk`` at 200 MHz (the Bidarka-ROP interface, Clocks, resets
-  and test). A slower ``reg_clk`` lengthens it to three of its own periods. Both clocks must
-  run during the pulse, because every register resets synchronously.
+  and test). A slower ``reg_clk`` lengthens it to three of its periods. Both clocks must run
+  during the pulse, because all registers reset synchronously.
 * **Integration requirement.** The chip must reset the L2 link partner's link state and the
   render output's retire tracking with the same ``rst_n``, because credits and tags from
   before the reset would otherwise overflow a buffer or retire the wrong tile (the
@@ -285,11 +283,11 @@ The chip must keep to these rules:
 
 During a core reset ``quad_ready``, ``rop_valid``, ``l2_tx_valid`` and ``l2_rx_credit`` are
 low. The assertion reaches them a few cycles after the pin, through the synchronizer and the
-reset registers, and the testbench judges them from the seventh ``clk`` cycle of a reset
-(testbench README, Tolerances). A reset of ``reg_clk`` alone returns the register port to idle
-and leaves the core and its registers unchanged. An access in flight at that moment may or may
-not have been performed. The interface gives the full rules for register accesses across
-either reset.
+reset registers, and the testbench checks them from the seventh ``clk`` cycle of a reset
+(rop_backend testbench, Tolerances). A reset of ``reg_clk`` alone returns the register port to
+idle and leaves the core and its registers unchanged. An access in flight at that moment may
+or may not have been performed. The interface gives the full rules for register accesses
+across either reset.
 
 In ``test_mode`` the raw pins drive the synchronized resets, so that ATPG controls them. While
 the chains shift the tester holds both resets high.
@@ -297,7 +295,7 @@ the chains shift the tester holds both resets high.
 Scan
 ----
 
-The design uses full scan with mux-D flops. The kit's scan flop has only an inverted output,
+The design uses full scan with mux-D flops. The PDK's scan flop has only an inverted output,
 so each stage of a chain inverts, and the shift test allows for each chain's parity. Chains
 are stitched by location after the first placement, one set at each level. Each chain stays
 in one clock domain, so there are no lockup latches. Synchronizer flops are not scanned.
@@ -312,8 +310,8 @@ level                       chains                    scan bits             cloc
                                                       ``[40]``              ``reg_clk``
 =========================== ========================= ===================== ============
 
-That is 41 chains (``scan_chain_count`` in flow/LEVEL.tcl), each with its own ``scan_in``
-and ``scan_out`` bit on the west edge. Each chain holds under about 1,500 flops, so a load at
+That is 41 chains (``scan_chain_count`` in flow/LEVEL.tcl), each with a ``scan_in`` and a
+``scan_out`` bit on the west edge. Each chain holds under about 1,500 flops, so a load at
 100 MHz takes under 15 us (the Bidarka-ROP plan, Test).
 
 In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns, and ``scan_in`` and
@@ -323,39 +321,45 @@ from ``reg_clk``, and the other 40 bits from ``clk``. In func, ``scan_en``, ``te
 ``scan_in`` must be held at 0, as the functional constraints assume, and ``scan_out`` carries
 no meaning.
 
-All 41 chains of the top's final netlist, and every chain of the partitions', flush
-(``make scan-shift-LEVEL``), and the shift mode meets setup (+769 ps at SS) and hold
-(+7.9 ps at FF) at the top (runs/signoff_rop_backend_5.rst).
+All 41 chains of the top's final netlist and all chains of the partitions flush
+(``make scan-shift-LEVEL``). In shift the top meets setup with +769 ps at SS and hold with
++7.9 ps at FF (runs/signoff_rop_backend_5.rst).
 
 Views and flat timing
 ---------------------
 
-``make handoff`` collects the views of every level in build/handoff, with a manifest that
+``make handoff`` collects the views of all three levels in build/handoff, with a manifest that
 gives each file's checksum and the stage and run that made it.
 
 =============================== ==============================================================
 level                           files
 =============================== ==============================================================
 ``rop_backend``,                GDS, final netlist, SPEF for SS and FF (one extraction, since
-``mask_slice``,                 the kit has one set of extraction rules), LEF, Liberty at SS,
+``mask_slice``,                 the PDK has one set of extraction rules), LEF, Liberty at SS,
 ``fragment_writer``             TT and FF, func and shift SDC
 =============================== ==============================================================
 
 ``make views-LEVEL`` writes each level's LEF and Liberty from its final layout and extracted
 parasitics, under the functional constraints without their driving cells, and each Liberty
-corner in a session of its own. The top's views are written over the partitions' views of the
+corner in a separate session. The top's views are written over the partitions' views of the
 same corner. The chip places the block with the top's LEF and can time it early with the
 top's Liberty views.
 
-The partitions' abstracts serve the top's own build. Their LEF is written in the SS session
+The partitions' abstracts serve the top-level build, and released copies of them (LEF and
+Liberty at SS, TT and FF) are committed under views/mask_slice and views/fragment_writer. Each
+file's first line names the script and make target that wrote it, and ``make released-views``
+copies a fresh build over them. Sign-off at each level compares the committed copies with the
+ones it has just built, so a stale copy fails the run.
+
+The partitions' LEF is written in the SS session
 and blocks the occupied layers, M1 to M6, except two M6 rows along the slice's long edges
 (below 20 um and above 75 um of its height), which the top routes over. The partitions' M6
 straps are their supply pins. One slice abstract serves all four placements (R0, MY, MX and
 R180). With ``VIEW_STAGE=5_place`` the partitions' targets give early views from the
 placement, which ``make handoff`` refuses.
 
-No view is for sign-off. In the first flat timing the hold inside a slice came out
-up to 161 ps worse than its view gives at SS, and inside the writer 13.7 ps worse at FF
+The views are not for sign-off. In the first flat timing the hold inside a slice came out up
+to 161 ps worse than its view gives at SS, and inside the writer 13.7 ps worse at FF
 (runs/flat_timing_1.rst). A chip's sign-off must time the block flat, with the final netlists
 and extracted parasitics of all three levels. ``make flat-timing`` does so in func and shift,
 at SS and FF, flat and by views, one session each. It reads sign-off's netlists and
@@ -378,8 +382,8 @@ unfinished route                     and -35.1 ps at FF in shift, writer boundar
 Rate and latency
 ----------------
 
-These figures come from the bench runs of the whole sign-off runs (runs/signoff.csv), with the
-L2 model answering 20 cycles after a request reaches it.
+These figures come from the testbench runs within the whole sign-off runs (runs/signoff.csv),
+with the L2 model answering 20 cycles after a request reaches it.
 
 ================================================ ============ ============
 figure                                           limit        measured
@@ -399,44 +403,45 @@ writer's input, so by cycle 16 after its accept cycle.
 Weaknesses and open items
 -------------------------
 
-**Rate under misses.** The bench measured a miss holding its slice for about 50 cycles. The
+**Rate under misses.** The testbench measured a miss holding its slice for about 50 cycles. The
 writer retires in slot order, so with 64 slots the other three slices stop about 64 cycles
 after the miss. At a 7% miss rate the backend takes 484 quads per 1,000 cycles, about half its
 rate with the working set resident (the Bidarka-ROP plan, Throughput). A slower L2 lengthens
 each miss. More slots or hit-under-miss in the slice would raise the rate, and neither is
 planned.
 
-**Surviving mutants.** These changes to the RTL pass every bench run, because no port can
+**Surviving mutants.** These changes to the RTL pass all testbench runs, because no port can
 show them.
 
 =================== ============================================= ==================================
 level               mutant                                        source
 =================== ============================================= ==================================
-``mask_slice``      a dirty victim's write-back sent while its    testbench README, Not checked
+``mask_slice``      a dirty victim's write-back sent while its    rop_backend testbench, Not checked
                     fill is still outstanding, which carries the
                     same line
-``mask_slice``      the fill engine taking a fill's last beat one testbench README, Not checked
+``mask_slice``      the fill engine taking a fill's last beat one rop_backend testbench, Not checked
                     cycle early, which still writes the whole
                     line
 ``fragment_writer`` an output-queue entry's clock gate inverted,  runs/signoff_fragment_writer_3.rst
                     so that the entry loads half a cycle early,
                     which no read can see
-``rop_backend``     a wrong clock-gate enable of the staging      testbench README, Not checked
+``rop_backend``     a wrong clock-gate enable of the staging      rop_backend testbench, Not checked
                     register files that still clocks every write
 =================== ============================================= ==================================
 
 The slice's whole sign-off run left three control mutants alive
-(runs/signoff_mask_slice_2.rst). The bench has since gained the full-scoreboard and
+(runs/signoff_mask_slice_2.rst). The testbench has since gained the full-scoreboard and
 mask-write-buffer cases for two of them, and the README gives 19 of 20 control mutants killed
 on a rerun. No run record under runs/ holds that rerun yet.
 
-**Sign-off.** Every level passes sign-off with the present lock: mask_slice and
-fragment_writer with 29 and 28 checks (runs/signoff_mask_slice_3.rst,
-runs/signoff_fragment_writer_5.rst) and the top with 29 (runs/signoff_rop_backend_5.rst), and
+**Sign-off.** All three levels pass sign-off with the present lock, mask_slice with 29
+checks (runs/signoff_mask_slice_3.rst), fragment_writer with 28
+(runs/signoff_fragment_writer_5.rst) and the top with 29 (runs/signoff_rop_backend_5.rst), and
 signoff/pending is empty. Flat timing of the three levels together meets setup and hold in both
 modes at both corners (runs/flat_timing_2.rst). Release 1.0, a rebuild from a clean clone with
 ``signoff run ... --release`` at each level, has not been run.
 
-**Other limits.** The macro views are typical only, so every timing and power figure that
-involves a macro is an estimate. The top's own LEF and Liberty views are written by
-``make handoff`` from its final layout, one corner a session.
+**Other limits.** The macro views are typical only, so all timing and power figures that
+involve a macro are estimates. The top's LEF and Liberty views are written by
+``make views-rop_backend`` (which ``make handoff`` runs) from its final layout, one corner a
+session.

@@ -7,9 +7,10 @@ TOP_PARTITIONS := mask_slice fragment_writer
 
 .PHONY: signoff handoff views-rop_backend
 
-# Every level from a clean build to GDS, sign-off and the project's own checks
+# Every level from a clean build to GDS, sign-off and the project's own checks. RELEASE=1 runs
+# sign-off with its release bars, and SIGNOFF_JOBS sets its parallel checks.
 signoff:
-	@THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/signoff.sh
+	@THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) RELEASE=$(RELEASE) MAKE="$(MAKE)" sh scripts/signoff.sh
 
 # The top's own abstract and timing views, written like the partitions' from its final layout and
 # parasitics, one session a corner, over the partitions' views of the same corner
@@ -43,3 +44,15 @@ handoff: $(handoff_stages)
 	@rm -rf $(HANDOFF)
 	@python3 scripts/pack_handoff.py --out $(HANDOFF) --remade $(HANDOFF_REMAKE) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+# Released partition abstracts, committed under views/ and compared with a fresh build by sign-off
+RELEASED_VIEWS := $(foreach name,$(TOP_PARTITIONS),$(foreach file,$(name).lef $(name)_SS.lib $(name)_TT.lib $(name)_FF.lib,views/$(name)/$(file)))
+
+.PHONY: released-views
+released-views: $(addprefix views-,$(TOP_PARTITIONS))
+	@for name in $(TOP_PARTITIONS); do \
+	  mkdir -p views/$$name && \
+	  cp $(BUILD)/$$name/views/$$name.lef $(BUILD)/$$name/views/$${name}_SS.lib \
+	    $(BUILD)/$$name/views/$${name}_TT.lib $(BUILD)/$$name/views/$${name}_FF.lib views/$$name/ || exit 1; \
+	done
+	@echo "released-views: $(RELEASED_VIEWS)"

@@ -4,6 +4,7 @@
 cd "$(dirname "$0")/.." || exit 1
 make=${MAKE:-make}
 threads=${THREADS:-4}
+jobs=${SIGNOFF_JOBS:-$threads}
 out=build/release
 mkdir -p $out
 
@@ -29,13 +30,13 @@ step() {
   echo "=== $name: $verdict in $(( $(date +%s) - start )) s (log $out/$name.log)"
 }
 
-# Layout of every level from a clean build folder, partitions first
-step layout $make gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
+# Layout of every level from a clean build folder, the two partitions side by side
+step layout $make -j 2 gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
 step extract_rop_backend $make extract-rop_backend
 
 # Sign-off, one whole run at a time, partitions before the top
 for level in mask_slice fragment_writer rop_backend; do
-  step signoff_$level signoff run signoff/$level.toml -j $threads
+  step signoff_$level signoff run signoff/$level.toml -j $jobs ${RELEASE:+--release}
 done
 
 # The project's own checks
@@ -45,6 +46,7 @@ for level in mask_slice fragment_writer rop_backend; do
 done
 step flat_timing $make flat-timing
 step targets $make targets
+step handoff $make handoff
 
 if [ -n "$missed" ]; then
   echo "failed:$missed"

@@ -85,3 +85,12 @@ reason = "the layout swaps in scan flops and stitches the chains by location, so
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Released abstracts, which the top and chip integration read
+[[rebuilt]]
+committed = "views/fragment_writer/fragment_writer.lef"
+built = "build/fragment_writer/views/fragment_writer.lef"
+
+[[rebuilt]]
+committed = "views/fragment_writer/fragment_writer_*.lib"
+built = "build/fragment_writer/views/fragment_writer_*.lib"

@@ -60,3 +60,12 @@ reason = "the layout swaps in scan flops and stitches the chains by location, so
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Released abstracts, which the top and chip integration read
+[[rebuilt]]
+committed = "views/mask_slice/mask_slice.lef"
+built = "build/mask_slice/views/mask_slice.lef"
+
+[[rebuilt]]
+committed = "views/mask_slice/mask_slice_*.lib"
+built = "build/mask_slice/views/mask_slice_*.lib"

@@ -153,3 +153,20 @@ reason = "the layout swaps in scan flops and stitches the chains by location, so
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Released abstracts of the partitions, as the top was built from them
+[[rebuilt]]
+committed = "views/mask_slice/mask_slice.lef"
+built = "build/mask_slice/views/mask_slice.lef"
+
+[[rebuilt]]
+committed = "views/mask_slice/mask_slice_*.lib"
+built = "build/mask_slice/views/mask_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/fragment_writer/fragment_writer.lef"
+built = "build/fragment_writer/views/fragment_writer.lef"
+
+[[rebuilt]]
+committed = "views/fragment_writer/fragment_writer_*.lib"
+built = "build/fragment_writer/views/fragment_writer_*.lib"
