@@ -429,17 +429,15 @@ level               mutant                                        source
                     register files that still clocks every write
 =================== ============================================= ==================================
 
-The slice's whole sign-off run left three control mutants alive
-(runs/signoff_mask_slice_2.rst). The testbench has since gained the full-scoreboard and
-mask-write-buffer cases for two of them, and the README gives 19 of 20 control mutants killed
-on a rerun. No run record under runs/ holds that rerun yet.
+The slice's sign-off draw in release 1.0 caught 30 of 30 mutants and 19 of 20 control mutants,
+and the survivor is the early write-back above. The early fill closing and the staging gate
+survived the top's draw, and the half-cycle queue write the writer's (runs/release_1_0.rst).
 
-**Sign-off.** All three levels pass sign-off with the present lock, mask_slice with 29
-checks (runs/signoff_mask_slice_3.rst), fragment_writer with 28
-(runs/signoff_fragment_writer_5.rst) and the top with 29 (runs/signoff_rop_backend_5.rst), and
-signoff/pending is empty. Flat timing of the three levels together meets setup and hold in both
-modes at both corners (runs/flat_timing_2.rst). Release 1.0, a rebuild from a clean clone with
-``signoff run ... --release`` at each level, has not been run.
+**Sign-off.** Release 1.0 rebuilt every level from a clean clone of commit 6eeab55, and
+sign-off with its release bars passed at all three levels, mask_slice with 30 checks,
+fragment_writer with 30 and the top with 31, with signoff/pending empty. Flat timing of the
+three levels together meets setup and hold in both modes at both corners, and every target
+passes (runs/release_1_0.rst).
 
 **Other limits.** The macro views are typical only, so all timing and power figures that
 involve a macro are estimates. The top's LEF and Liberty views are written by

@@ -58,8 +58,9 @@ layouts, whose whole runs (signoff_mask_slice_2.rst, signoff_fragment_writer_3.r
 first whole run is signoff_rop_backend_1.rst (17 pass). The top of 500 x 250 um was built in a
 scratch series recorded in top_route_500x250.rst. Its whole runs are signoff_rop_backend_3.rst (22
 pass), signoff_rop_backend_4.rst (SIGNOFF PASS, layout of commit da8dd07) and
-signoff_rop_backend_5.rst (SIGNOFF PASS, layout of commit eceb3ea, whose figures the project README
-gives). Flat timing of that layout is flat_timing_2.rst, and the records top_drop.rst, top_hold.rst,
+signoff_rop_backend_5.rst (SIGNOFF PASS, layout of commit eceb3ea). Release 1.0 rebuilt that
+layout bit for bit from a clean clone and passed sign-off with its release bars at every level
+(release_1_0.rst, whose figures the project README gives). Flat timing of that layout is flat_timing_2.rst, and the records top_drop.rst, top_hold.rst,
 top_slew.rst, top_skew.rst and cells_by_class.rst give the cause and fix of each class of its
 misses.
 
