@@ -130,12 +130,12 @@ The port budgets count from the mean clock arrival at the block's registers, not
 to the neighbours' registers.
 
 ====================================== =====================================
-insertion delay, ``clk`` pin to the    443 ps at SS (sign-off's clock latency,
-mean register arrival, SS and FF       whole run of commit da8dd07)
-clock skew, port skew                  37.8 ps, 22.8 ps on the earlier
-                                       500 x 225.72 um layout
-                                       (runs/signoff_rop_backend_1.rst)
+insertion delay, ``clk`` pin to the    443 ps at SS and 276 ps at FF
+mean register arrival                  (sign-off's clock arrival, release 1.0)
+clock skew, port skew                  25.4 ps, 16.8 ps at SS (release 1.0)
 ====================================== =====================================
+
+The figures come from the top's sign-off run in release 1.0 (runs/release_1_0.rst).
 
 Port budgets
 ------------
