@@ -57,7 +57,9 @@ flat-timing:
 	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$$tag.log 2>&1 \
 	    || { echo "flat timing: $$tag did not run (log $(FLAT_OUT)/$$tag.log)"; tail -n 5 $(FLAT_OUT)/$$tag.log; }; \
 	done; done; done
-	@tclsh scripts/flat_timing_summary.tcl $(FLAT_OUT)
+	@tclsh scripts/flat_timing_summary.tcl $(FLAT_OUT) > $(FLAT_OUT)/summary.txt; status=$$?; \
+	  cat $(FLAT_OUT)/summary.txt; exit $$status
+	@cat $(FLAT_OUT)/summary.txt $(FLAT_OUT)/*.rpt | sha256sum | cut -d' ' -f1 > $(FLAT_OUT)/stamp
 
 # The same on the top's parasitics estimated from its global route, for a top layout that the
 # extractor refuses because of shorts. The partitions keep their sign-off parasitics.

@@ -34,16 +34,24 @@ handoff_files = \
   $(foreach corner,SS TT FF,liberty_$(corner):$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:views-$(1):$(BUILD)/$(1)/stamps/views) \
   $(foreach mode,func shift,sdc_$(mode):$(1)/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:-:-)
 
+# The top's flat timing report, from the last make flat-timing, whose stamp stands for its run
+flat_files = \
+  flat_timing_summary:rop_backend/flat_timing/summary.txt:$(FLAT_OUT)/summary.txt:flat-timing:$(FLAT_OUT)/stamp \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach check,setup hold,\
+    flat_timing_$(check):rop_backend/flat_timing/flat_$(mode)_$(corner).$(check).rpt:$(FLAT_OUT)/flat_$(mode)_$(corner).$(check).rpt:flat-timing:$(FLAT_OUT)/stamp)))
+
 handoff_stages = $(if $(filter no,$(HANDOFF_REMAKE)),,$(foreach level,$(HANDOFF_LEVELS),gds-$(level) extract-$(level) views-$(level)))
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest. HANDOFF_LEVELS can name fewer
-# levels, and HANDOFF_REMAKE=no packs the files as they stand in build/ without running their stages,
-# which the manifest then says.
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the top's flat timing report, with a
+# manifest. HANDOFF_LEVELS can name fewer levels, and HANDOFF_REMAKE=no packs the files as they stand
+# in build/ without running their stages, which the manifest then says. Flat timing is never rerun
+# here, so make flat-timing must have run on the same layouts.
 handoff: $(handoff_stages)
 	@test "$(VIEW_STAGE)" = 8_final || { echo "handoff: the views must come from the final layout, not $(VIEW_STAGE)" >&2; exit 1; }
 	@rm -rf $(HANDOFF)
 	@python3 scripts/pack_handoff.py --out $(HANDOFF) --remade $(HANDOFF_REMAKE) \
-	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
+	  $(if $(filter rop_backend,$(HANDOFF_LEVELS)),$(flat_files))
 
 # Released partition abstracts, committed under views/ and compared with a fresh build by sign-off
 RELEASED_VIEWS := $(foreach name,$(TOP_PARTITIONS),$(foreach file,$(name).lef $(name)_SS.lib $(name)_TT.lib $(name)_FF.lib,views/$(name)/$(file)))
