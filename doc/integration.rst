@@ -328,8 +328,10 @@ All 41 chains of the top's final netlist and all chains of the partitions flush
 Views and flat timing
 ---------------------
 
-``make handoff`` collects the views of all three levels in build/handoff, with a manifest that
-gives each file's checksum and the stage and run that made it.
+``make handoff`` collects the views of all three levels in build/handoff, with the top's flat
+timing report and a manifest that gives each file's checksum and the stage and run that made it.
+Flat timing must have run on the same layouts first (``make flat-timing``), since the hand-off
+does not rerun it. The manifest of release 1.0 is runs/release_1_0_manifest.csv.
 
 =============================== ==============================================================
 level                           files
@@ -337,6 +339,8 @@ level                           files
 ``rop_backend``,                GDS, final netlist, SPEF for SS and FF (one extraction, since
 ``mask_slice``,                 the PDK has one set of extraction rules), LEF, Liberty at SS,
 ``fragment_writer``             TT and FF, func and shift SDC
+``rop_backend`` flat timing     summary, and the setup and hold reports of func and shift at
+                                SS and FF
 =============================== ==============================================================
 
 ``make views-LEVEL`` writes each level's LEF and Liberty from its final layout and extracted

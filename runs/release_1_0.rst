@@ -173,11 +173,18 @@ cycles at the top after a 15 ns reset).
 Hand-off
 --------
 
-``make handoff`` packed 30 files from the release's own build, with a manifest that names the
-commit (6eeab55, tree clean) and each file's stage and checksum. The manifest is committed as
-runs/release_1_0_manifest.csv. For each of rop_backend, mask_slice and fragment_writer it holds
-the GDS, the final netlist, SPEF at SS and FF (one extraction, since the PDK has one set of
-extraction rules), the LEF, Liberty at SS, TT and FF, and the func and shift SDC.
+In the release run ``make handoff`` packed 30 files from the release's own build, with a
+manifest that names the commit (6eeab55, tree clean) and each file's stage and checksum. For
+each of rop_backend, mask_slice and fragment_writer it holds the GDS, the final netlist, SPEF at
+SS and FF (one extraction, since the PDK has one set of extraction rules), the LEF, Liberty at
+SS, TT and FF, and the func and shift SDC.
+
+The flat timing report was not yet among those files. Commit 042888a adds it (the summary and
+the setup and hold reports of each mode and corner). In the release clone, moved to that commit
+with its build kept, ``make flat-timing`` gave the same summary as above, and ``make handoff``
+then packed 39 files with every layout stage up to date. Without a flat timing stamp it stops
+with "no finished run of flat-timing made it", which was seen once. That manifest is committed
+as runs/release_1_0_manifest.csv.
 
 Same layouts as the earlier runs
 --------------------------------
