@@ -1,9 +1,9 @@
 Release 1.0: SIGNOFF PASS at every level
 ========================================
 
-Release 1.0 is commit 6eeab55. We cloned it into an empty folder next to the lock, linked its
-build folder to an empty one, and ran ``make signoff RELEASE=1 SIGNOFF_JOBS=8`` (layout at the
-pinned four threads, the two partitions side by side). That rebuilt every level from the RTL,
+Release 1.0 is commit 6eeab55. The release run was ``make signoff RELEASE=1 SIGNOFF_JOBS=8`` in
+a clean clone of that commit with an empty build folder (layout at the pinned four threads, the
+two partitions side by side). It rebuilt every level from the RTL,
 ran ``signoff run signoff/NAME.toml -j 8 --release`` at mask_slice, fragment_writer and
 rop_backend in turn, then the project's checks and the hand-off. Every step passed (14 of 14),
 signoff/pending was empty, and the whole run took 2 hours 10 minutes.

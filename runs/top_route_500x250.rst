@@ -23,7 +23,7 @@ into the trunks, not in the trunk wires themselves:
 * **Color station.** Placed freely, its 265 flops sat in the north trunk's first rows against
   slice 0's pins. Repair packed 860 slew buffers in front of their inputs, and those rows reached
   95%. Of the 35,321 markers left after two passes, 24,156 lay between y = 224 and 232 um, along
-  the north slices' edge. The station is now placed by hand, above the bus station.
+  the north slices' edge. The floorplan script now places the station at a fixed spot, above the bus station.
 * **The top's M6 straps over the slices.** The core grid ran its M6 straps through the slices'
   open M6 rows, and their vias to M7 broke the cut spacing rule at every crossing: 3,248 markers
   of the router's check before any signal was routed. The partitions are now kept free of the
