@@ -5,6 +5,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/power.mk
 include scripts/handoff.mk
 
 LEVELS := mask_slice fragment_writer rop_backend

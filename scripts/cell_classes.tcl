@@ -1,13 +1,6 @@
 # Cells of a layout by class and by zone, for the run records
 # usage: LEVEL=... DB=file.odb OUT=file.csv, run in the layout tool
 
-read_db $::env(DB)
-set block [ord::get_db_block]
-
-proc microns {value} {
-  expr {$value / 1000.0}
-}
-
 proc cell_class {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -26,6 +19,18 @@ proc cell_class {inst} {
     return flop
   }
   return logic
+}
+
+# The power report sources this file for the classifier alone
+if {[info exists ::cell_class_only]} {
+  return
+}
+
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+proc microns {value} {
+  expr {$value / 1000.0}
 }
 
 # Zones of the top, from the partitions' boxes: the edge trunks, the spine, the column channel between

@@ -1,0 +1,134 @@
+Release 1.1: area and power recovered from hold padding
+=======================================================
+
+Release 1.1 must take back the area and power that release 1.0 spends on hold buffers. This
+record gives the cells, area and workload power of every level by cell class, before and after.
+
+Baseline (release 1.0)
+----------------------
+
+The figures come from ``make power-classes`` (``scripts/power_by_class.tcl``) on the final
+databases of the release build of commit 979be26, which builds the same layout as release 1.0
+(commit 6eeab55). Their DEFs are equal, by SHA-256, to the ones that sign-off passed. The classes
+are those of ``make cells`` (``scripts/cell_classes.tcl``), with the macros as a class of their
+own, and the counts agree with the cells record.
+
+Power is that of the workload's steady window (``+test=workload``, 3,028 to 7,028 ns) at TT, with
+the level's final SPEF. The activity is the per-pin toggle rate and duty that sign-off's own
+gate-level simulation of that window wrote, read as data and set pin by pin in the timer. Every
+entry of that file matched a pin or port of the layout. We did not run our own simulation with a
+dump of the window. Sign-off's gate-level builds and runs of the testbench took 9 to 16 minutes per
+level at four jobs, without any dump, which did not fit this run at two threads.
+
+The macro rows hold the macros' Liberty power plus the fixed figure per macro that the level's
+limits file gives (13.5 mW a slice, 7.2 mW the writer, 4.8 mW the top), as sign-off adds it. The
+partitions' rows are of the partition alone. Each slice instance of the top gets the slice's
+table, because sign-off keeps one activity for all four.
+
+mask_slice (one instance)::
+
+    ====================== ========= ========== =========== ==========
+    class                      cells   area um2    power mW leakage uW
+                                                   (int+sw)
+    ====================== ========= ========== =========== ==========
+    logic                     12,384    1,311.7       0.451      16.74
+    flops and clock gates      6,002    2,212.1       2.523       4.92
+    clock tree                   239       47.3       1.563       1.04
+    scan enable tree               0        0.0       0.000       0.00
+    hold buffers               4,013      324.9       0.027       0.64
+    repair buffers             1,042      100.8       0.188       6.61
+    port buffers                 413       30.3       0.029       0.05
+    tap cells                  2,181       63.6       0.000       0.00
+    filler and decap          27,120    3,135.7       0.000       0.00
+    macros                         5    5,979.1      27.265     644.50
+    ====================== ========= ========== =========== ==========
+    all                       53,399   13,205.4      32.045     674.50
+    ====================== ========= ========== =========== ==========
+
+The total is 32.720 mW against sign-off's ``power_mw`` of 32.656 mW (+0.19%).
+
+fragment_writer::
+
+    ====================== ========= ========== =========== ==========
+    class                      cells   area um2    power mW leakage uW
+                                                   (int+sw)
+    ====================== ========= ========== =========== ==========
+    logic                     10,081    1,064.8       1.223       1.40
+    flops and clock gates     12,456    4,559.4       5.782       7.28
+    clock tree                   895      136.2       2.549       3.22
+    scan enable tree               0        0.0       0.000       0.00
+    hold buffers               9,123      728.8       0.445       1.29
+    repair buffers             1,038      129.1       0.636       0.60
+    port buffers               1,461      106.9       0.462       0.16
+    tap cells                  2,347       68.4       0.000       0.00
+    filler and decap          36,764    3,938.0       0.000       0.00
+    macros                         6    1,404.5      39.376     773.40
+    ====================== ========= ========== =========== ==========
+    all                       74,171   12,136.0      50.473     787.40
+    ====================== ========= ========== =========== ==========
+
+The total is 51.260 mW against sign-off's 51.118 mW (+0.28%).
+
+rop_backend, the top's own cells::
+
+    ====================== ========= ========== =========== ==========
+    class                      cells   area um2    power mW leakage uW
+                                                   (int+sw)
+    ====================== ========= ========== =========== ==========
+    logic                      9,551      933.0       1.838       2.56
+    flops and clock gates     10,405    3,838.6       6.144       8.52
+    clock tree                 2,015      304.1       3.498       7.25
+    scan enable tree             470       61.1       0.000       0.15
+    hold buffers               9,159      607.5       0.630       0.43
+    repair buffers             7,165      674.5       4.164       8.12
+    port buffers               2,250      164.2       1.342       0.20
+    tap cells                  9,191      268.0       0.000       0.00
+    filler and decap         159,862   37,870.4       0.000       0.00
+    macros                         4      936.3      26.488     515.60
+    ====================== ========= ========== =========== ==========
+    all                      210,072   45,657.8      44.106     542.83
+    ====================== ========= ========== =========== ==========
+
+The top's own cells take 44.648 mW, against 44.302 mW from sign-off's per-instance report with the
+macro figures added (+0.78%).
+
+The assembled block, the top with ``u_slice0`` to ``u_slice3`` and ``u_writer``::
+
+    ====================== ========= ========== =========== ==========
+    class                      cells   area um2    power mW leakage uW
+                                                   (int+sw)
+    ====================== ========= ========== =========== ==========
+    logic                     69,168    7,244.8       4.865      70.88
+    flops and clock gates     46,869   17,246.3      22.018      35.48
+    clock tree                 3,866      629.3      12.298      14.61
+    scan enable tree             470       61.1       0.000       0.15
+    hold buffers              34,334    2,635.8       1.182       4.28
+    repair buffers            12,371    1,206.7       5.552      35.16
+    port buffers               5,363      392.3       1.919       0.57
+    tap cells                 20,262      590.8       0.000       0.00
+    filler and decap         305,106   54,351.1       0.000       0.00
+    macros                        30   26,257.1     174.925   3,867.00
+    ====================== ========= ========== =========== ==========
+    all                      497,839  110,615.3     222.759   4,028.16
+    ====================== ========= ========== =========== ==========
+
+The assembled total is 226.787 mW against sign-off's ``power_mw`` of 226.045 mW for rop_backend
+(+0.33%). The script fails a level whose total, own leakage or macro power (at the top, with the
+partitions) is more than 1% from sign-off's. Leakage agrees to the printed digit at every level.
+The dynamic power is 2 to 4% higher than sign-off's in the logic, clock tree and repair buffers,
+because the flow's SPEF is not sign-off's own TT extraction. With sign-off's TT parasitics in place
+of the final SPEF, a trial run on the slice gave 32.656 mW, equal to sign-off's figure.
+
+The hold buffers are 34,334 cells and 2,636 um2 of the block, a fifth of its cells and 9% of its
+standard-cell area outside filler and tap. In the workload they take only 1.18 mW and 4.3 uW of
+leakage, because the paths they pad switch little in functional mode. A removed buffer leaves
+filler in its place unless the die shrinks.
+
+Not checked: the activity comes from sign-off's simulation, not from one of our own, so it has no
+independent check. The four slices are shown with one activity, so any difference between the
+instances is not seen.
+
+After (release 1.1)
+-------------------
+
+This section follows the release run of 1.1.
