@@ -24,6 +24,29 @@ views-rop_backend: extract-rop_backend $(addprefix views-,$(TOP_PARTITIONS))
 	  $(BUILD)/rop_backend/db/8_final.odb $(BUILD)/rop_backend/final/rop_backend.spef $(top_view_inputs) -- \
 	  sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner VIEW_STAGE=8_final $(call layout_env,rop_backend) $(PNR) flow/write_views.tcl || exit 1; done'
 
+# Stand-alone SDC of each level, mode and corner, with the port budgets resolved against the level's
+# own clock latency at that corner, so that a timer reads it without the sign-off helpers
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC_TIMER = $(FLAT_TIMER)
+handoff_sdc_dir = $(BUILD)/$(1)/handoff_sdc
+handoff_partitions = $(if $(filter rop_backend,$(1)),$(TOP_PARTITIONS))
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_dir,$(1))/$(1).$(mode).$(corner).sdc))
+
+define handoff_sdc_rules
+.PHONY: handoff-sdc-$(1)
+handoff-sdc-$(1): $(if $(filter no,$(HANDOFF_REMAKE)),,extract-$(1) $(addprefix views-,$(call handoff_partitions,$(1))))
+	@$$(STAGE) $$(BUILD)/$(1)/stamps/handoff_sdc $$(BUILD)/$(1)/logs/handoff_sdc.log "$$(call handoff_sdc_files,$(1))" \
+	  scripts/handoff_sdc.tcl flow/platform.tcl $$(call func_sdc,$(1)) $$(call shift_sdc,$(1)) \
+	  $$(BUILD)/$(1)/final/$(1).v $$(BUILD)/$(1)/final/$(1).spef \
+	  $$(foreach name,$(call handoff_partitions,$(1)),$$(foreach corner,$$(HANDOFF_CORNERS),$$(BUILD)/$$(name)/views/$$(name)_$$(corner).lib)) -- \
+	  sh -c 'for mode in $$(HANDOFF_MODES); do for corner in $$(HANDOFF_CORNERS); do \
+	    LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_PARTITIONS="$(call handoff_partitions,$(1))" BUILD_ROOT=$$(BUILD) \
+	    HANDOFF_SDC_OUT=$$(call handoff_sdc_dir,$(1)) $$(HANDOFF_SDC_TIMER) scripts/handoff_sdc.tcl || exit 1; done; done'
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
+
 # Files of one level, each as VIEW:COPY:SOURCE:TARGET:STAMP, with - for a file of the repository.
 # The kit has one set of extraction rules, so one extraction serves SS and FF, as it does in sign-off.
 handoff_files = \
@@ -32,7 +55,8 @@ handoff_files = \
   $(foreach corner,SS FF,spef_$(corner):$(1)/$(1)_$(corner).spef:$(BUILD)/$(1)/final/$(1).spef:extract-$(1):$(BUILD)/$(1)/stamps/extract) \
   lef:$(1)/$(1).lef:$(BUILD)/$(1)/views/$(1).lef:views-$(1):$(BUILD)/$(1)/stamps/views \
   $(foreach corner,SS TT FF,liberty_$(corner):$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:views-$(1):$(BUILD)/$(1)/stamps/views) \
-  $(foreach mode,func shift,sdc_$(mode):$(1)/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:-:-)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    sdc_$(mode)_$(corner):$(1)/$(1).$(mode).$(corner).sdc:$(call handoff_sdc_dir,$(1))/$(1).$(mode).$(corner).sdc:handoff-sdc-$(1):$(BUILD)/$(1)/stamps/handoff_sdc))
 
 # The top's flat timing report, from the last make flat-timing, whose stamp stands for its run
 flat_files = \
@@ -40,7 +64,7 @@ flat_files = \
   $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach check,setup hold,\
     flat_timing_$(check):rop_backend/flat_timing/flat_$(mode)_$(corner).$(check).rpt:$(FLAT_OUT)/flat_$(mode)_$(corner).$(check).rpt:flat-timing:$(FLAT_OUT)/stamp)))
 
-handoff_stages = $(if $(filter no,$(HANDOFF_REMAKE)),,$(foreach level,$(HANDOFF_LEVELS),gds-$(level) extract-$(level) views-$(level)))
+handoff_stages = $(if $(filter no,$(HANDOFF_REMAKE)),,$(foreach level,$(HANDOFF_LEVELS),gds-$(level) extract-$(level) views-$(level) handoff-sdc-$(level)))
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the top's flat timing report, with a
 # manifest. HANDOFF_LEVELS can name fewer levels, and HANDOFF_REMAKE=no packs the files as they stand
@@ -64,3 +88,42 @@ released-views: $(addprefix views-,$(TOP_PARTITIONS))
 	    $(BUILD)/$$name/views/$${name}_TT.lib $(BUILD)/$$name/views/$${name}_FF.lib views/$$name/ || exit 1; \
 	done
 	@echo "released-views: $(RELEASED_VIEWS)"
+
+# Each level and mode timed from the packed hand-off alone, the top over the partitions' views as at
+# sign-off, with setup and hold slack at SS and FF against sign-off's report of the same layouts
+HANDOFF_CHECK_OUT = $(CHECK_OUT)/handoff_sdc
+HANDOFF_SDC_TOLERANCE := 10
+handoff_check_env = LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) \
+  SIGNOFF_REPORT=$(CHECK_BUILD)/signoff/$(1)/report.json HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+  HANDOFF_PARTITIONS="$(call handoff_partitions,$(1))"
+handoff_checks = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_CHECK_OUT) && mkdir -p $(HANDOFF_CHECK_OUT)
+	@status=0; \
+	$(foreach tag,$(handoff_checks),\
+	  $(call handoff_check_env,$(word 1,$(subst ., ,$(tag))),$(word 2,$(subst ., ,$(tag))),$(word 3,$(subst ., ,$(tag)))) \
+	    $(HANDOFF_SDC_TIMER) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_OUT)/$(tag).log 2>&1 \
+	    || { status=1; grep '^check handoff sdc' $(HANDOFF_CHECK_OUT)/$(tag).log || tail -n 3 $(HANDOFF_CHECK_OUT)/$(tag).log; }; \
+	  test -f $(HANDOFF_CHECK_OUT)/$(tag).txt || { status=1; echo "check handoff sdc: $(tag): no result"; };) \
+	{ echo "level            mode  corner check  slack(ns) signoff(ns) diff(ps) within $(HANDOFF_SDC_TOLERANCE) ps"; \
+	  cat $(HANDOFF_CHECK_OUT)/*.*.*.txt; } \
+	  > $(HANDOFF_CHECK_OUT)/summary.txt; \
+	cat $(HANDOFF_CHECK_OUT)/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "check-handoff-sdc: PASS"; else echo "check-handoff-sdc: FAIL"; exit 1; fi
+
+# The check must refuse a copy that still sources a helper, and for that reason
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad.sdc
+
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@$(call handoff_check_env,mask_slice,func,SS) HANDOFF_SDC_FILE=$(HANDOFF_SDC_BAD) HANDOFF_CHECK_OUT=$(CHECK_OUT)/bad \
+	  $(HANDOFF_SDC_TIMER) scripts/check_handoff_sdc.tcl > $(CHECK_OUT)/bad/handoff_sdc.log 2>&1; \
+	status=$$?; grep '^check handoff sdc' $(CHECK_OUT)/bad/handoff_sdc.log; \
+	if [ $$status -ne 0 ] && grep -q '^check handoff sdc: mask_slice.func.SS: FAIL .*sources signoff_helpers.tcl, which does not exist' $(CHECK_OUT)/bad/handoff_sdc.log; then \
+	  echo "check-handoff-sdc-bad: the copy that sources a missing file fails, as it must"; \
+	else \
+	  echo "check-handoff-sdc-bad: expected a failure on the missing signoff_helpers.tcl, got exit $$status"; exit 1; \
+	fi
