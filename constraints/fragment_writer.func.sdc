@@ -47,6 +47,14 @@ set_output_delay {*}$clk_edge -min 0 $rop_outputs
 set functional_inputs [delete_from_list [all_inputs -no_clocks] [concat [get_ports {scan_en scan_in*}] $rop_inputs]]
 set functional_outputs [delete_from_list [all_outputs] [concat [get_ports scan_out*] $rop_outputs]]
 set_input_delay {*}$clk_edge -max 600 $functional_inputs
-set_input_delay {*}$clk_edge -min 0 $functional_inputs
 set_output_delay {*}$clk_edge -max 600 $functional_outputs
 set_output_delay {*}$clk_edge -min 0 $functional_outputs
+
+# Minimum input delays
+# Each group's earliest launch at the top, flat at FF on the layout of release 1.0: the top register's
+# or staging macro's clock against the writer's mean arrival, its clock-to-output, the top's cells and
+# wire. The figure is that less 5 ps, rounded down to 5 ps. The result inputs gain nothing, because the
+# top clocks the writer 30 ps late.
+foreach {group delay} {res_* 0 slot_* 15 color_* 220 rst_n 140} {
+  set_input_delay {*}$clk_edge -min $delay [get_ports -filter "direction == input" $group]
+}

@@ -39,6 +39,13 @@ set clk_edge [at_mean_arrival clk]
 set functional_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en scan_in*}]]
 set functional_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_delay {*}$clk_edge -max 600 $functional_inputs
-set_input_delay {*}$clk_edge -min 0 $functional_inputs
 set_output_delay {*}$clk_edge -max 600 $functional_outputs
 set_output_delay {*}$clk_edge -min 0 $functional_outputs
+
+# Minimum input delays
+# Each group's earliest launch at the top, flat at FF on the layout of release 1.0: the top register's
+# clock against the slice's mean arrival, its clock-to-output, the top's cells and wire. The figure is
+# that less 5 ps, rounded down to 5 ps.
+foreach {group delay} {disp_* 60 res_* 30 ret_* 55 l2_* 55 cfg_* 50 rst_n 75} {
+  set_input_delay {*}$clk_edge -min $delay [get_ports -filter "direction == input" $group]
+}

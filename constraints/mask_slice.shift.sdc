@@ -30,8 +30,10 @@ set clk_edge [at_mean_arrival clk]
 # Scan ports
 # The top keeps 60% of the shift period for its wires and the tester's share, as for the functional
 # ports, so scan_in arrives 6000 ps after the edge and scan_out is needed 6000 ps before the next one.
+# The earliest scan_in comes straight from a top pin through the top's port buffer and wire, 32 ps
+# after the mean flat at FF on the layout of release 1.0, less 5 ps, rounded down.
 set_input_delay {*}$clk_edge -max 6000 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 25 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 6000 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
@@ -40,6 +42,13 @@ set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 set functional_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en scan_in*}]]
 set functional_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_delay {*}$clk_edge -max 600 $functional_inputs
-set_input_delay {*}$clk_edge -min 0 $functional_inputs
 set_output_delay {*}$clk_edge -max 600 $functional_outputs
 set_output_delay {*}$clk_edge -min 0 $functional_outputs
+
+# Minimum input delays
+# Each group's earliest launch at the top, flat at FF on the layout of release 1.0: the top register's
+# clock against the slice's mean arrival, its clock-to-output, the top's cells and wire. The figure is
+# that less 5 ps, rounded down to 5 ps.
+foreach {group delay} {disp_* 60 res_* 30 ret_* 55 l2_* 55 cfg_* 50 rst_n 75} {
+  set_input_delay {*}$clk_edge -min $delay [get_ports -filter "direction == input" $group]
+}

@@ -441,10 +441,25 @@ Port budgets
 Each partition port is timed against ``clk`` with a delay outside the partition, counted from
 the mean clock arrival at the partition's registers. The table gives the delays that the
 partitions' SDC files set for each port group, for setup (input and output, ``-max``) and for
-hold (``-min``, in both directions), and what the period leaves inside the partition. Inside
-counts from the period of the first mode listed, 1,000 ps in ``func`` and 10,000 ps in
+hold (input min and output min, ``-min``), and what the period leaves inside the partition.
+Inside counts from the period of the first mode listed, 1,000 ps in ``func`` and 10,000 ps in
 ``shift``. The functional ports keep their ``func`` delays in ``shift``. All figures are in
 ps, and a dash marks a direction in which a group has no port.
+
+The input minimum is the earliest that the top can deliver a new bit. We took it from the flat
+design of release 1.0 at FF, each slice in its own placement: the launching top register's clock
+against the partition's mean arrival, its clock-to-output, the top's cells and the shortest wire.
+Each group's earliest pin, less 5 ps, rounded down to a multiple of 5 ps, is its minimum. For
+example, the earliest dispatch bit of a slice leaves a top register clocked 19.0 ps before the
+slice's mean, after 50.2 ps of clock-to-output, 14.8 ps of logic and 21.5 ps of wire, so it
+arrives 67.5 ps after the mean and the minimum is 60 ps. The writer's result inputs keep 0,
+because the top clocks the writer 30 ps late (see Clocks and modes) and its result registers
+launch 38.9 ps before the writer's mean, so the earliest bit arrives only 7.8 ps after it. The
+color inputs come from the staging register files, whose clock-to-output alone is about 200 ps.
+Output minimums stay 0, since the top pads its own capture registers. A partition pads its inputs
+only for what its own port registers need beyond the minimum, and flat timing at FF (func and
+shift) is what proves hold across the boundary, because the minimums rest on the top's layout.
+``make port-min-delays`` repeats the measurement on the current layout.
 
 The outside delay is the top's, except at ports that run straight to a top pin of the same
 name. There the top-level budget at that pin lies beyond the top (the chip's 400 ps for
@@ -452,26 +467,26 @@ name. There the top-level budget at that pin lies beyond the top (the chip's 400
 wire. The clock has no budget, and neither have ``scan_en`` and, in ``func``, the scan data
 ports, which case analysis holds.
 
-=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
-partition           ports      modes       input output hold inside beyond top's worst flat slack (ps)
-                                                                    top    share
-=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
-``mask_slice``      ``disp_``  func, shift 600   600    0    400    -      600   +153 / +118                  
-``mask_slice``      ``res_``   func, shift 600   600    0    400    -      600   +178 / +37                   
-``mask_slice``      ``ret_``   func, shift 600   -      0    400    -      600   +238 / +116                  
-``mask_slice``      ``l2_``    func, shift 600   600    0    400    -      600   +153 / +100                  
-``mask_slice``      ``cfg_``   func, shift 600   -      0    400    -      600   +309 / +107                  
-``mask_slice``      ``stat_``  func, shift -     600    0    400    -      600   +284 / +107                  
-``mask_slice``      ``rst_n``  func, shift 600   -      0    400    -      600   +240 / +128                  
-``mask_slice``      ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 +4,192 / +81                 
-``fragment_writer`` ``res_``   func, shift 600   600    0    400    -      600   +305 / +27                   
-``fragment_writer`` ``slot_``  func, shift 600   600    0    400    -      600   +262 / +54                   
-``fragment_writer`` ``color_`` func, shift 600   600    0    400    -      600   +152 / +49                   
-``fragment_writer`` ``rop_``   func, shift 450   450    0    550    400    50    +17 / +8                     
-``fragment_writer`` ``stat_``  func, shift -     600    0    400    -      600   +305 / +210                  
-``fragment_writer`` ``rst_n``  func, shift 600   -      0    400    -      600   +337 / +178                  
-``fragment_writer`` ``scan_``  shift       6,000 6,000  0    4,000  5,000  1,000 +4,107 / +165                
-=================== ========== =========== ===== ====== ==== ====== ====== ===== =============================
+=================== ========== =========== ===== ===== ====== ====== ====== ====== ===== =============================
+partition           ports      modes       input input output output inside beyond top's worst flat slack (ps)
+                                                 min          min           top    share
+=================== ========== =========== ===== ===== ====== ====== ====== ====== ===== =============================
+``mask_slice``      ``disp_``  func, shift 600   60    600    0      400    -      600   +153 / +118
+``mask_slice``      ``res_``   func, shift 600   30    600    0      400    -      600   +178 / +37
+``mask_slice``      ``ret_``   func, shift 600   55    -      -      400    -      600   +238 / +116
+``mask_slice``      ``l2_``    func, shift 600   55    600    0      400    -      600   +153 / +100
+``mask_slice``      ``cfg_``   func, shift 600   50    -      -      400    -      600   +309 / +107
+``mask_slice``      ``stat_``  func, shift -     -     600    0      400    -      600   +284 / +107
+``mask_slice``      ``rst_n``  func, shift 600   75    -      -      400    -      600   +240 / +128
+``mask_slice``      ``scan_``  shift       6,000 25    6,000  0      4,000  5,000  1,000 +4,192 / +81
+``fragment_writer`` ``res_``   func, shift 600   0     600    0      400    -      600   +305 / +27
+``fragment_writer`` ``slot_``  func, shift 600   15    600    0      400    -      600   +262 / +54
+``fragment_writer`` ``color_`` func, shift 600   220   600    0      400    -      600   +152 / +49
+``fragment_writer`` ``rop_``   func, shift 450   0     450    0      550    400    50    +17 / +8
+``fragment_writer`` ``stat_``  func, shift -     -     600    0      400    -      600   +305 / +210
+``fragment_writer`` ``rst_n``  func, shift 600   140   -      -      400    -      600   +337 / +178
+``fragment_writer`` ``scan_``  shift       6,000 125   6,000  0      4,000  5,000  1,000 +4,107 / +165
+=================== ========== =========== ===== ===== ====== ====== ====== ====== ===== =============================
 
 The last column gives the worst setup and hold slack through the group's pins, over all
 instances of the partition and both corners, in the mode listed first (flat timing of commit

@@ -14,7 +14,7 @@ import sys
 import tempfile
 
 SECTION = "Port budgets"
-HEADINGS = ["partition", "ports", "modes", "input", "output", "hold", "inside", "beyond top",
+HEADINGS = ["partition", "ports", "modes", "input", "input min", "output", "output min", "inside", "beyond top",
             "top's share", "worst flat slack (ps)"]
 TOP_DESIGN = "design.json"
 
@@ -117,8 +117,9 @@ def parse_rows(body):
             "group": literal(row["ports"], "ports", where),
             "modes": modes,
             "input": number_or_dash(row["input"], "input", where),
+            "input min": number_or_dash(row["input min"], "input min", where),
             "output": number_or_dash(row["output"], "output", where),
-            "hold": number_or_dash(row["hold"], "hold", where, dash=False),
+            "output min": number_or_dash(row["output min"], "output min", where),
             "inside": number_or_dash(row["inside"], "inside", where, dash=False),
             "beyond": number_or_dash(row["beyond top"], "beyond top", where),
             "share": number_or_dash(row["top's share"], "top's share", where, dash=False),
@@ -445,7 +446,7 @@ class Checker:
         for name in names:
             entry = sdc["delays"].get((name, kind, side))
             found.setdefault(None if entry is None else entry[0], []).append(name)
-        column = {"max": kind, "min": "hold"}[side]
+        column = kind if side == "max" else f"{kind} min"
         for value, which in sorted(found.items(), key=lambda item: str(item[0])):
             if value is None:
                 self.fail(budget, mode, f"{', '.join(which)} {'have' if len(which) > 1 else 'has'} no -{side} "
@@ -488,6 +489,8 @@ class Checker:
                 names = [name for name in members if ports[name] == kind and timed(sdc, ports, name)]
                 expected = budget[kind]
                 if expected is None:
+                    if budget[f"{kind} min"] is not None:
+                        self.fail(budget, mode, f"the table gives an {kind} min, but no {kind} delay")
                     if names:
                         self.fail(budget, mode, f"the table gives no {kind} delay, but {sdc['path']} times "
                                                 f"{', '.join(names)}")
@@ -497,7 +500,11 @@ class Checker:
                                             f"in {sdc['path']}")
                     continue
                 clocks = self.compare(budget, mode, sdc, names, kind, "max", expected)
-                self.compare(budget, mode, sdc, names, kind, "min", budget["hold"])
+                if budget[f"{kind} min"] is None:
+                    self.fail(budget, mode, f"the table gives no {kind} min, but {sdc['path']} times "
+                                            f"{', '.join(names)}")
+                else:
+                    self.compare(budget, mode, sdc, names, kind, "min", budget[f"{kind} min"])
                 if first:
                     for clock in sorted(clocks):
                         period = sdc["periods"].get(clock)

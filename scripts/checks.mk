@@ -61,6 +61,20 @@ flat-timing:
 	  cat $(FLAT_OUT)/summary.txt; exit $$status
 	@cat $(FLAT_OUT)/summary.txt $(FLAT_OUT)/*.rpt | sha256sum | cut -d' ' -f1 > $(FLAT_OUT)/stamp
 
+# Earliest arrival at every partition input against the partition's mean clock arrival, flat at FF on
+# sign-off's netlists and parasitics, from which the partitions' minimum input delays are taken
+PORT_MIN_OUT := $(CHECK_OUT)/port_min_delays
+
+.PHONY: port-min-delays
+port-min-delays:
+	@rm -rf $(PORT_MIN_OUT) && mkdir -p $(PORT_MIN_OUT)
+	@for mode in func shift; do \
+	  PORT_MODE=$$mode PORT_CORNER=FF PORT_OUT=$(PORT_MIN_OUT) BUILD_ROOT=$(CHECK_BUILD) \
+	    $(FLAT_TIMER) scripts/port_min_delays.tcl > $(PORT_MIN_OUT)/$$mode.log 2>&1 \
+	    || { echo "port min delays: $$mode did not run (log $(PORT_MIN_OUT)/$$mode.log)"; tail -n 5 $(PORT_MIN_OUT)/$$mode.log; exit 1; }; \
+	done
+	@cat $(PORT_MIN_OUT)/*.txt
+
 # The same on the top's parasitics estimated from its global route, for a top layout that the
 # extractor refuses because of shorts. The partitions keep their sign-off parasitics.
 FLAT_ESTIMATE_OUT := $(CHECK_OUT)/flat_timing_estimate
@@ -87,14 +101,16 @@ targets:
 # BUDGET_PLAN can name a copy of the section.
 BUDGET_PLAN := doc/plan.rst
 BUDGET_BAD := tests/cases/port_budgets_bad.rst
+BUDGET_MIN_BAD := tests/cases/port_budgets_min_bad.rst
 
 .PHONY: check-budgets check-budgets-bad
 
 check-budgets:
 	@python3 scripts/check_port_budgets.py $(BUDGET_PLAN)
 
-# The check must refuse the plan's table with one budget changed (the slice's ret_ inputs, 550 for 600),
-# and for that row, not because it could not run
+# The check must refuse the plan's table with one budget changed (the slice's ret_ inputs, 550 for 600)
+# and with one minimum changed (the slice's disp_ inputs, 70 for 60), each for that row, not because it
+# could not run
 check-budgets-bad:
 	@mkdir -p $(CHECK_OUT)/bad
 	@python3 scripts/check_port_budgets.py $(BUDGET_BAD) > $(CHECK_OUT)/bad/port_budgets.log 2>&1; \
@@ -103,6 +119,13 @@ check-budgets-bad:
 	  echo "check-budgets-bad: the changed budget fails, as it must"; \
 	else \
 	  echo "check-budgets-bad: expected exit 1 on row 3 (mask_slice ret_), got exit $$status"; exit 1; \
+	fi
+	@python3 scripts/check_port_budgets.py $(BUDGET_MIN_BAD) > $(CHECK_OUT)/bad/port_budgets_min.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/bad/port_budgets_min.log; \
+	if [ $$status -eq 1 ] && grep -q '^port budgets: FAIL row 1 .*mask_slice disp_.*input min 70 in the table, 60 in' $(CHECK_OUT)/bad/port_budgets_min.log; then \
+	  echo "check-budgets-bad: the changed minimum fails, as it must"; \
+	else \
+	  echo "check-budgets-bad: expected exit 1 on row 1 (mask_slice disp_ minimum), got exit $$status"; exit 1; \
 	fi
 
 # Final cells by class and zone, against the synthesized count

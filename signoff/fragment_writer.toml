@@ -20,10 +20,11 @@ sdc = ["constraints/fragment_writer.shift.sdc"]
 # 0.05 ns of top wire lie outside the writer. Every other port runs between a writer flop and a top
 # flop or staging macro, and the writer gets 40% of the period. In shift, the scan ports follow the
 # same split of the 10 ns period.
+# Each input group's minimum is the SDC's, from the group's earliest launch at the top.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.125, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -32,6 +33,27 @@ load_ff = 10
 name = "rop_*"
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "slot_*"
+input_ns = [0.015, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "color_*"
+input_ns = [0.220, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.140, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

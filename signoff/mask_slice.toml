@@ -18,11 +18,54 @@ sdc = ["constraints/mask_slice.shift.sdc"]
 # Port budgets
 # Every port runs between a slice flop and a top flop, and the slice gets 40% of the period. In shift,
 # the scan ports follow the same split of the 10 ns period.
+# Each input group's minimum is the SDC's, from the group's earliest launch at the top.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.025, 6.0]
 output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "disp_*"
+input_ns = [0.060, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.030, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.055, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "l2_*"
+input_ns = [0.055, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.050, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.075, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
