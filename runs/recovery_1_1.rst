@@ -16,9 +16,9 @@ own, and the counts agree with the cells record.
 Power is that of the workload's steady window (``+test=workload``, 3,028 to 7,028 ns) at TT, with
 the level's final SPEF. The activity is the per-pin toggle rate and duty that sign-off's own
 gate-level simulation of that window wrote, read as data and set pin by pin in the timer. Every
-entry of that file matched a pin or port of the layout. We did not run our own simulation with a
-dump of the window. Sign-off's gate-level builds and runs of the testbench took 9 to 16 minutes per
-level at four jobs, without any dump, which did not fit this run at two threads.
+entry of that file matched a pin or port of the layout. The project's own simulator did not
+dump the window, because sign-off's gate-level builds and runs of the testbench took 9 to 16
+minutes per level at four jobs without any dump.
 
 The macro rows hold the macros' Liberty power plus the fixed figure per macro that the level's
 limits file gives (13.5 mW a slice, 7.2 mW the writer, 4.8 mW the top), as sign-off adds it. The

@@ -75,6 +75,33 @@ port-min-delays:
 	done
 	@cat $(PORT_MIN_OUT)/*.txt
 
+# What each level's hold buffers pad, on its final layout at FF
+HOLD_CAUSES_OUT := $(CHECK_OUT)/hold_causes
+
+.PHONY: hold-causes
+hold-causes:
+	@rm -rf $(HOLD_CAUSES_OUT) && mkdir -p $(HOLD_CAUSES_OUT)
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level HOLD_STAGE=final HOLD_CORNER=FF HOLD_OUT=$(HOLD_CAUSES_OUT) BUILD_ROOT=$(CHECK_BUILD) \
+	    $(FLAT_TIMER) scripts/hold_causes.tcl > $(HOLD_CAUSES_OUT)/$$level.log 2>&1 \
+	    || { echo "hold causes: $$level did not run (log $(HOLD_CAUSES_OUT)/$$level.log)"; tail -n 5 $(HOLD_CAUSES_OUT)/$$level.log; exit 1; }; \
+	done
+	@cat $(HOLD_CAUSES_OUT)/*.txt
+
+# The top's repair buffers by the net group whose path they sit on, against the plan's repeater count
+REPEATER_OUT := $(CHECK_OUT)/repeaters
+
+.PHONY: repeater-groups
+repeater-groups:
+	@mkdir -p $(REPEATER_OUT)
+	@DB=$(CHECK_BUILD)/rop_backend/db/8_final.odb OUT=$(REPEATER_OUT)/groups.csv \
+	  $(PNR) scripts/repeater_groups.tcl > $(REPEATER_OUT)/groups.log 2>&1 \
+	  || { echo "repeater groups: the trace did not run or left repair buffers out (log $(REPEATER_OUT)/groups.log)"; tail -n 3 $(REPEATER_OUT)/groups.log; exit 1; }
+	@grep '^repeater groups' $(REPEATER_OUT)/groups.log
+	@python3 -c "import csv, collections, sys; count = collections.Counter(); \
+	  [count.update({row['group']: int(row['repair'])}) for row in csv.DictReader(open(sys.argv[1]))]; \
+	  [print(f'{group:20s} {number:6d}') for group, number in count.most_common()]" $(REPEATER_OUT)/groups.csv
+
 # The same on the top's parasitics estimated from its global route, for a top layout that the
 # extractor refuses because of shorts. The partitions keep their sign-off parasitics.
 FLAT_ESTIMATE_OUT := $(CHECK_OUT)/flat_timing_estimate
