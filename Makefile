@@ -26,8 +26,8 @@ GDS_ALLOW_EMPTY := fake(ram|regfile).*
 BLACKBOXES_rop_backend := $(PARTITIONS)
 VIEW_LEVELS_rop_backend := $(PARTITIONS)
 
-# Levels whose routed layout gets a scripted ECO stage before the final one
-ECO_LEVELS := rop_backend
+# Every level's routed layout gets a scripted ECO stage before the final one
+ECO_LEVELS := $(LEVELS)
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route)
 
 # The top's description is design.json, each partition's designs/NAME.json
@@ -105,7 +105,7 @@ cts-$(1): place-$(1)
 	  $(BUILD)/$(1)/db/5_place.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/cts.tcl
 	@$(STAGE) $(BUILD)/$(1)/stamps/cts_repair $(BUILD)/$(1)/logs/6_2_cts_repair.log "$(BUILD)/$(1)/db/6_2_repair.odb" \
-	  flow/cts_repair.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  flow/cts_repair.tcl flow/scan_order.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/6_1_cts.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/cts_repair.tcl
 	@$(STAGE) $(BUILD)/$(1)/stamps/shift_hold $(BUILD)/$(1)/logs/6_3_shift_hold.log "$(BUILD)/$(1)/db/6_cts.odb" \

@@ -38,14 +38,18 @@ proc read_layout_views {} {
 
 # Constraints, wire values and the cells that repair may use
 proc read_constraints {{sdc ""}} {
-  global platform_dir dont_use_cells level_allowed_cells
-  read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
+  global platform_dir dont_use_cells
+  set ::constraints_file [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
+  read_sdc $::constraints_file
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
-  # Cells of the platform's barred set that a level frees for its own repair
-  if {[info exists level_allowed_cells]} {
-    unset_dont_use $level_allowed_cells
-  }
+}
+
+# The constraints again, once the wires are estimated, so that the port budgets count from the mean
+# arrival on those wires. Read before them, they counted from a reference register that global route's
+# estimate then clocked 47 ps after its placement estimate, and hold repair padded 1,483 top outputs.
+proc rebase_budgets {} {
+  read_sdc $::constraints_file
 }
 
 proc open_stage {db} {
@@ -71,6 +75,24 @@ proc open_tree_stage {db {sdc ""}} {
   read_timing_corners
   read_db $db
   read_constraints $sdc
+}
+
+# Hold repair within the repair's own cap of buffers, a fifth of the cells. A hold cause that needs
+# more stops the stage, rather than being padded. The delay cells that a level frees from the barred set
+# serve this repair alone, because the slew repair took them as buffers too.
+proc repair_hold {margin} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
+  set slack [sta::worst_slack -min]
+  if {$slack < 0} {
+    error "hold repair left [format %.1f $slack] ps of hold slack"
+  }
 }
 
 proc block {} {

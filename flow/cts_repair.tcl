@@ -7,9 +7,14 @@ hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
+# Scan chains in order of clock arrival, latest first, so that no hop needs padding for skew
+source $flow_dir/scan_order.tcl
+order_scan_chains 5.0 [expr {[info exists scan_in_minimum] ? $scan_in_minimum : 0.0}]
+
 estimate_parasitics -placement
+rebase_budgets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 legalize
 check_placement -verbose
 

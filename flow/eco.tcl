@@ -7,11 +7,16 @@ hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The hold cells of eco_repad_ports are removed before the routed repair pads those ports again,
-# because repair on placement estimates padded some far past their need at the cost of setup. The
-# writer's rop_ready input took three hold cells (86 ps at SS) and read +30.9 ps of hold at FF after routing.
+# because repair on estimated wires padded some far past their need at the cost of setup. The
+# writer's rop_ready input took three hold cells (86 ps at SS) and read +30.9 ps of hold at FF after
+# routing, and a top L2 input took five and read +76 ps, with 27 ps of setup left.
 if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
   set padding {}
-  foreach port $eco_repad_ports {
+  set ports [lmap term [[block] getBTerms] {
+    set name [$term getName]
+    expr {[llength [lmap pattern $eco_repad_ports { expr {[string match $pattern $name] ? 1 : [continue]} }]] ? $name : [continue]}
+  }]
+  foreach port $ports {
     set net [[[block] findBTerm $port] getNet]
     while {$net ne ""} {
       set next ""
@@ -28,7 +33,7 @@ if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
       set net $next
     }
   }
-  puts "eco: [llength $padding] hold cells taken off [join $eco_repad_ports {, }]: $padding"
+  puts "eco: [llength $padding] hold cells taken off [llength $ports] ports ([join $eco_repad_ports {, }])"
   if {[llength $padding]} {
     global_route -start_incremental
     remove_buffers {*}$padding
@@ -41,10 +46,15 @@ if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
 # an ECO that kept no slew margin, and 0.344 ns after one that kept 15% (runs of the 500 x 250 um top),
 # so the repair keeps 30% in hand.
 set eco_slew_margin 30
-# The routed repair pads to 3 ps, not the flow's 8 ps, because on the routed layout sign-off's hold at FF
-# matched the flow's final figure within 0.1 ps (+11.4 against +11.5 ps, at a margin of 8 ps).
-set eco_hold_margin 3
+# The delay cells that a level frees for hold repair serve the routed repair too, whose hold padding
+# would otherwise take two or three buffers where one delay cell does.
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 required_hook routed_repair $setup_margin $eco_hold_margin $eco_slew_margin
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 check_placement -verbose
 
 write_stage $::env(ECO_TO)

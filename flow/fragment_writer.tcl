@@ -86,6 +86,8 @@ proc level_power_grid {} {
 
 # Scan
 set scan_chain_count 9
+# The scan inputs' minimum input delay in the shift constraints, from which a chain's first hop counts
+set scan_in_minimum 60
 
 # Placement
 set signal_layers M2-M6
@@ -93,14 +95,19 @@ set clock_layers M4-M6
 set place_density 0.62
 
 # Clock tree and repair (ps)
-# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one. Hold on the
-# routed, extracted writer came out 3 ps under the margin set on global-route wires, and flat timing reads
-# hold inside a partition another 4 to 6 ps worse. The margin covers most of both. At 16 ps, 9,498
-# endpoints fell under it and the repair reached its cap after 11,265 buffers.
+# The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one.
 set clock_max_skew 30
 set clock_max_slew 70
-set setup_margin 10
-set hold_margin 11
-# Every scan input and every port register needs hold padding, which passes the repair's default cap of
-# buffers at a fifth of the cells.
-set hold_buffer_percent 40
+# Setup repair keeps 100 ps, because the writer signed off with 91 ps of setup slack at SS and keeps it
+# within 5 ps. The scan hops of the ordered chains load some flops' outputs with longer wires than a chain
+# by place did, which took the status outputs' paths to 67 ps at a margin of 10 ps.
+set setup_margin 100
+
+# Hold repair
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so every repair
+# keeps 6 ps. The repair on the routed, extracted layout mends the paths that routing takes below it.
+set hold_margin 6
+set eco_hold_margin 6
+# The result and slot inputs are padded again on the routed wires, as at the top
+set eco_repad_ports {res_* slot_*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -17,6 +17,7 @@ if {$overflow} {
 
 # Repair on the routed estimate where the route has room. An overflowed route is reported as it is.
 estimate_parasitics -global_routing
+rebase_budgets
 if {!$overflow} {
   global_route -start_incremental
   # Extracted wires came out slower than the routed estimate, most where the slice's signals have no M6.
@@ -24,7 +25,7 @@ if {!$overflow} {
   # so the repair keeps a fifth.
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
   legalize
   global_route -end_incremental
 }

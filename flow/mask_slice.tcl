@@ -22,6 +22,8 @@ set m6_strap_pitch 5.4
 
 # Scan
 set scan_chain_count 6
+# The scan inputs' minimum input delay in the shift constraints, from which a chain's first hop counts
+set scan_in_minimum 25
 
 # Mask macros stand in two back-to-back pairs with their pin edges towards the logic bands.
 # Banks 0 (MY, at the west edge) and 1 (R0) face the west band, banks 2 (MY) and 3 (R0, at the east edge) the east band.
@@ -112,13 +114,19 @@ set place_density 0.62
 
 # Clock tree and repair (ps)
 # The tree's own slew estimate at SS ran about 6 ps under sign-off's figure at TT on the routed slice
-# (63.6 against 64.7 at an aim of 70), so the aim sits 10 ps under sign-off's 60 ps. Hold on the routed,
-# extracted slice came out 7 ps under the margin set on global-route wires, and flat timing reads hold
-# inside a partition another 4 to 6 ps worse. The margin covers both.
+# (63.6 against 64.7 at an aim of 70), so the aim sits 10 ps under sign-off's 60 ps.
 set clock_max_skew 30
 set clock_max_slew 50
-set setup_margin 10
-set hold_margin 16
-# Every scan input and every port register needs hold padding, which passes the repair's default cap of
-# buffers at a fifth of the cells.
-set hold_buffer_percent 40
+# Setup repair keeps 45 ps, because the slice signed off with 37.8 ps of setup slack at SS and keeps it
+# within 5 ps. The status outputs' paths, which the repair does not reach at 10 ps, came out at 32.9 ps.
+set setup_margin 45
+
+# Hold repair
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so every repair
+# keeps 6 ps. That is less than the 7 ps by which routed hold once came out under the margin set
+# before routing, because each ps of margin padded about 200 scan hops of the slice. The repair on the
+# routed, extracted layout mends the paths that routing takes below it.
+set hold_margin 6
+set eco_hold_margin 6
+# The fractional hold cells take the place of the four or five buffers that each mask macro input needs.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

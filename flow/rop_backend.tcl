@@ -150,9 +150,9 @@ set region_units {
   link_corner {u_l2_link}
 }
 set region_fanout_limit 40
-# The color station joins no region and is placed by hand (place_color_station). Held in the spine it
-# doubled the overflow at global route, and placed freely it sat against slice 0's pins, where repair
-# packed 860 slew buffers in front of it (scratch run of the 500 x 250 um outline).
+# The color station joins no region and has fixed places of its own (place_color_station). Held in
+# the spine it doubled the overflow at global route, and placed freely it sat against slice 0's pins,
+# where repair packed 860 slew buffers in front of it (scratch run of the 500 x 250 um outline).
 set region_exceptions {u_color_staging.station_}
 
 # Unit of every standard cell, by name or else by its neighbours on nets of moderate fanout
@@ -349,6 +349,7 @@ proc place_bus_repeaters {spine_middle} {
   }
   set master [[ord::get_db] findMaster $repeater_cell]
   set placed 0
+  set kept {}
   foreach term [[block] getBTerms] {
     if {![regexp {^rrb_in_(data|ctl)\[([0-9]+)\]$} [$term getName] -> field bit]} continue
     set south [[block] findInst "u_bus_south.out_$field\\\[$bit\\\]\$_DFF_P_"]
@@ -372,7 +373,16 @@ proc place_bus_repeaters {spine_middle} {
     $repeater setOrient [dict get $orientations $y]
     $repeater setLocation $x $y
     $repeater setPlacementStatus FIRM
+    lappend kept $repeater
     incr placed
+  }
+
+  # The repair keeps off the inverters and their wires to the north station. The bus has over 500 ps of
+  # slack, but the repair after placement moved the inverters to the south station and strung 1,405
+  # buffers through the column channel at 1.0.
+  foreach repeater $kept {
+    set_dont_touch [get_cells [$repeater getName]]
+    set_dont_touch [get_nets [[[$repeater findITerm Y] getNet] getName]]
   }
   puts "bus repeaters: $placed inverters placed in the spine"
 }
@@ -577,18 +587,22 @@ set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
 set hold_margin 8
+# The routed repair pads to 3 ps, because on the routed layout sign-off's hold at FF matched the flow's
+# final figure within 0.1 ps (+11.4 against +11.5 ps, at a margin of 8 ps).
+set eco_hold_margin 3
+# Global route's estimate read hold at the top's input port registers worse than extraction did, and
+# its repair at the 8 ps margin left some with 76 ps of hold and 27 ps of setup after routing. At
+# global route only what misses hold is padded, and the routed repair does the rest.
+set route_hold_margin 0
 # The fractional hold cells are freed for the top's hold repair, because each pads a port bit in one
 # cell where the barred set took four or more buffers (4,340 in the south trunk at commit 5136b7d, runs/top_trunks.rst).
-set level_allowed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# Every scan input and every port register needs hold padding, which passes the repair's default cap of
-# buffers at a fifth of the cells.
-set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Repair keeps off the render-output outputs, because with no rows in the east strip hold repair once
 # buffered 257 of them west of the writer and their wires crossed it (2,074 gcell edges short at global
 # route). Their hold at FF was 4.3 ps or more without it. The input rop_ready keeps its repair, because
 # without it hold at FF missed by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
-set eco_repad_ports {rop_ready}
+set eco_repad_ports {rop_ready l2_rx_* rrb_in_* quad_*}
 
 # The staging gate drives its four register files itself, as its strongest cell. The tree's own leaf
 # buffers for them found room only west of the writer, 75 um away, with 507 ps of slew.

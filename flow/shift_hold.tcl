@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+rebase_budgets
+repair_hold $hold_margin
 legalize
 check_placement -verbose
 
