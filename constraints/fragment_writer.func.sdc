@@ -36,7 +36,9 @@ set clk_edge [at_mean_arrival clk]
 set rop_inputs [get_ports -filter "direction == input" rop_*]
 set rop_outputs [get_ports -filter "direction == output" rop_*]
 set_input_delay {*}$clk_edge -max 450 $rop_inputs
-set_input_delay {*}$clk_edge -min 0 $rop_inputs
+# rop_ready reaches the writer about 3 ps before the mean arrival, through the top's port buffer and two
+# hold cells, so its minimum is negative.
+set_input_delay {*}$clk_edge -min -10 $rop_inputs
 set_output_delay {*}$clk_edge -max 450 $rop_outputs
 set_output_delay {*}$clk_edge -min 0 $rop_outputs
 
@@ -53,8 +55,8 @@ set_output_delay {*}$clk_edge -min 0 $functional_outputs
 # Minimum input delays
 # Each group's earliest launch at the top, flat at FF on the layout of release 1.0: the top register's
 # or staging macro's clock against the writer's mean arrival, its clock-to-output, the top's cells and
-# wire. The figure is that less 5 ps, rounded down to 5 ps. The result inputs gain nothing, because the
-# top clocks the writer 30 ps late.
-foreach {group delay} {res_* 0 slot_* 15 color_* 220 rst_n 140} {
+# wire, without the repair buffers that another top build may place otherwise. The figure is that less
+# 5 ps, rounded down to 5 ps. The result inputs gain nothing, because the top clocks the writer 30 ps late.
+foreach {group delay} {res_* 0 slot_* 15 color_* 220 rst_n 55} {
   set_input_delay {*}$clk_edge -min $delay [get_ports -filter "direction == input" $group]
 }

@@ -28,10 +28,11 @@ set clk_edge [at_mean_arrival clk]
 # Scan ports
 # The top keeps 60% of the shift period for its wires and the tester's share, as for the functional
 # ports, so scan_in arrives 6000 ps after the edge and scan_out is needed 6000 ps before the next one.
-# The earliest scan_in comes straight from a top pin through the top's port buffer and wire, 133 ps
-# after the mean flat at FF on the layout of release 1.0, less 5 ps, rounded down.
+# The earliest scan_in comes straight from a top pin through the top's port buffer and wire, 68 ps
+# after the mean flat at FF on the layout of release 1.0 without the top's repair buffers, less 5 ps,
+# rounded down.
 set_input_delay {*}$clk_edge -max 6000 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 125 [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 60 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 6000 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
@@ -41,7 +42,9 @@ set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 set rop_inputs [get_ports -filter "direction == input" rop_*]
 set rop_outputs [get_ports -filter "direction == output" rop_*]
 set_input_delay {*}$clk_edge -max 450 $rop_inputs
-set_input_delay {*}$clk_edge -min 0 $rop_inputs
+# rop_ready reaches the writer about 3 ps before the mean arrival, through the top's port buffer and two
+# hold cells, so its minimum is negative.
+set_input_delay {*}$clk_edge -min -10 $rop_inputs
 set_output_delay {*}$clk_edge -max 450 $rop_outputs
 set_output_delay {*}$clk_edge -min 0 $rop_outputs
 
@@ -55,8 +58,8 @@ set_output_delay {*}$clk_edge -min 0 $functional_outputs
 # Minimum input delays
 # Each group's earliest launch at the top, flat at FF on the layout of release 1.0: the top register's
 # or staging macro's clock against the writer's mean arrival, its clock-to-output, the top's cells and
-# wire. The figure is that less 5 ps, rounded down to 5 ps. The result inputs gain nothing, because the
-# top clocks the writer 30 ps late.
-foreach {group delay} {res_* 0 slot_* 15 color_* 220 rst_n 140} {
+# wire, without the repair buffers that another top build may place otherwise. The figure is that less
+# 5 ps, rounded down to 5 ps. The result inputs gain nothing, because the top clocks the writer 30 ps late.
+foreach {group delay} {res_* 0 slot_* 15 color_* 220 rst_n 55} {
   set_input_delay {*}$clk_edge -min $delay [get_ports -filter "direction == input" $group]
 }

@@ -325,7 +325,7 @@ O1 to O16 are the faults found, each with its failing case.
    * - O14
      - The north trunk's fill rested on where the placer happened to put the color station.
      - minor
-     - The color station is placed by hand in the north trunk, and the table says so.
+     - The floorplan script places the color station at a fixed spot in the north trunk, and the table says so.
      - the top's detailed route
      - covered by the clean route (runs/top_route_500x250.rst)
    * - O15

@@ -297,8 +297,15 @@ Scan
 
 The design uses full scan with mux-D flops. The PDK's scan flop has only an inverted output,
 so each stage of a chain inverts, and the shift test allows for each chain's parity. Chains
-are stitched by location after the first placement, one set at each level. Each chain stays
-in one clock domain, so there are no lockup latches. Synchronizer flops are not scanned.
+are stitched by location after the first placement, one set at each level, which fixes each
+chain's members and ports. Once the clock tree is built, each chain is put in order of clock
+arrival, latest first, so that a hop's capture flop is clocked no more than 5 ps after its
+launch flop. Where a hop must still run to a later clock leaf, a lock-up latch (DLLx1,
+transparent while its clock is low, on the launching leaf) holds the bit for half a shift
+period. The latches add no shift cycle and leave each chain's parity as it is. The chain order
+of each level is in its scan order report (``build/LEVEL/reports/scan_order_flops.rpt``: chain,
+position, flop, clock leaf), not in the chain report of placement. Each chain stays in one
+clock domain, and synchronizer flops are not scanned.
 
 =========================== ========================= ===================== ============
 level                       chains                    scan bits             clock

@@ -363,8 +363,8 @@ valids and two credits). The floorplan splits the slice's pin edges: retire, con
 scan and reset pins (29 wires) go on the edge that faces the spine, next to the clock pin.
 That leaves 384 wires in each edge trunk and 344 in the spine.
 
-The color path's station stands in the north trunk rather than the spine (its rows are placed
-by hand, above the bus station), so the north trunk carries the color as well, about 650
+The color path's station stands in the north trunk rather than the spine (the floorplan script
+places its rows above the bus station), so the north trunk carries the color as well, about 650
 wires against its 1,080 tracks (60%), the south trunk 384 (36%) and the spine the 21 wires of
 the table less the color, plus the bus repeaters' short stubs. On the first outline the
 edge trunks had 540 tracks for the same wires and the cells of the trunks'
@@ -449,12 +449,17 @@ ps, and a dash marks a direction in which a group has no port.
 The input minimum is the earliest that the top can deliver a new bit. We took it from the flat
 design of release 1.0 at FF, each slice in its own placement: the launching top register's clock
 against the partition's mean arrival, its clock-to-output, the top's cells and the shortest wire.
-Each group's earliest pin, less 5 ps, rounded down to a multiple of 5 ps, is its minimum. For
+Repair buffers of the top are left out, because another top build may place them otherwise. Each
+group's earliest pin, less 5 ps, rounded down to a multiple of 5 ps, is its minimum. For
 example, the earliest dispatch bit of a slice leaves a top register clocked 19.0 ps before the
 slice's mean, after 50.2 ps of clock-to-output, 14.8 ps of logic and 21.5 ps of wire, so it
 arrives 67.5 ps after the mean and the minimum is 60 ps. The writer's result inputs keep 0,
 because the top clocks the writer 30 ps late (see Clocks and modes) and its result registers
 launch 38.9 ps before the writer's mean, so the earliest bit arrives only 7.8 ps after it. The
+writer's ``rop_ready`` comes from the top's pin through its port buffer and two hold cells and
+arrives 3.1 ps before the writer's mean, so its minimum is -10 ps. Those hold cells are counted,
+because the top's hold repair places them against the writer's own view of that pin. The writer's scan and reset
+inputs pass 65 and 85 ps of top repair buffers, which their minimums of 60 and 55 ps leave out. The
 color inputs come from the staging register files, whose clock-to-output alone is about 200 ps.
 Output minimums stay 0, since the top pads its own capture registers. A partition pads its inputs
 only for what its own port registers need beyond the minimum, and flat timing at FF (func and
@@ -482,10 +487,10 @@ partition           ports      modes       input input output output inside beyo
 ``fragment_writer`` ``res_``   func, shift 600   0     600    0      400    -      600   +305 / +27
 ``fragment_writer`` ``slot_``  func, shift 600   15    600    0      400    -      600   +262 / +54
 ``fragment_writer`` ``color_`` func, shift 600   220   600    0      400    -      600   +152 / +49
-``fragment_writer`` ``rop_``   func, shift 450   0     450    0      550    400    50    +17 / +8
+``fragment_writer`` ``rop_``   func, shift 450   -10   450    0      550    400    50    +17 / +8
 ``fragment_writer`` ``stat_``  func, shift -     -     600    0      400    -      600   +305 / +210
-``fragment_writer`` ``rst_n``  func, shift 600   140   -      -      400    -      600   +337 / +178
-``fragment_writer`` ``scan_``  shift       6,000 125   6,000  0      4,000  5,000  1,000 +4,107 / +165
+``fragment_writer`` ``rst_n``  func, shift 600   55    -      -      400    -      600   +337 / +178
+``fragment_writer`` ``scan_``  shift       6,000 60    6,000  0      4,000  5,000  1,000 +4,107 / +165
 =================== ========== =========== ===== ===== ====== ====== ====== ====== ===== =============================
 
 The last column gives the worst setup and hold slack through the group's pins, over all
@@ -683,10 +688,28 @@ Test
 
 The design uses full scan with mux-D flops. The PDK's scan flop (SDFH) has only an inverted
 output, so each stage of a chain inverts and the shift test allows for each chain's parity.
-Chains are stitched by location after the first global placement, one set at each level.
-Each chain stays in one clock domain, so no lockup latches are needed, and no chain ends on
-a synchronizer's first stage, whose value after a capture may be metastable and would go
-straight to ``scan_out``.
+Chains are stitched by location after the first global placement, one set at each level,
+which fixes each chain's flops and ports and so the chain count and balance. Each chain stays
+in one clock domain, and no chain ends on a synchronizer's first stage, whose value after a
+capture may be metastable and would go straight to ``scan_out``.
+
+Once the clock tree is built, each chain is put in order of clock arrival at FF, latest first.
+The flops on one clock leaf net (behind one clock gate, or on one leaf buffer) stay together,
+and the next leaf is the nearest of those clocked within 5 ps of both the latest leaf left and
+the flop that launches into it. A shift hop's capture flop is then clocked at most 5 ps after
+its launch flop on the tree's placement estimate, so few hops need hold padding for skew, and the
+repairs on the routed wires pad those that routing moves. For example, a hop from a dispatch
+entry behind its own gate, clocked 39 ps before an ungated register-block counter, used to
+launch from the gated entry into the counter and took two hold cells at FF; in the new order
+the counter launches into the entry. Where a hop must still run to a leaf clocked more than
+5 ps later, a lock-up latch (DLLx1, open while its clock is low) on the launching leaf holds
+the bit for half a shift period. A chain's first hop counts from the mean arrival plus the
+scan inputs' minimum input delay, so a latch goes there only where the first flop is clocked
+later than that, and it takes the nearest leaf clocked within 5 ps of the mean. Inside a chain a
+latch goes where one leaf's flops spread more than 5 ps. No latch is put before ``scan_out``,
+whose budget counts from the mean. The chain report of placement keeps the chains' ports and
+members, and the order after the tree is in the scan order report beside it. The order lengthens the scan wires (the writer's double,
+because its chains cross many small gated groups), which only the shift mode times.
 
 =================== ====================== ==========================================
 level               chains                 top-level scan bits

@@ -24,7 +24,7 @@ sdc = ["constraints/fragment_writer.shift.sdc"]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.125, 6.0]
+input_ns = [0.060, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -52,7 +52,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.140, 0.60]
+input_ns = [0.055, 0.60]
 output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
