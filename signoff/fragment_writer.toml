@@ -95,6 +95,12 @@ what = "unread_input"
 names = ["res_slot"]
 reason = "the writer retires by its own slot pointer, and a slice's results arrive in slot order; the slot field is compared only by an assertion"
 
+# Lock-up latches that the chain order after the clock tree puts on hops to a later clock leaf
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches (DLLx1) on the launching clock leaf, which only the scan inputs of the next flops read"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
