@@ -392,6 +392,75 @@ class of inserted cells has its cause (the run record of cells by class under ru
 * Port buffers (2,250), one on each port that switches.
 * The clock tree (2,015) and the scan enable tree (470).
 
+Repeater plan
+~~~~~~~~~~~~~
+
+The top's long nets are repeated with BUFx5_R, the strongest of the buffers that the repair
+places on them. They run east-west on M4 and M6 and north-south on M5 and M7, with about a
+quarter of their length on M2 and M3 near the pins. With that mix of layers a BUFx5_R stage at SS
+has its least delay per um at 125 to 185 um of wire, where the slew at the next input is about
+135 ps. The repair's slew aim of 256 ps (the Liberty limit of 320 ps less the 20% that global
+route's repair keeps in hand) would allow 185 to 225 um, so the delay optimum is the shorter and
+sets the spacing. A net needs one repeater for every whole spacing between its driver and its
+farthest load. On the layout of release 1.0 the extracted slew at the end of each repair
+buffer's wire read a median of 12% above the same model, so a stage at the planned spacing is
+extracted at about 160 to 235 ps.
+
+The read-return bus needs none. Each bit passes one inverter of the netlist in the spine, so each
+half is 113 um of M7. The repair after placement used to move those inverters next to the south
+station and string buffers through the column channel on paths with over 500 ps of slack, so the
+floorplan script now keeps the inverters and their wires to the north station from repair.
+
+The table counts each group's nets as traced by ``make repeater-groups`` (the top's repeater
+record under runs/) with the length from the driver to the farthest load as median and maximum.
+Planned repeaters are counted net by net. The found columns are the top's repair buffers on the
+group's paths in release 1.0 and in the build of release 1.1.
+
+========================== ===== ========= ========== ======= ========= ====== ====== ======================================
+net group                  bits  length um layers     spacing planned   found  found  cause of the difference
+                                                      um      repeaters 1.0    1.1
+========================== ===== ========= ========== ======= ========= ====== ====== ======================================
+results, slices 0 and 2    367   296 (406) M6, M4     140     598       1,240  1,061  inverter pairs of the setup repair,
+                                                                                      about 75 um apart
+results, slices 1 and 3    369   184 (251) M6, M5, M7 145     357       608    569    the setup repair's inverter pairs
+results, stations onwards  228   67 (346)  M6, M4     185     8         124    131    buffers on short nets that need none
+L2, slices 0 and 1         196   415 (461) M6, M5, M7 150     361       898    746    inverter pairs, and receive data that
+                                                                                      both north slices share
+L2, slices 2 and 3         196   274 (353) M4, M6     135     271       605    549    receive data that feeds slices 2 and
+                                                                                      3 and the north station
+color, to its station      265   227 (443) M4, M6, M2 125     377       649    588    inverter pairs
+color, station onwards     405   81 (305)  M6, M4     180     46        229    210    short nets that need none
+dispatch to the slices     259   151 (318) M6, M4     135     168       600    456    inverter pairs, and short nets to the
+                                                                                      dispatch outputs
+read-return bus            528   225 (268) M7, M5     none    0         1,405  527    slew buffers on the station flops'
+                                                                                      wires to the spine
+scan                       140   149 (724) M6, M4     185     87        245    215    slew buffers on short nets
+retire, control, status    48    87 (248)  M6, M4     145     40        111    97     inverter pairs
+west strip, local          66    72 (129)  M5, M3     145     0         345    340    buffer trees on nets of many loads
+link corner, local         128   59 (99)   M4, M6     175     0         94     89     buffer trees on nets of many loads
+other                      275   72 (193)  M4, M6     145     3         12     17
+all groups                                                    2,316     7,165  5,595
+========================== ===== ========= ========== ======= ========= ====== ====== ======================================
+
+Most of what is left above the plan comes from the setup repair, not from slew. After placement
+and again behind the clock tree it strings INVx2 and INVx3 pairs about 75 um apart, the delay
+optimum of those cells, on paths that have time to spare (the slice ports keep 600 ps for the
+top's wire). Limiting that repair to the cells of failing paths was tried, and left the top 472 ps
+short after placement, so the pairs stay and are counted here. The slew repair after placement
+estimates wires with the platform's average layer, on which BUFx5_R reaches 175 um rather than
+200 to 280 um on M4 to M7. The fractional hold cells no longer serve as slew buffers (292 of them
+did in 1.0).
+
+The L2 wires of slices 0 and 1 are long because their station stands in the link corner with the
+rest of the link, at about (395, 40) um. Moving the link's queues north does not help, because
+the link's pins stay on the east edge between 19 and 52 um. With the queues in the north-east
+corner (about (445, 235) um) the north slices' wires shorten from 425 and 290 um to 298 and 163
+um, but the south slices' wires grow from 281 and 146 um to 500 and 365 um, and the 260 link pins
+need wires of about 255 um. The link's wires would then take about 241 mm against 164 mm now, and
+about 1,180 repeaters against 790. Placing the north slices' station at the top of the east
+channel instead (about (392, 200) um) splits slice 0's run into 262 and 198 um, with about the
+same length and repeaters, but it would give each half a cycle, which the RTL does not have.
+
 Timing budgets
 --------------
 

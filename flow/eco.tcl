@@ -51,7 +51,8 @@ set eco_slew_margin 30
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
-required_hook routed_repair $setup_margin $eco_hold_margin $eco_slew_margin
+required_hook routed_repair [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] \
+  $eco_hold_margin $eco_slew_margin
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }

@@ -117,9 +117,11 @@ set place_density 0.62
 # (63.6 against 64.7 at an aim of 70), so the aim sits 10 ps under sign-off's 60 ps.
 set clock_max_skew 30
 set clock_max_slew 50
-# Setup repair keeps 45 ps, because the slice signed off with 37.8 ps of setup slack at SS and keeps it
-# within 5 ps. The status outputs' paths, which the repair does not reach at 10 ps, came out at 32.9 ps.
-set setup_margin 45
+set setup_margin 10
+# The routed repair keeps 45 ps of setup, because the slice signed off with 37.8 ps at SS and keeps it
+# within 5 ps. The status outputs' paths came out at 32.9 ps with 10 ps. Kept before routing, 45 ps
+# moved 262 flops to LVT and 85 to SLVT, and the workload's power rose 0.14% over release 1.0.
+set eco_setup_margin 45
 
 # Hold repair
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so every repair

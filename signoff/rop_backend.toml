@@ -141,6 +141,12 @@ lef = "build/fragment_writer/views/fragment_writer.lef"
 gds = "build/fragment_writer/final/fragment_writer.gds"
 lib = { slow = "build/fragment_writer/views/fragment_writer_SS.lib", typical = "build/fragment_writer/views/fragment_writer_TT.lib", fast = "build/fragment_writer/views/fragment_writer_FF.lib" }
 
+# Lock-up latches that the chain order after the clock tree puts on hops to a later clock leaf
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches (DLLx1) on the launching clock leaf, which only the scan inputs of the next flops read"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
