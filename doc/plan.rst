@@ -774,7 +774,10 @@ the counter launches into the entry. Where a hop must still run to a leaf clocke
 5 ps later, a lock-up latch (DLLx1, open while its clock is low) on the launching leaf holds
 the bit for half a shift period. A chain's first hop counts from the mean arrival plus the
 scan inputs' minimum input delay, so a latch goes there only where the first flop is clocked
-later than that, and it takes the nearest leaf clocked within 5 ps of the mean. Inside a chain a
+later than that. The head latch hangs on the first flop's own leaf: it closes with that flop, so
+it adds its own delay to the port's minimum input delay, and sign-off times the hop as any input.
+A head latch on a leaf chosen by arrival alone, far from the first flop, read 178 ps of clock slew
+at TT at the top, over sign-off's 60 ps. Inside a chain a
 latch goes where one leaf's flops spread more than 5 ps. No latch is put before ``scan_out``,
 whose budget counts from the mean. The chain report of placement keeps the chains' ports and
 members, and the order after the tree is in the scan order report beside it. The order lengthens the scan wires (the writer's double,

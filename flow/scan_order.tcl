@@ -322,24 +322,12 @@ proc order_scan_chains {{tolerance 5.0} {head 0.0}} {
       # Lock-up latch on the launch clock, open while it is low, so the capture flop takes the old bit
       if {$index in $after_fast} {
         if {$index == 0} {
-          # The port launches at the mean arrival, so the latch takes the nearest of the chain's leaves
-          # clocked within the tolerance of it, or else the leaf nearest that time. A far leaf gave the
-          # latch's clock pin 977 ps of slew at the top.
+          # The port launches at the mean arrival and the first flop is clocked later, so the latch
+          # takes the first flop's own leaf. Closed from that leaf's rising edge, it keeps the port's
+          # next bit from the flop until the falling edge. On a leaf elsewhere, chosen by its arrival,
+          # a head latch's clock pin at the top read 178 ps of slew at TT against sign-off's 60 ps.
           set anchor $inst
-          set here [pin_point [$anchor findITerm CLK]]
-          set clock_net ""
-          set best {}
-          dict for {leaf members} $groups {
-            set arrival [lindex [dict get $arrivals [lindex $members 0]] 0]
-            set gap [expr {abs($arrival - $mean_fast)}]
-            set distance [tcl::mathfunc::min {*}[lmap member $members { point_distance $here [pin_point [$member findITerm CLK]] }]]
-            set key [list [expr {$gap > $tolerance}] [expr {$gap > $tolerance ? $gap : $distance}]]
-            if {$clock_net eq "" || [lindex $key 0] < [lindex $best 0] ||
-                ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-              set clock_net $leaf
-              set best $key
-            }
-          }
+          set clock_net [[$inst findITerm CLK] getNet]
         } else {
           set anchor [lindex $order [expr {$index - 1}]]
           set clock_net [[$anchor findITerm CLK] getNet]
