@@ -92,7 +92,11 @@ released-views: $(addprefix views-,$(TOP_PARTITIONS))
 # Each level and mode timed from the packed hand-off alone, the top over the partitions' views as at
 # sign-off, with setup and hold slack at SS and FF against sign-off's report of the same layouts
 HANDOFF_CHECK_OUT = $(CHECK_OUT)/handoff_sdc
-HANDOFF_SDC_TOLERANCE := 10
+# 15 ps: the hand-off's SPEF is the layout flow's extraction, while sign-off extracts the layout
+# again with its own rules. At the top the clock tree's wires read up to 17 ps apart between the
+# two, and in a build of the 1.1 flow before its release the top's SS setup slack differed by
+# 12.2 ps, which failed a 10 ps tolerance. The partitions differed by less than 5 ps.
+HANDOFF_SDC_TOLERANCE := 15
 handoff_check_env = LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) \
   SIGNOFF_REPORT=$(CHECK_BUILD)/signoff/$(1)/report.json HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
   HANDOFF_PARTITIONS="$(call handoff_partitions,$(1))"

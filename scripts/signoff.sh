@@ -47,6 +47,13 @@ done
 step flat_timing $make flat-timing
 step targets $make targets
 step handoff $make handoff
+step check_handoff_sdc $make check-handoff-sdc
+
+# Figures of the release record: power and cells by class, what the hold buffers pad, and the top's
+# repair buffers by net group
+step power_classes $make power-classes
+step hold_causes $make hold-causes
+step repeater_groups $make repeater-groups
 
 if [ -n "$missed" ]; then
   echo "failed:$missed"
