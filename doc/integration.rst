@@ -302,7 +302,8 @@ chain's members and ports. Once the clock tree is built, each chain is put in or
 arrival, latest first, so that a hop's capture flop is clocked no more than 5 ps after its
 launch flop. Where a hop must still run to a later clock leaf, a lock-up latch (DLLx1,
 transparent while its clock is low, on the launching leaf) holds the bit for half a shift
-period. The latches add no shift cycle and leave each chain's parity as it is. The chain order
+period. At a chain's head the latch hangs on the first flop's own leaf, where it adds its delay
+to the scan input's minimum input delay. The latches add no shift cycle and leave each chain's parity as it is. The chain order
 of each level is in its scan order report (``build/LEVEL/reports/scan_order_flops.rpt``: chain,
 position, flop, clock leaf), not in the chain report of placement. Each chain stays in one
 clock domain, and synchronizer flops are not scanned.
@@ -345,7 +346,7 @@ level                           files
 =============================== ==============================================================
 ``rop_backend``,                GDS, final netlist, SPEF for SS and FF (one extraction, since
 ``mask_slice``,                 the PDK has one set of extraction rules), LEF, Liberty at SS,
-``fragment_writer``             TT and FF, func and shift SDC
+``fragment_writer``             TT and FF, stand-alone SDC for func and shift at SS and FF
 ``rop_backend`` flat timing     summary, and the setup and hold reports of func and shift at
                                 SS and FF
 =============================== ==============================================================
@@ -410,6 +411,32 @@ read-return bus latency (cycles)                 at most 4    2
 
 A quad that hits and is not held is offered on ``rop_valid`` 6 cycles after it reaches the
 writer's input, so by cycle 16 after its accept cycle.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 keeps the function, the RTL, the outline, the pins and the top's port budgets of
+release 1.0, and takes back most of the area that 1.0 spent on hold padding. For the chip, four
+things change.
+
+* **Views.** The partitions' Liberty views under views/ are renewed, and their LEF files are
+  unchanged. Their hold arcs at the input pins are smaller, because the partitions now count on
+  the top's real launch (next item). The top's LEF is unchanged and its Liberty views are written
+  from the new layout.
+* **Budgets.** Each partition input group has a minimum input delay taken from the earliest launch
+  at the top (the Bidarka-ROP plan, Port budgets), 30 to 75 ps at the slice and -10 to 220 ps at
+  the writer, where 1.0 had 0 everywhere. The maximums and the top's own budgets are as in 1.0.
+  Hold across the partition boundaries is proven by flat timing at FF in both modes.
+* **Scan order.** The chains keep their ports, members and lengths, but their order follows clock
+  arrival, and lock-up latches (DLLx1) sit on the hops that must run to a later clock leaf: none in
+  the slice, 9 in the writer and 8 at the top in the 1.1 build. The chain order is in each level's
+  scan order report, and every chain flushes on the final netlists.
+* **Constraints' form.** The hand-off SDC no longer sources the sign-off tool's helper. For each
+  level, mode and corner (``LEVEL.MODE.CORNER.sdc``), ``make handoff-sdc-LEVEL`` writes the budgets
+  as plain delays on the clock port, with the level's mean clock latency at that corner that they
+  assume in a table at the head of the file (late arrival for ``-max``, early for ``-min``).
+  ``make check-handoff-sdc`` times each level from the packed files alone and holds its slack at
+  SS and FF to sign-off's within 10 ps.
 
 Weaknesses and open items
 -------------------------

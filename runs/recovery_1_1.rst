@@ -128,6 +128,69 @@ Not checked: the activity comes from sign-off's simulation, not from one of our 
 independent check. The four slices are shown with one activity, so any difference between the
 instances is not seen.
 
+Causes in 1.0
+-------------
+
+``make hold-causes`` traced each hold buffer of the 1.0 layouts to what it pads. Scan hops took
+2,290 of the slice's 4,013, 6,785 of the writer's 9,123 and 4,979 of the top's 9,159. Port
+registers took 412, 2,084 and 3,078, and the slice's mask macro inputs 1,274. Before hold repair,
+the scan hops under each level's margin were set more by the margin than by skew: in the slice
+2,122 hops were under its 16 ps and 431 under 8 ps, and ordering the hops by clock arrival would
+have spared 258 and 206 of them. The partitions' port registers were not clocked late on the 1.0
+trees (the writer's result registers -2.4 ps from the mean at FF, range -9.7 to +5.7 ps); what
+padded them was the minimum input delay of zero.
+
+Changes and what each did
+-------------------------
+
+Each change was tried in a scratch build of the whole level at four threads before it went into
+the flow. Figures are the flow's own unless a sign-off run is named.
+
+* **Minimum input delays** (the plan's port budgets). Each partition input group takes the earliest
+  launch at the top, flat at FF on the 1.0 layout, less 5 ps, rounded down to 5 ps, without the top's
+  repair buffers (``make port-min-delays``). The slice's inputs now have 30 to 75 ps, and its port
+  registers needed no padding at an 8 ps margin before hold repair in a trial (0 of the endpoints
+  under the margin were D pins, against 722 in the writer, whose result inputs keep 0).
+* **Input port registers ahead of the mean.** A tree target of -10 ps on the 982 writer and 140 slice
+  port registers, built by the tree's own latency-as-skew option, moved the writer's port registers
+  only 1.8 ps further ahead on average. The writer's tree grew from 892 to 1,531 buffers, its hops
+  under the margin at FF from 4,036 to 5,606, its hold buffers from 2,305 to 2,879 and its cells from
+  28,385 to 29,550, and its setup fell from +81.8 to +63.5 ps. The slice's tree grew from 249 to 439
+  buffers for 540 fewer hold buffers, with 16 um2 more cell area. The target was dropped, and the
+  port registers stay at the tree's own balance, which the final layouts measure below.
+* **Scan order by clock arrival** (flow/scan_order.tcl). On the 1.0 trees it took the hold buffers of
+  the stages behind the tree from 3,587 to 1,734 in the slice, 7,975 to 2,874 in the writer and
+  3,709 to 2,040 at the top, for 11%, 101% and 14% more scan wire. Without it the writer's repair
+  stopped at the default cap (RSZ-0060 after 5,611 buffers) and its stage failed.
+* **Hold repair at its default cap**, failing the stage on hold that is left (``repair_hold``). The
+  writer's first trial with the minimum delays but no scan order failed so: 5,779 buffers and
+  -23.6 ps left.
+* **Margins.** The partitions keep 6 ps in every hold repair, in place of 16 and 11 ps, and a
+  routed ECO stage with 6 ps on extracted wires now runs at every level. In the slice each ps of
+  margin had padded about 200 hops.
+* **Delay cells in the partitions.** With HB1xp67 to HB4xp67 free for hold repair, the slice and
+  the writer routed with no violation left in every trial and in the final builds. The slice's
+  final holds 1,811 HB1, 264 HB2, 171 HB3 and 14 HB4 cells in one trial. The cells now serve hold
+  repair and the routed repair only, since at the top the slew repair had taken 292 of them.
+* **Port budgets read again on estimated wires.** A top build padded 1,483 read-return outputs at
+  global route, which read +70.5 ps of hold after routing. The budgets had counted from a gated L2
+  register that global route's estimate clocked 47 ps later than the placement estimate that chose
+  it. With the constraints read again after each estimate, no output of the top is padded.
+* **The top's ports padded on routed wires.** The routed ECO removes the hold cells of the L2,
+  read-return and quad inputs and pads them again, as it did ``rop_ready``. In a trial it took 1,905
+  cells off 975 ports and put back 1,144, and setup went from 27.5 to 41.3 ps. One L2 input had
+  carried five cells and +76 ps of hold with 27.5 ps of setup. At global route the top now pads
+  only what misses hold. The writer's result and slot inputs are padded the same way.
+* **Read-return inverters kept from repair.** The bus's repair buffers fell from 1,405 to 527.
+* **Setup repair on failing paths only** (``-few_cells``) was tried and dropped: after placement
+  the slice stood at -241.2 ps and the top at -472.1 ps.
+* **Setup margins.** The ordered chains load some status outputs' flops with longer scan wires.
+  At 10 ps the writer's worst path was a status output at +66.9 ps, and the slice's +32.9 ps, under
+  the 5 ps that release 1.1 may lose. The writer's repairs keep 100 ps (+120.9 ps in sign-off), and
+  the slice's routed repair keeps 45 ps (+48.9 ps in the flow). A slice that kept 45 ps in every
+  repair signed off at +77.8 ps, but with 262 LVT and 85 SLVT flops its workload power was 32.703
+  mW, 0.14% above 1.0, and it was rebuilt.
+
 After (release 1.1)
 -------------------
 

@@ -22,18 +22,18 @@ fragment_writer,bench_victim_behind_miss,3
 fragment_writer,bench_window_end_ns,7028
 fragment_writer,bench_window_fills,0
 fragment_writer,bench_window_start_ns,3028
-fragment_writer,cell_area_um2,6725.05
+fragment_writer,cell_area_um2,6217.77
 fragment_writer,core_area_um2,13120.6
 fragment_writer,die_area_um2,13343.6
 fragment_writer,excepted_endpoints,0
 fragment_writer,exceptions,4
-fragment_writer,hold_slack_ns,0.006181
+fragment_writer,hold_slack_ns,0.008846
 fragment_writer,period_ns,1
-fragment_writer,power_mw,51.1182
-fragment_writer,setup_slack_ns,0.091028
+fragment_writer,power_mw,50.8107
+fragment_writer,setup_slack_ns,0.120917
 fragment_writer,synth_cells,22162
-fragment_writer,timed_endpoints,51464
-fragment_writer,wire_length_um,276699
+fragment_writer,timed_endpoints,51482
+fragment_writer,wire_length_um,301874
 mask_slice,bench_backpressure_quads,128
 mask_slice,bench_bus_latency,2
 mask_slice,bench_cycles,11319
@@ -57,18 +57,18 @@ mask_slice,bench_victim_behind_miss,3
 mask_slice,bench_window_end_ns,7028
 mask_slice,bench_window_fills,0
 mask_slice,bench_window_start_ns,3028
-mask_slice,cell_area_um2,4027.05
+mask_slice,cell_area_um2,3768.76
 mask_slice,core_area_um2,14531.5
 mask_slice,die_area_um2,14780.6
 mask_slice,excepted_endpoints,0
 mask_slice,exceptions,4
-mask_slice,hold_slack_ns,0.01264
+mask_slice,hold_slack_ns,0.00984
 mask_slice,period_ns,1
-mask_slice,power_mw,32.6561
-mask_slice,setup_slack_ns,0.037764
+mask_slice,power_mw,32.6427
+mask_slice,setup_slack_ns,0.044907
 mask_slice,synth_cells,18200
 mask_slice,timed_endpoints,25336
-mask_slice,wire_length_um,233884
+mask_slice,wire_length_um,236293
 rop_backend,bench_backpressure_quads,128
 rop_backend,bench_bus_latency,2
 rop_backend,bench_cycles,11319
@@ -92,16 +92,16 @@ rop_backend,bench_victim_behind_miss,3
 rop_backend,bench_window_end_ns,7028
 rop_backend,bench_window_fills,0
 rop_backend,bench_window_start_ns,3028
-rop_backend,cell_area_um2,6583.02
+rop_backend,cell_area_um2,6232.7
 rop_backend,core_area_um2,124117
 rop_backend,die_area_um2,125000
 rop_backend,excepted_endpoints,332
 rop_backend,exceptions,19
-rop_backend,hold_slack_ns,0.007943
+rop_backend,hold_slack_ns,0.007813
 rop_backend,max_delays_ns,1
 rop_backend,period_ns,1
-rop_backend,power_mw,226.045
-rop_backend,setup_slack_ns,0.033193
+rop_backend,power_mw,225.144
+rop_backend,setup_slack_ns,0
 rop_backend,synth_cells,19743
-rop_backend,timed_endpoints,47421
-rop_backend,wire_length_um,951583
+rop_backend,timed_endpoints,47437
+rop_backend,wire_length_um,942873
