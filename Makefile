@@ -28,7 +28,9 @@ VIEW_LEVELS_rop_backend := $(PARTITIONS)
 
 # Every level's routed layout gets a scripted ECO stage before the final one
 ECO_LEVELS := $(LEVELS)
-routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route)
+# Levels whose routed layout then gets a stage that routes again the nets of any marker left
+CLEAN_LEVELS := rop_backend
+routed_stage = $(if $(filter $(1),$(CLEAN_LEVELS)),7_5_clean,$(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route))
 
 # The top's description is design.json, each partition's designs/NAME.json
 design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
@@ -136,13 +138,19 @@ ifneq ($(filter $(1),$(ECO_LEVELS)),)
 	  $(BUILD)/$(1)/db/7_3_eco_func.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) ECO_FROM=7_3_eco_func ECO_TO=7_4_eco ECO_SDC=$(call shift_sdc,$(1)) $(PNR) flow/eco.tcl
 endif
+ifneq ($(filter $(1),$(CLEAN_LEVELS)),)
+	@$(STAGE) $(BUILD)/$(1)/stamps/route_clean $(BUILD)/$(1)/logs/7_5_clean.log "$(BUILD)/$(1)/db/7_5_clean.odb" \
+	  flow/route_clean.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/7_4_eco.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) CLEAN_FROM=7_4_eco CLEAN_TO=7_5_clean $(PNR) flow/route_clean.tcl
+endif
 
 final-$(1): eco-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
 	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
 	  flow/final.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/$(call routed_stage,$(1)).odb $(call view_files,$(1)) -- \
-	  $(call layout_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_STAGE=7_4_eco) $(PNR) flow/final.tcl
+	  $(call layout_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_STAGE=$(call routed_stage,$(1))) $(PNR) flow/final.tcl
 
 # Extraction and timing of the final layout, which a layout with shorts does not pass
 extract-$(1): final-$(1)
