@@ -342,3 +342,81 @@ O1 to O16 are the faults found, each with its failing case.
      - ``make targets``
      - covered. The boundary skew of all five instances lies between -13 and -3 ps at SS
        and FF (runs/flat_timing_2.rst).
+
+Review of the 1.1 boundary and test sections
+--------------------------------------------
+
+Release 1.1 gave each partition input group a minimum input delay from the earliest launch at
+the top, and put the scan chains in order of clock arrival with lock-up latches. The plan's Port
+budgets and Test sections changed with them. Those sections went to a reviewer who had no part
+in them and was given only the requirements and the changed sections, with two cases to work
+through: a boundary hold path at FF with a slice in each placement, and a chain hop across a
+gated branch in shift. Rows B1 to B5 are the faults found, each with its failing case. Each fix
+went into the constraints, the plan and the sign-off configurations before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 12 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - The writer's ``rop_`` inputs had a minimum of 0, but ``rop_ready`` comes from the top's
+       pin through its port buffer and two hold cells and reaches the writer 3.1 ps before the
+       writer's mean arrival, flat at FF on the layout of release 1.0. The writer's own hold
+       repair would then pad for a bit that comes later than the real one, and the boundary
+       path would rest on flat timing alone.
+     - serious
+     - ``rop_`` has a minimum of -10 ps in the writer's func and shift SDC, the plan's budget
+       table and the writer's sign-off configuration.
+     - ``make check-budgets``, ``make flat-timing``
+     - covered. The budgets check passes, and the release 1.1 run's flat timing meets hold
+       through the writer's ``rop_`` pins at FF in both modes (runs/release_1_1.rst).
+   * - B2
+     - The writer's ``scan_in`` and ``rst_n`` minimums (125 and 140 ps) counted 65 and 85 ps
+       of the top's repair buffers. Another top build may place those buffers otherwise, and
+       a top without them delivers ``scan_in`` 68 ps after the writer's mean, 57 ps earlier
+       than the writer's budget, so the writer's shift hold at its scan inputs would be met
+       alone and missed in the assembled block.
+     - serious
+     - The minimums leave out the top's repair buffers: ``scan_in`` 60 ps and ``rst_n``
+       55 ps, with the rule stated in the plan (Port budgets).
+     - ``make check-budgets``, ``make flat-timing``
+     - covered. Flat timing in the release 1.1 run meets hold through the writer's scan and
+       reset pins at FF in shift and func (runs/release_1_1.rst).
+   * - B3
+     - The Test section still said that chains are stitched by location alone and need no
+       lock-up latch, and named the chain report of placement as the chain order, which the
+       order after the tree no longer matches. A tester's pattern built from that report
+       would shift into the wrong flops.
+     - serious
+     - The Test section and the integration notes describe the order by clock arrival, the
+       lock-up latches and where each level's order after the tree is reported (its scan
+       order report).
+     - ``make scan-shift-LEVEL``
+     - covered. Every chain of every level flushes on the final netlists in the release 1.1
+       run, in the order of the scan order reports.
+   * - B4
+     - For a chain's first hop the section compared the first flop's clock with the mean
+       arrival alone, although the scan input's bit also comes its minimum input delay after
+       the mean. A first flop clocked later than the mean but within that delay would have
+       taken a lock-up latch that it does not need.
+     - minor
+     - The first hop counts from the mean arrival plus the scan inputs' minimum input delay,
+       and a head latch goes only where the first flop is clocked later than that.
+     - sign-off's slack check in shift, ``make scan-shift-LEVEL``
+     - covered. Shift hold is met at every level and every chain flushes in the release 1.1
+       run. A later change moved the head latch onto the first flop's own leaf, after the
+       top's clocks check read 178 ps of slew on a head latch's clock pin at TT (the plan,
+       Test).
+   * - B5
+     - The plan said that the color station's rows were placed by hand, where the floorplan
+       script places them, and the integration notes said the same.
+     - minor
+     - Reworded to say what the floorplan script does.
+     - the plan, the integration notes
+     - closed
