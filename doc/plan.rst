@@ -414,32 +414,32 @@ floorplan script now keeps the inverters and their wires to the north station fr
 The table counts each group's nets as traced by ``make repeater-groups`` (the top's repeater
 record under runs/) with the length from the driver to the farthest load as median and maximum.
 Planned repeaters are counted net by net. The found columns are the top's repair buffers on the
-group's paths in release 1.0 and in the build of release 1.1.
+group's paths in release 1.0 and in the release 1.1 run (commit bae366a).
 
 ========================== ===== ========= ========== ======= ========= ====== ====== ======================================
 net group                  bits  length um layers     spacing planned   found  found  cause of the difference
                                                       um      repeaters 1.0    1.1
 ========================== ===== ========= ========== ======= ========= ====== ====== ======================================
-results, slices 0 and 2    367   296 (406) M6, M4     140     598       1,240  1,061  inverter pairs of the setup repair,
+results, slices 0 and 2    367   296 (406) M6, M4     140     598       1,240  1,258  inverter pairs of the setup repair,
                                                                                       about 75 um apart
-results, slices 1 and 3    369   184 (251) M6, M5, M7 145     357       608    569    the setup repair's inverter pairs
-results, stations onwards  228   67 (346)  M6, M4     185     8         124    131    buffers on short nets that need none
-L2, slices 0 and 1         196   415 (461) M6, M5, M7 150     361       898    746    inverter pairs, and receive data that
+results, slices 1 and 3    369   184 (251) M6, M5, M7 145     357       608    593    the setup repair's inverter pairs
+results, stations onwards  228   67 (346)  M6, M4     185     8         124    130    buffers on short nets that need none
+L2, slices 0 and 1         196   415 (461) M6, M5, M7 150     361       898    782    inverter pairs, and receive data that
                                                                                       both north slices share
-L2, slices 2 and 3         196   274 (353) M4, M6     135     271       605    549    receive data that feeds slices 2 and
+L2, slices 2 and 3         196   274 (353) M4, M6     135     271       605    582    receive data that feeds slices 2 and
                                                                                       3 and the north station
-color, to its station      265   227 (443) M4, M6, M2 125     377       649    588    inverter pairs
-color, station onwards     405   81 (305)  M6, M4     180     46        229    210    short nets that need none
-dispatch to the slices     259   151 (318) M6, M4     135     168       600    456    inverter pairs, and short nets to the
+color, to its station      265   227 (443) M4, M6, M2 125     377       649    574    inverter pairs
+color, station onwards     405   81 (305)  M6, M4     180     46        229    237    short nets that need none
+dispatch to the slices     259   151 (318) M6, M4     135     168       600    531    inverter pairs, and short nets to the
                                                                                       dispatch outputs
 read-return bus            528   225 (268) M7, M5     none    0         1,405  527    slew buffers on the station flops'
                                                                                       wires to the spine
-scan                       140   149 (724) M6, M4     185     87        245    215    slew buffers on short nets
-retire, control, status    48    87 (248)  M6, M4     145     40        111    97     inverter pairs
-west strip, local          66    72 (129)  M5, M3     145     0         345    340    buffer trees on nets of many loads
-link corner, local         128   59 (99)   M4, M6     175     0         94     89     buffer trees on nets of many loads
-other                      275   72 (193)  M4, M6     145     3         12     17
-all groups                                                    2,316     7,165  5,595
+scan                       140   149 (724) M6, M4     185     87        245    241    slew buffers on short nets
+retire, control, status    48    87 (248)  M6, M4     145     40        111    93     inverter pairs
+west strip, local          66    72 (129)  M5, M3     145     0         345    329    buffer trees on nets of many loads
+link corner, local         128   59 (99)   M4, M6     175     0         94     93     buffer trees on nets of many loads
+other                      275   72 (193)  M4, M6     145     3         12     38
+all groups                                                    2,316     7,165  6,008
 ========================== ===== ========= ========== ======= ========= ====== ====== ======================================
 
 Most of what is left above the plan comes from the setup repair, not from slew. After placement
