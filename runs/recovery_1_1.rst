@@ -194,4 +194,23 @@ the flow. Figures are the flow's own unless a sign-off run is named.
 After (release 1.1)
 -------------------
 
-This section follows the release run of 1.1.
+From the release run of commit bae366a (runs/release_1_1.rst, ``make power-classes`` and
+``make hold-causes`` on the release's final layouts):
+
+================= ========= ======== ========= ======== ========= ========== ========= ==========
+level             hold bufs          repair bufs        cell area um2        workload power mW
+                  1.0       1.1      1.0       1.1      1.0       1.1        1.0       1.1
+================= ========= ======== ========= ======== ========= ========== ========= ==========
+mask_slice        4,013     941      1,042     979      4,027.1   3,768.8    32.656    32.643
+fragment_writer   9,123     2,909    1,038     1,524    6,725.1   6,217.8    51.118    50.811
+rop_backend, own  9,159     4,339    7,165     6,008    6,583.0   6,246.0    -         -
+assembled         34,334    11,012   12,371    11,448   29,416.3  27,538.8   226.045   225.165
+================= ========= ======== ========= ======== ========= ========== ========= ==========
+
+Cell area and power are sign-off's. The hold buffers of the slice now take 62.5 um2 and 0.004 mW
+(324.9 um2 and 0.027 mW in 1.0), the writer's 190.4 um2 and 0.049 mW (728.8 and 0.445), the top's
+own 322.6 um2 and 0.692 mW (607.5 and 0.630). The by-class totals were within 1% of sign-off's at
+every level (the top's 225.887 mW against 225.165 mW, +0.32%). What the remaining hold buffers pad
+is in the release record: most of the slice's pad its mask banks' inputs, the writer's its scan
+hops behind gated branches and its port registers, and the top's its own input ports, whose
+budgets stay as locked, and its staging register files.
