@@ -59,7 +59,7 @@ ci:
 ci-place: check-place-mask_slice
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) picture-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) extract-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) spares-$(1) picture-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) extract-$(1) gds-$(1)
 .PHONY: check-place-$(1) check-floorplan-$(1) equiv-$(1)
 
 synth-$(1):
@@ -101,10 +101,17 @@ picture-$(1): place-$(1)
 	  PICTURE_OUT=$(BUILD)/$(1)/reports/5_place_small.png $(DRAW) flow/picture.tcl > $(BUILD)/$(1)/logs/picture_small.log 2>&1
 	convert $(BUILD)/$(1)/reports/5_place_small.png -resize 1200x -colors 16 runs/$(1)/place.png
 
-cts-$(1): place-$(1)
+# Spare groups, placed and legalized among the placed cells
+spares-$(1): place-$(1)
+	@$(STAGE) $(BUILD)/$(1)/stamps/spares $(BUILD)/$(1)/logs/5_spares.log "$(BUILD)/$(1)/db/5_spares.odb" \
+	  flow/spares.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BUILD)/$(1)/db/5_place.odb $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) $(PNR) flow/spares.tcl
+
+cts-$(1): spares-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/cts $(BUILD)/$(1)/logs/6_1_cts.log "$(BUILD)/$(1)/db/6_1_cts.odb" \
 	  flow/cts.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
-	  $(BUILD)/$(1)/db/5_place.odb $(call view_files,$(1)) -- \
+	  $(BUILD)/$(1)/db/5_spares.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/cts.tcl
 	@$(STAGE) $(BUILD)/$(1)/stamps/cts_repair $(BUILD)/$(1)/logs/6_2_cts_repair.log "$(BUILD)/$(1)/db/6_2_repair.odb" \
 	  flow/cts_repair.tcl flow/scan_order.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_timing_corners
-read_db $db_dir/5_place.odb
+read_db $db_dir/5_spares.odb
 read_constraints
 hook repair_settings
 

@@ -111,3 +111,10 @@ set eco_hold_margin 6
 # The result and slot inputs are padded again on the routed wires, as at the top
 set eco_repad_ports {res_* slot_*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Spare groups: two beside retire and two beside the output port's registers, then one per 30 um bin of
+# registers. The output queue's own centroid lies in front of its register files' read address pins,
+# where two groups took the sites of the read path's buffers and cost it 40 ps.
+set spare_units {u_retire.* 2 u_output_queue.rop_* 2}
+set spare_pitch 30.0
+set spare_reach 30.0

@@ -132,3 +132,8 @@ set hold_margin 6
 set eco_hold_margin 6
 # The fractional hold cells take the place of the four or five buffers that each mask macro input needs.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Spare groups: two beside each of issue, steer and scoreboard, then one per 25 um bin of registers
+set spare_units {u_issue.* 2 u_steer.* 2 u_scoreboard.* 2}
+set spare_pitch 25.0
+set spare_reach 25.0

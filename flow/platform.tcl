@@ -60,3 +60,22 @@ foreach flavor $vt_flavors {
     lappend filler_cells ${name}_ASAP7_75t_$flavor
   }
 }
+
+# Spare cell group
+# Each row gives a cell, its count and the tie cell (0 or 1) that holds its inputs. The kit has no 2:1 mux,
+# so AO22 with one of the inverters stands in for one. The flop is the scan flop that every register uses.
+set spare_group {
+  INVx2    2 1
+  BUFx4    1 1
+  NAND2x1  4 1
+  NOR2x1   4 1
+  AOI21x1  1 0
+  OAI21x1  1 0
+  AOI22x1  1 0
+  XOR2x1   1 0
+  AO22x1   1 0
+  SDFHx1   1 0
+}
+set spare_flavor R
+set spare_tie TIELOx1
+set spare_share_limit 3.0

@@ -607,3 +607,9 @@ set eco_repad_ports {rop_ready l2_rx_* rrb_in_* quad_*}
 # The staging gate drives its four register files itself, as its strongest cell. The tree's own leaf
 # buffers for them found room only west of the writer, 75 um away, with 507 ps of slew.
 set macro_gate_cell ICGx8DC_ASAP7_75t_R
+
+# Spare groups: three in the register block, three at the link's transmit side and one at its receive
+# side in the L2 corner, two in the west strip's input queue, then one per 60 um bin of registers
+set spare_units {u_control_registers.* 3 u_l2_link.u_transmit.* 3 u_l2_link.u_receive.* 1 u_input_queue.* 2}
+set spare_pitch 60.0
+set spare_reach 50.0

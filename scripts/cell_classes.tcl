@@ -9,6 +9,7 @@ proc cell_class {inst} {
     FILLER* - DECAP* { return fill }
   }
   switch -regexp -- $name {
+    {^spare_} { return spare }
     {^hold} { return hold_buffer }
     {^(clkbuf|clkload|cts|macro_clock_buffer|clone)} { return clock_tree }
     {^port_(in|out)_buffer} { return port_buffer }

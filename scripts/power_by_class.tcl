@@ -105,7 +105,7 @@ if {[llength $unused] > 0} {
 }
 
 # Cells by class. Macros are a class of their own, and a partition's cells are counted in its own run.
-set class_order {logic flop clock_tree tree_buffer hold_buffer repair_buffer port_buffer tap fill macro}
+set class_order {logic flop clock_tree tree_buffer hold_buffer repair_buffer port_buffer spare tap fill macro}
 set members {}
 set dbu [$block getDbUnitsPerMicron]
 set partition_insts {}
