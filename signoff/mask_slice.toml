@@ -91,6 +91,13 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# Lock-up latches that the chain order after the clock tree puts on hops to a later clock leaf. The
+# slice of 1.1 needed none; with the spare groups its tree gives chain 3's head one (scan_lockup_3_0).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches (DLLx1) on the launching clock leaf, which only the scan inputs of the next flops read"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
