@@ -374,7 +374,12 @@ bits   name             meaning
                         flits in the top's L2 link buffers.
 [5:2]  fill wait        Bit ``2 + i`` is set while slice ``i`` has a miss in progress,
                         from the miss until its fill has been written.
-[31:6] unused           read 0
+6      link quiet       The top's L2 transmit path is empty and L2 has returned every link
+                        credit: no slice's valid is high on its L2 port into the top, no beat
+                        waits in a trunk station or a transmit buffer, no message is part
+                        sent, and the backend holds all 8 link credits. See "Link quiet"
+                        below.
+[31:7] unused           read 0
 ====== ================ =====================================================================
 
 STATUS is 0 in reset. Its idle bit is set from the third cycle after the core leaves reset
@@ -405,7 +410,7 @@ while FLUSH reads 1 starts another flush. The bits act on traffic in flight as f
 
 FLUSH reads 0 once all slices have handed their last write-back to the link. The last flits
 can still wait in the top for link credits, so L2 is complete only when the link has gone
-quiet. A FLUSH write while a flush is running makes each slice flush again after its
+quiet, which STATUS bit 6 shows. A FLUSH write while a flush is running makes each slice flush again after its
 current flush, or widens one that has not yet started, and FLUSH reads 1 until that is done
 too.
 
@@ -414,6 +419,51 @@ count in the slice, before the message appears on l2_tx, and a write-back can wa
 behind other slices' messages. The counters are exact once the backend is idle and the link
 quiet. HOLDS counts the cycles of the three scoreboard holds only, not cycles that a slice
 waits on its fill or on the writer, and a cycle in which two slices are held adds 2.
+
+Link quiet
+~~~~~~~~~~
+
+STATUS bit 6 is a register on ``clk`` with reset value 0. The link's state is registered in
+the link corner and then again in the register block, so in each cycle the bit shows the
+link as it was two cycles before: 1 when, in that cycle, all of the following held, and 0
+otherwise.
+
+* The transmit side held 8 link credits. A credit pulse on l2_tx_credit in cycle ``c`` is
+  counted from cycle ``c + 2``, so the bit can read 1 from cycle ``c + 4`` after the last
+  credit owed, and not earlier.
+* No message was part sent: every header flit of a write-back had been followed by its four
+  data flits.
+* No beat waited in any of the four transmit buffers, and no beat stood in the trunk
+  stations of slices 0 and 1.
+* No slice had its L2 transmit valid high into the top in that cycle.
+
+Since a flit is sent only with a credit, a bit of 1 means that every flit the backend has
+sent has also been freed by L2 again, so L2 has taken each of them whole. The bit falls two
+cycles after a slice hands a beat to the top, and stays 0 until that beat's flit has been
+sent and its credit has come back. It is 0 in the first two cycles after the core leaves
+reset and 1 from the third, as the idle bit is, since reset empties the link and restores
+the credits. A read performed in the first cycle still returns a STATUS of 0.
+
+The bit says nothing about the slices or the writer: STATUS idle does not wait for the link,
+and link quiet does not wait for quads, fills or write-backs that have not yet reached the
+top. Only the two together say that the backend holds nothing for L2. A slice drops its
+flush busy only after its last write-back beat has been handed to the top, so once FLUSH
+reads 0, a read of link quiet that returns 1 shows that the write-backs of the flush have
+reached L2.
+
+A driver that powers L2 or the backend down follows this sequence:
+
+1. Write CTRL with HOLD_INPUT set (and FLUSH clear), so that no further quad is accepted.
+2. Read STATUS until idle (bit 1) reads 1: every accepted quad has been processed, written
+   and transferred, and no fill or write-back is pending in a slice.
+3. Write CTRL with FLUSH and HOLD_INPUT set.
+4. Read CTRL (or STATUS bit 0) until FLUSH reads 0: every slice has handed its last
+   write-back to the top.
+5. Read STATUS until link quiet (bit 6) reads 1: the last flits have been sent and L2 has
+   returned all credits, so L2 holds every write-back.
+
+The backend may then be held in reset or have its clock stopped, and L2 powered down. The
+reads of steps 2, 4 and 5 need no delay between them.
 
 Resets
 ------
