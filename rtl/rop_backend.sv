@@ -157,6 +157,7 @@ module rop_backend (
   logic [3:0]   stat_hold;
   logic         stat_write;
   logic         stat_writer_idle;
+  logic         link_quiet;
 
   // bus
   logic [511:0] rrb_middle_data;
@@ -638,7 +639,8 @@ module rop_backend (
     .l2_tx_credit    (l2_tx_credit),
     .l2_rx_valid     (l2_rx_valid),
     .l2_rx_data      (l2_rx_data),
-    .l2_rx_credit    (l2_rx_credit)
+    .l2_rx_credit    (l2_rx_credit),
+    .link_quiet      (link_quiet)
   );
 
   // register port and control registers
@@ -679,6 +681,7 @@ module rop_backend (
     .slice_hold        (stat_hold),
     .writer_write      (stat_write),
     .writer_idle       (stat_writer_idle),
+    .link_quiet        (link_quiet),
     .cfg_flush         (cfg_flush),
     .cfg_force_exp     (cfg_force_exp),
     .hold_input        (hold_input)

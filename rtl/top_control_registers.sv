@@ -25,6 +25,7 @@ module top_control_registers (
   input  logic [3:0]  slice_hold,
   input  logic        writer_write,
   input  logic        writer_idle,
+  input  logic        link_quiet,
 
   output logic [3:0]  cfg_flush,
   output logic [3:0]  cfg_force_exp,
@@ -61,6 +62,7 @@ module top_control_registers (
   logic        write_sent;
   logic        idle_writer;
   logic        idle;
+  logic        quiet_seen;
 
   logic        force_expanded;
   logic        flush_active;
@@ -117,6 +119,7 @@ module top_control_registers (
       write_sent <= 1'b0;
       idle_writer <= 1'b0;
       idle <= 1'b0;
+      quiet_seen <= 1'b0;
     end else begin
       flush_busy <= slice_flush_busy;
       fill_wait <= slice_fill_wait;
@@ -127,6 +130,7 @@ module top_control_registers (
       write_sent <= writer_write;
       idle_writer <= writer_idle;
       idle <= top_idle && idle_writer && idle_slices == 4'hF;
+      quiet_seen <= link_quiet;
     end
   end
 
@@ -200,7 +204,7 @@ module top_control_registers (
     case (access_address)
       ADDRESS_ID:         read_value = IDENTITY;
       ADDRESS_CTRL:       read_value = {29'd0, hold_input, force_expanded, flush_active};
-      ADDRESS_STATUS:     read_value = {26'd0, fill_wait, idle, flush_active};
+      ADDRESS_STATUS:     read_value = {25'd0, quiet_seen, fill_wait, idle, flush_active};
       ADDRESS_SCRATCH:    read_value = scratch;
       ADDRESS_QUADS:      read_value = quads;
       ADDRESS_WRITES:     read_value = writes;

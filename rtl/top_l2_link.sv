@@ -19,7 +19,8 @@ module top_l2_link (
   input  logic         l2_tx_credit,
   input  logic         l2_rx_valid,
   input  logic [127:0] l2_rx_data,
-  output logic         l2_rx_credit
+  output logic         l2_rx_credit,
+  output logic         link_quiet
 );
 
   logic [3:0]   link_tx_valid;
@@ -35,6 +36,7 @@ module top_l2_link (
   logic [1:0]   station_rx_valid;
   logic [63:0]  station_rx_data;
   logic [1:0]   station_rx_credit;
+  logic         transmit_quiet;
 
   // stations of slices 0 and 1
   always_ff @(posedge clk) begin
@@ -73,8 +75,20 @@ module top_l2_link (
     .slice_credit (link_tx_credit),
     .l2_tx_valid  (l2_tx_valid),
     .l2_tx_data   (l2_tx_data),
-    .l2_tx_credit (l2_tx_credit)
+    .l2_tx_credit   (l2_tx_credit),
+    .transmit_quiet (transmit_quiet)
   );
+
+  // link quiet, registered here in the corner
+  // The transmit's slice_valid covers the stations of slices 0 and 1 and the ports of slices 2 and 3,
+  // and this adds the beats of slices 0 and 1 entering their stations. Those valids reach the corner
+  // late in the cycle, so the flag takes a cycle here before it crosses the die to the registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_quiet <= 1'b0;
+    else
+      link_quiet <= transmit_quiet && slice_tx_valid[1:0] == 2'd0;
+  end
 
   top_l2_receive u_receive (
     .clk          (clk),

@@ -14,7 +14,8 @@ module top_l2_transmit (
 
   output logic         l2_tx_valid,
   output logic [127:0] l2_tx_data,
-  input  logic         l2_tx_credit
+  input  logic         l2_tx_credit,
+  output logic         transmit_quiet
 );
 
   localparam int LINK_CREDITS = 8;
@@ -138,6 +139,9 @@ module top_l2_transmit (
     else
       l2_tx_valid <= send;
   end
+
+  // link_credits never exceeds LINK_CREDITS = 8 (credit_bound), so bit 3 is set only when all 8 are held
+  assign transmit_quiet = link_credits[3] && !in_message && one_beat == 4'd0 && slice_valid == 4'd0;
 
   credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) link_credits <= 4'(LINK_CREDITS));
 
