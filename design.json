@@ -87,7 +87,7 @@
       "+test=backpressure",
       "+test=regport",
       "+test=reset_core",
-      "+test=reset_reg"
+      "+test=link_quiet"
     ]
   },
   "spec": "doc/plan.rst",

@@ -156,10 +156,12 @@ module l2_model (
           take_data(tx_data);
       end
 
-      // receive buffer drains and returns credits
-      if (buffered > 0 && !l2_hold_credits && !chance(l2_stall_percent)) begin
+      // receive buffer drains and returns credits, one for each grant while they are withheld
+      if (buffered > 0 && (!l2_hold_credits || l2_credit_grants > 0) && !chance(l2_stall_percent)) begin
         buffered--;
         credit_next = 1'b1;
+        if (l2_hold_credits)
+          l2_credit_grants--;
       end else begin
         credit_next = 1'b0;
       end

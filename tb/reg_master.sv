@@ -28,6 +28,7 @@ module reg_master (
   logic  write_before = 1'b0;
   logic [31:0] rdata_before = '0;
   realtime ack_rise_time = 0;
+  realtime request_time = 0;
 
   initial begin
     reg_req = 1'b0;
@@ -144,6 +145,9 @@ module reg_master (
     end else if (judging) begin
       judging_port = 1;
     end
+
+    if (reg_req === 1'b1 && req_before !== 1'b1)
+      request_time = $realtime;
 
     // acknowledge bound
     core_running_edges = rst_n ? core_running_edges + 1 : 0;

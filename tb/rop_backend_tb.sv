@@ -20,6 +20,9 @@ module rop_backend_tb;
   localparam logic [31:0] CTRL_FORCE_EXPANDED = 32'h2;
   localparam logic [31:0] CTRL_HOLD_INPUT = 32'h4;
 
+  localparam logic [31:0] STATUS_IDLE = 32'h2;
+  localparam logic [31:0] STATUS_LINK_QUIET = 32'h40;
+
   // Outputs may still move in the first cycles of a reset, while it passes the
   // synchronizer and the partitions' reset registers.
   localparam int RESET_GRACE = 6;
@@ -390,6 +393,96 @@ module rop_backend_tb;
     void'(compare_l2(what));
     note($sformatf("%s: flush wrote back %0d lines, %0d tiles compared", what,
                    write_backs - base, ref_mem.size()));
+  endtask
+
+  // L2 link as the backend counts its credits. A flit on l2_tx in cycle t has taken its
+  // credit by cycle t + 1, a credit pulse in cycle c is counted from cycle c + 2, and STATUS
+  // bit 6 shows the link as it was QUIET_LAG cycles before. The bit must therefore read 0 in
+  // every cycle m in which more flits were sent by cycle m - 1 - QUIET_LAG than credits
+  // returned by cycle m - 2 - QUIET_LAG, and can read 1 from cycle c + 2 + QUIET_LAG after
+  // the last credit.
+  localparam int QUIET_LAG = 2;
+  localparam int LINK_HISTORY = 4096;
+
+  longint link_flits = 0;
+  longint link_credits = 0;
+  longint link_credit_cycle = 0;
+  bit     link_owed [LINK_HISTORY];
+  bit     link_settled = 0;
+  int     link_reads_low = 0;
+  int     link_reads_high = 0;
+
+  // A core reset restores the credits. The bit then reads 1 from the third cycle after the
+  // core leaves reset, at most 8 cycles after the last edge that samples rst_n low, so the
+  // reset counts as a credit 4 cycles after that edge.
+  always @(posedge clk) begin
+    longint credits_before;
+    if (!rst_n) begin
+      link_flits = 0;
+      link_credits = 0;
+      link_credit_cycle = cycle + 4;
+    end
+    credits_before = link_credits;
+    if (rst_n && l2_tx_valid === 1'b1)
+      link_flits++;
+    if (rst_n && l2_tx_credit === 1'b1) begin
+      link_credits++;
+      link_credit_cycle = cycle;
+    end
+    link_owed[(cycle + 1 + QUIET_LAG) % LINK_HISTORY] = link_flits > credits_before;
+  end
+
+  // The clk cycle in which a moment falls, cycle k starting at the k-th rising edge
+  function automatic longint cycle_at(input realtime moment);
+    return longint'($floor(moment / period_ns + 0.5));
+  endfunction
+
+  // A read samples STATUS in one clk cycle between the first reg_clk edge that samples the
+  // request and the rise of reg_ack. Bit 6 is judged only when the interface fixes it in every
+  // cycle of that span: 0 when a credit was owed throughout, and 1 when the test expects no
+  // more link traffic and the span starts after the last credit has reached the bit. The
+  // verdict is 0 or 1 for a judged read and -1 for an open one.
+  task automatic read_status(input string what, output logic [31:0] value, output int verdict);
+    longint first;
+    longint last;
+    bit     owed;
+
+    read_register(ADDR_STATUS, value);
+    first = cycle_at(u_reg.request_time - 0.001);
+    last = cycle_at(u_reg.ack_rise_time);
+    owed = first <= last && last - first < LINK_HISTORY / 2;
+    for (longint m = first; m <= last && owed; m++)
+      owed = link_owed[m % LINK_HISTORY];
+    verdict = -1;
+    if (owed) begin
+      verdict = 0;
+      link_reads_low++;
+      if (value[6] !== 1'b0)
+        fail($sformatf("%s: STATUS %h reads link quiet in cycles %0d to %0d, with a link credit owed in each",
+                       what, value, first, last));
+    end else if (link_settled && link_flits == link_credits && first >= link_credit_cycle + 2 + QUIET_LAG) begin
+      verdict = 1;
+      link_reads_high++;
+      if (value[6] !== 1'b1)
+        fail($sformatf("%s: STATUS %h in cycles %0d to %0d, not link quiet, with the last credit in cycle %0d",
+                       what, value, first, last, link_credit_cycle));
+    end
+    if (value[31:7] !== '0)
+      fail($sformatf("%s: STATUS %h has unused bits set", what, value));
+  endtask
+
+  task automatic poll_status(input int index, input bit want, input string what,
+                             output logic [31:0] value);
+    int verdict;
+    for (int polls = 0; ; polls++) begin
+      read_status(what, value, verdict);
+      if (value[index] === want)
+        return;
+      if (polls >= 400) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after 400 reads", what, index, want));
+        end_run();
+      end
+    end
   endtask
 
   realtime core_released_at = 0;
@@ -1283,7 +1376,7 @@ module rop_backend_tb;
     // reset values
     expect_register(ADDR_ID, ID_VALUE, "ID");
     expect_register(ADDR_CTRL, 32'h0, "CTRL after reset");
-    expect_register(ADDR_STATUS, 32'h2, "STATUS idle after reset");
+    expect_register(ADDR_STATUS, STATUS_IDLE | STATUS_LINK_QUIET, "STATUS idle after reset");
     expect_register(ADDR_SCRATCH, 32'h0, "SCRATCH after reset");
     expect_register(ADDR_HOLDS, 32'h0, "HOLDS after reset");
     check_counters("after reset");
@@ -1292,7 +1385,7 @@ module rop_backend_tb;
     write_register(ADDR_ID, 32'h0);
     expect_register(ADDR_ID, ID_VALUE, "ID after a write");
     write_register(ADDR_STATUS, 32'hFFFF_FFFF);
-    expect_register(ADDR_STATUS, 32'h2, "STATUS after a write");
+    expect_register(ADDR_STATUS, STATUS_IDLE | STATUS_LINK_QUIET, "STATUS after a write");
     foreach (patterns[i]) begin
       write_register(ADDR_SCRATCH, patterns[i]);
       expect_register(ADDR_SCRATCH, patterns[i], "SCRATCH");
@@ -1351,7 +1444,8 @@ module rop_backend_tb;
     set_ctrl(32'h0);
     drain("HOLD_INPUT cleared");
 
-    // STATUS while a slice waits on its fill
+    // STATUS while a slice waits on its fill. The request's credit is back, and link quiet
+    // does not wait for the fill.
     l2_hold_fills = 1;
     tile = fresh_tile();
     base = l2_log.size();
@@ -1361,11 +1455,11 @@ module rop_backend_tb;
     run_cycles(20);
     slice = tile_slice[tile];
     read_register(ADDR_STATUS, value);
-    if (value[2 + slice] !== 1'b1 || value[1] !== 1'b0 || value[31:6] !== '0)
+    if (value[2 + slice] !== 1'b1 || value[1] !== 1'b0 || value[6] !== 1'b1 || value[31:7] !== '0)
       fail($sformatf("STATUS %h while slice %0d waits on a fill", value, slice));
     l2_hold_fills = 0;
     drain("fill wait");
-    expect_register(ADDR_STATUS, 32'h2, "STATUS after the fill");
+    expect_register(ADDR_STATUS, STATUS_IDLE | STATUS_LINK_QUIET, "STATUS after the fill");
 
     // HOLDS counts the cycles of a scoreboard hold
     wait_acks();
@@ -1406,7 +1500,7 @@ module rop_backend_tb;
       read_register(ADDR_CTRL, value);
     l2_stall_percent = 0;
     drain("flush");
-    expect_register(ADDR_STATUS, 32'h2, "STATUS after the flush");
+    expect_register(ADDR_STATUS, STATUS_IDLE | STATUS_LINK_QUIET, "STATUS after the flush");
     void'(compare_l2("FLUSH"));
     foreach (hot[i])
       if (find_event(base, WRITE_BACK, hot[i]) < 0)
@@ -1778,6 +1872,283 @@ module rop_backend_tb;
     check_counters("write buffer");
   endtask
 
+  // Returns the credits that L2 withholds one at a time, with four STATUS reads after each,
+  // until L2 has every write-back due and the backend holds all its credits. The backend is
+  // idle meanwhile, so STATUS must read idle, and link quiet after the last return only.
+  task automatic return_credits(input string what, input int write_backs_due);
+    logic [31:0] value;
+    int          verdict;
+    int          returned;
+    int          judged;
+    bit          last;
+    longint      counted;
+
+    returned = 0;
+    last = 0;
+    while (!last) begin
+      counted = link_credits;
+      step = $sformatf("%s: credit %0d returned by L2", what, returned + 1);
+      deadline = cycle + 2000;
+      l2_credit_grants = 1;
+      wait (link_credits > counted);
+      deadline = 0;
+      returned++;
+      last = link_credits == link_flits && write_backs >= write_backs_due;
+      link_settled = last;
+
+      judged = 0;
+      for (int read = 0; read < 4; read++) begin
+        read_status($sformatf("%s, after credit %0d", what, returned), value, verdict);
+        if ((value & ~STATUS_LINK_QUIET) !== STATUS_IDLE)
+          fail($sformatf("%s: STATUS %h after credit %0d, with the backend idle", what, value, returned));
+        if (verdict == (last ? 1 : 0))
+          judged++;
+      end
+      if (judged < (last ? 3 : 4))
+        fail($sformatf("%s: only %0d of 4 STATUS reads after credit %0d fell where bit 6 is fixed",
+                       what, judged, returned));
+    end
+    note($sformatf("%s: credits returned one at a time, %0d in all", what, returned));
+  endtask
+
+  // The driver's power-down sequence over two dirty lines while L2 withholds its credits.
+  // The two write-backs take 10 flits and the backend holds 8 credits, so the last two data
+  // flits wait in the top, within the 4 beats that their slice may hand over, and FLUSH reads
+  // 0 before they can leave.
+  task automatic power_down_withheld(input tile_t first_tile, input tile_t second_tile,
+                                     output int waiting);
+    logic [31:0] value;
+    int          verdict;
+    int          base;
+    int          due;
+    longint      flits_before;
+    string       what;
+
+    what = $sformatf("power-down of tiles %h and %h", first_tile, second_tile);
+    base = l2_log.size();
+    due = write_backs + 2;
+    for (int i = 0; i < 16; i++)
+      send(i % 2 == 0 ? first_tile : second_tile, 2'(random_below(4)), random_coverage(50, 10));
+    wait_source();
+    l2_hold_credits = 1;
+    l2_credit_grants = 0;
+    link_settled = 1;
+
+    // hold the input and wait for idle while the quads finish
+    set_ctrl(CTRL_HOLD_INPUT);
+    poll_status(1, 1'b1, {what, ", waiting for idle"}, value);
+
+    // flush and wait for FLUSH to fall
+    link_settled = 0;
+    flits_before = link_flits;
+    write_register(ADDR_CTRL, ctrl_value | CTRL_FLUSH);
+    poll_status(0, 1'b0, {what, ", waiting for FLUSH"}, value);
+    waiting = 10 - int'(link_flits - flits_before);
+    if (waiting <= 0)
+      fail($sformatf("%s: no write-back flit waited in the top when FLUSH read 0, so the case does not hold",
+                     what));
+    poll_status(1, 1'b1, {what, ", idle after the flush"}, value);
+
+    // nothing moves while the credits are withheld
+    for (int read = 0; read < 4; read++) begin
+      read_status({what, ", credits withheld"}, value, verdict);
+      if (value !== STATUS_IDLE || verdict != 0)
+        fail($sformatf("%s: STATUS %h with %0d flits waiting and every credit withheld", what, value,
+                       waiting));
+    end
+
+    return_credits(what, due);
+    void'(compare_l2(what));
+    if (count_events(FILL_REQUEST, base) != 0)
+      fail($sformatf("%s: a tile missed, so the case does not hold", what));
+    if (count_events(WRITE_BACK, base) != 2 || find_event(base, WRITE_BACK, first_tile) < 0 ||
+        find_event(base, WRITE_BACK, second_tile) < 0)
+      fail($sformatf("%s: %0d write-backs, not one of each tile", what, count_events(WRITE_BACK, base)));
+
+    set_ctrl(32'h0);
+    l2_hold_credits = 0;
+  endtask
+
+  localparam int LINK_TILES = 10;
+
+  // The interface's set index, used only to choose tiles that cannot evict each other
+  function automatic int set_of(input tile_t tile);
+    return int'({tile[16:14], tile[3:0]});
+  endfunction
+
+  // STATUS bit 6 through the driver's power-down sequence with L2 credits withheld and with a
+  // slow L2, through new traffic on a quiet link and through a core reset
+  task automatic test_link_quiet();
+    int          pairs [4][2] = '{'{1, 1}, '{0, 1}, '{1, 2}, '{3, 0}};
+    tile_t       tiles [4][$];
+    tile_t       dirty [$];
+    tile_t       tile;
+    logic [31:0] value;
+    int          verdict;
+    int          waiting;
+    int          waiting_min;
+    int          base;
+    int          slice;
+    longint      start_accepts;
+    longint      flits_before;
+    longint      released;
+    longint      first;
+    longint      last;
+    bit          done;
+
+    ack_delay_min = 10;
+    ack_delay_max = 40;
+    l2_delay_min = 8;
+    l2_delay_max = 20;
+
+    // Tiles of every slice in sets of their own, touched last so that none is evicted, and
+    // then all lines clean
+    learn_slices(2 * LINK_TILES);
+    for (int s = 0; s < 4; s++) begin
+      bit taken [int];
+      foreach (slice_tiles[s][i])
+        if (tiles[s].size() < LINK_TILES && !taken.exists(set_of(slice_tiles[s][i]))) begin
+          taken[set_of(slice_tiles[s][i])] = 1;
+          tiles[s].push_back(slice_tiles[s][i]);
+        end
+      if (tiles[s].size() < LINK_TILES) begin
+        fail($sformatf("only %0d tiles of slice %0d in distinct sets", tiles[s].size(), s));
+        return;
+      end
+    end
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < LINK_TILES; i++)
+        for (int quad = 0; quad < 4; quad++)
+          send(tiles[s][i], 2'(quad), all_partial());
+    flush_and_compare("link quiet set-up");
+    wait_acks();
+    link_settled = 1;
+    read_status("quiet link", value, verdict);
+    if (value !== (STATUS_IDLE | STATUS_LINK_QUIET) || verdict != 1)
+      fail($sformatf("STATUS %h on a quiet link with the backend idle", value));
+
+    // power-down with credits withheld, over four pairs of slices
+    waiting_min = 10;
+    for (int round = 0; round < 4; round++) begin
+      power_down_withheld(tiles[pairs[round][0]][2 * round], tiles[pairs[round][1]][2 * round + 1],
+                          waiting);
+      if (waiting < waiting_min)
+        waiting_min = waiting;
+    end
+    figure("flits_waiting_min", waiting_min);
+
+    // A miss on a quiet link. Its fill request keeps its credit, so the bit must fall and stay
+    // 0 through the fill wait and after the backend is idle again. Every line is clean, so
+    // the request is the only flit.
+    l2_hold_credits = 1;
+    l2_credit_grants = 0;
+    l2_hold_fills = 1;
+    tile = fresh_tile();
+    base = l2_log.size();
+    flits_before = link_flits;
+    link_settled = 0;
+    send(tile, 2'd0, 32'hFFFF_FFFF);
+    step = "fill request on a quiet link";
+    deadline = cycle + 2000;
+    while (find_event(base, FILL_REQUEST, tile) < 0)
+      @(posedge clk);
+    deadline = 0;
+    slice = tile_slice[tile];
+    for (int read = 0; read < 4; read++) begin
+      read_status("fill wait with the request's credit withheld", value, verdict);
+      if (value[2 + slice] !== 1'b1 || value[1] !== 1'b0 || verdict != 0)
+        fail($sformatf("STATUS %h while slice %0d waits on a fill and its request's credit is withheld",
+                       value, slice));
+    end
+    l2_hold_fills = 0;
+    step = "miss with its request's credit withheld";
+    deadline = cycle + 5000;
+    wait (source.size() == 0 && !offering && expected.size() == 0);
+    deadline = 0;
+    poll_status(1, 1'b1, "idle with a credit withheld", value);
+    if (link_flits - flits_before != 1)
+      fail($sformatf("a miss on clean lines sent %0d flits, not one", link_flits - flits_before));
+    return_credits("miss on a quiet link", write_backs);
+    l2_hold_credits = 0;
+
+    // Power-down with a slow L2 while quads still arrive. Once FLUSH reads 0 and link quiet
+    // reads 1, L2 must hold every tile as the reference has it.
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        dirty.push_back(tiles[s][i]);
+    drain("power-down set-up");
+    wait_acks();
+    base = l2_log.size();
+    l2_stall_percent = 70;
+    for (int i = 0; i < 600; i++)
+      send(dirty[random_below(dirty.size())], 2'(random_below(4)), random_coverage(40, 10));
+    start_accepts = accepted_total;
+    while (accepted_total < start_accepts + 250)
+      @(posedge clk);
+    link_settled = 1;
+    set_ctrl(CTRL_HOLD_INPUT);
+    hold_input = 1;
+    hold_input_from = cycle + 2;
+    poll_status(1, 1'b1, "power-down with a slow L2, waiting for idle", value);
+    link_settled = 0;
+    write_register(ADDR_CTRL, ctrl_value | CTRL_FLUSH);
+    poll_status(0, 1'b0, "power-down with a slow L2, waiting for FLUSH", value);
+    poll_status(6, 1'b1, "power-down with a slow L2, waiting for link quiet", value);
+    void'(compare_l2("power-down with a slow L2"));
+    if (count_events(FILL_REQUEST, base) != 0)
+      fail("a tile missed in the power-down with a slow L2, so the case does not hold");
+    if (count_events(WRITE_BACK, base) == 0)
+      fail("the power-down with a slow L2 wrote nothing back");
+    check_counters("power-down with a slow L2");
+    figure("link_reads_low", link_reads_low);
+    figure("link_reads_high", link_reads_high);
+
+    // The driver withdraws the quads that it still holds, and the backend is held in reset.
+    // A STATUS read that arrives in the reset is performed once the core has left it. STATUS
+    // reads 0 in the first two cycles, and idle and link quiet from the third.
+    @(negedge clk);
+    offering = 0;
+    source.delete();
+    hold_input = 0;
+    link_settled = 0;
+    l2_stall_percent = 0;
+    fork
+      core_reset(61.3);
+      begin
+        #(20.0);
+        register_access(0, ADDR_STATUS, 32'h0, value, done);
+      end
+    join
+    released = cycle_at(core_released_at) + 4;
+    first = cycle_at(u_reg.request_time - 0.001) - released;
+    last = cycle_at(u_reg.ack_rise_time) - released;
+    note($sformatf("STATUS read across a core reset returned %h, from cycle %0d to %0d counted from the first cycle after it",
+                   value, first, last));
+    if (!done)
+      fail("STATUS read across a core reset was not acknowledged");
+    else if (last <= 1 ? value !== 32'h0 :
+             first >= 3 ? value !== (STATUS_IDLE | STATUS_LINK_QUIET) :
+             value !== 32'h0 && value !== (STATUS_IDLE | STATUS_LINK_QUIET))
+      fail($sformatf("STATUS read across a core reset returned %h in cycles %0d to %0d after it", value,
+                     first, last));
+    link_settled = 1;
+    read_status("after the core reset", value, verdict);
+    if (value !== (STATUS_IDLE | STATUS_LINK_QUIET) || verdict != 1)
+      fail($sformatf("STATUS %h after the core reset", value));
+
+    // the flushed tiles come back from L2
+    for (int i = 0; i < 300; i++)
+      send(dirty[random_below(dirty.size())], 2'(random_below(4)), random_coverage(40, 10));
+    drain("traffic after the power-down");
+    check_counters("after the power-down");
+    flush_and_compare("link quiet");
+    check_counters("link quiet");
+    link_settled = 1;
+    read_status("the end of the run", value, verdict);
+    if (value !== (STATUS_IDLE | STATUS_LINK_QUIET) || verdict != 1)
+      fail($sformatf("STATUS %h at the end of the run", value));
+  endtask
+
   initial begin
     longint unsigned name_hash;
 
@@ -1814,7 +2185,7 @@ module rop_backend_tb;
       "workload":       test_workload();
       "random":         test_random();
       "same_location":  test_same_location();
-      // The bench may hold twelve runs, so two cases run inside runs of their own kind.
+      // The bench may hold twelve runs, so three cases run inside runs of their own kind.
       "scoreboard":     begin
                           test_scoreboard();
                           test_stray_acks();
@@ -1825,8 +2196,12 @@ module rop_backend_tb;
                           test_write_buffer();
                         end
       "regport":        test_regport();
-      "reset_core":     test_reset_core();
+      "reset_core":     begin
+                          test_reset_core();
+                          test_reset_reg();
+                        end
       "reset_reg":      test_reset_reg();
+      "link_quiet":     test_link_quiet();
       default:          fail({"unknown test ", test_name});
     endcase
 

@@ -117,6 +117,7 @@ package rop_ref_model;
   int  l2_delay_max = 40;
   int  l2_stall_percent = 0;
   bit  l2_hold_credits = 0;
+  int  l2_credit_grants = 0;
   bit  ack_release [tile_t];
   bit  l2_hold_fills = 0;
   bit  junk_inputs = 0;
