@@ -55,10 +55,10 @@ The lock check found no lock to compare in the release clone and was not applica
 alone afterwards in the same clone with the locked limits in reach
 (``signoff run signoff/NAME.toml --only lock``), it passed at each level (3 of 3 items).
 
-The top's checks, in the order they finished::
+The top's checks, in the order they finished (the lock line is left out, since in the release clone it
+had nothing to compare)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      8 of 8 items passed, 6 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 35 s

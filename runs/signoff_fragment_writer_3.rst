@@ -10,7 +10,7 @@ Verdict
 
 ::
 
-    signoff 1.6d: fragment_writer (block, asap7); logs in /var/cache/bidarka/build/signoff/fragment_writer
+    signoff 1.6d: fragment_writer (block, asap7)
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s

@@ -10,7 +10,7 @@ Verdict
 
 ::
 
-    signoff 1.6d: mask_slice (block, asap7); logs in /var/cache/bidarka/build/signoff/mask_slice
+    signoff 1.6d: mask_slice (block, asap7)
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
