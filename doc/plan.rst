@@ -392,6 +392,78 @@ class of inserted cells has its cause (the run record of cells by class under ru
 * Port buffers (2,250), one on each port that switches.
 * The clock tree (2,015) and the scan enable tree (470).
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a late fix or change of function can be made
+in metal and vias alone once the base layers are fixed. A typical late fix is a missing term in
+an enable or a decode, an inverted polarity, a status bit or a stage of delay, which needs a few
+two-input gates, an inverter or two, sometimes a mux and a flop, and at the top a repeater or two
+to cross a trunk. Each group holds that mix:
+
+============  =====  =====================================================================
+cell          count  use
+============  =====  =====================================================================
+INVx2         2      polarity, and a weak repeater where no buffer is free
+BUFx4         1      repeater on a longer wire
+NAND2x1       4      AND and OR trees with the NOR2s
+NOR2x1        4
+AOI21x1       1      complex terms
+OAI21x1       1
+AOI22x1       1
+XOR2x1        1      compare and parity
+AO22x1        1      a 2:1 mux with one inverter, since the kit has no mux cell
+SDFHx1        1      a register of the kind every register of the design uses
+TIELOx1       2      hold the inputs low
+============  =====  =====================================================================
+
+A group takes 2.06 um2. The flavor is RVT, for its leakage. The spares stage places the groups
+after the placement stage, on the figures below, and legalizes them into the free sites around
+their places while every other cell stays where it is (flow/spares.tcl). Each group's inputs sit
+on its two tie cells, about 20 pins each within a few microns, and its outputs stay open. The
+gates, buffers and ties are kept from every later repair and resizing (dont-touch), no removal
+step touches them, and the chain stitch comes before them. The spare flop's clock pin is tied
+low with its other inputs, so it is no sink of any tree, its clock costs no power, and it stays
+free of dont-touch because the tree builder stops at a dont-touch flop. With every input tied it
+has no timed path, so no repair reaches it either.
+
+Groups stand first where late changes are likeliest, at the centroid of the named units'
+registers, and then at the register centroid of every square bin of the level that holds
+registers. A register that is still further than the reach from every group gets a group of its
+own. The stage fails when the groups would take more than 3% of the level's cell area.
+
+===================  ==============================================  =====  =====  ======  ======  ======
+level                named units (groups)                            bin    reach  groups  area    share
+===================  ==============================================  =====  =====  ======  ======  ======
+``mask_slice``       issue 2, steer 2, scoreboard 2                  25 um  25 um  30      61.7    1.71%
+``fragment_writer``  retire 2, output port registers 2               30 um  30 um  23      47.3    0.81%
+``rop_backend``      control registers 3, link transmit 3, link      60 um  50 um  34      69.9    1.28%
+                     receive 1, input queue 2
+===================  ==============================================  =====  =====  ======  ======  ======
+
+Areas are in um2 and shares are of the placed cell area before the tree and repair, as the
+stage reports them, so the shares of the final layouts are a little lower (release record). The
+farthest register lies 16.5 um (slice), 20.8 um (writer) and 47.7 um (top) from a group. The
+writer's output-control groups stand at the output port's registers, because at the output
+queue's own centroid they took the sites of the register files' read-address buffers and cost
+that path 40 ps.
+
+The reach follows from the spares' own drive. A wire on M2 or M3 carries about 0.17 fF and 0.04
+kOhm per micron, so at SS a NAND2x1 spare within 40 um of its load adds 40 to 70 ps, and one 100
+um away 150 to 210 ps with a slew near 300 ps, against the 320 ps limit (measured in the link
+quiet ECO's trials on the base top). A fix of five spare gates within the reach then
+takes about 350 ps of the 1.0 ns cycle. Further at the top, a signal crosses on the spare
+BUFx4s, each stage of 80 to 130 um taking 80 to 105 ps at SS, and the groups along the trunks
+and the spine (one per 60 um bin) give such a path a repeater every 130 um or less. A path made
+only of spares between registers of one leaf meets hold at FF with one gate, because the flop's
+clock-to-output and the gate together exceed the hold time and the leaf's skew. Between leaves
+whose arrivals differ by more than that, a spare buffer or inverter pair adds delay. The link
+quiet ECO's paths hold with +67 ps at FF (release record).
+
+An ECO connects a spare flop's clock pin to the leaf net of a register of the same clock
+beside it. That leaf gains one pin of under 1 fF and a few microns of wire, which moves its
+other sinks by a picosecond or two, and the flop's clock then costs what any register's does.
+
 Repeater plan
 ~~~~~~~~~~~~~
 
