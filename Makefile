@@ -32,6 +32,27 @@ ECO_LEVELS := $(LEVELS)
 CLEAN_LEVELS := rop_backend
 routed_stage = $(if $(filter $(1),$(CLEAN_LEVELS)),7_5_clean,$(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route))
 
+# Release 1.2: every level's layout is the base's, and the base is built in a tree of BASE_COMMIT's own
+# files. The top's final layout is then that base with the STATUS link-quiet change made in metal on its
+# spare cells (flow/link_quiet_eco.tcl).
+BASE_COMMIT := 9ef2444
+BASE_TREE := $(BUILD)/base/tree
+CHANGE_LEVELS := rop_backend
+
+.PHONY: base-tree
+base-tree:
+	@sh scripts/base_tree.sh $(BASE_COMMIT) $(BASE_TREE)
+
+base-final-%: base-tree
+	@$(MAKE) -C $(BASE_TREE) THREADS=$(THREADS) final-$*
+
+# Paths after the change, at both corners
+.PHONY: change-paths
+change-paths: extract-rop_backend
+	@$(call layout_env,rop_backend) $(PNR) scripts/change_paths.tcl > $(BUILD)/rop_backend/logs/change_paths.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/rop_backend/logs/change_paths.log; exit 1; }
+	@cat $(BUILD)/rop_backend/reports/change_paths.txt
+
 # The top's description is design.json, each partition's designs/NAME.json
 design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
@@ -152,12 +173,27 @@ ifneq ($(filter $(1),$(CLEAN_LEVELS)),)
 	  $(call layout_env,$(1)) CLEAN_FROM=7_4_eco CLEAN_TO=7_5_clean $(PNR) flow/route_clean.tcl
 endif
 
+ifneq ($(filter $(1),$(CHANGE_LEVELS)),)
+# The final layout is the base's own, built in the base tree, with the change made in metal. The stage
+# first checks which registers the new RTL's synthesis changes against the base's.
+final-$(1): synth-$(1) base-final-$(1) $(addprefix views-,$(VIEW_LEVELS_$(1)))
+	@mkdir -p $(BUILD)/$(1)/reports
+	@python3 scripts/change_cones.py $(BASE_TREE)/build/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v \
+	  $(BUILD)/$(1)/reports/change_cones.txt > /dev/null
+	@$(STAGE) $(BUILD)/$(1)/stamps/change $(BUILD)/$(1)/logs/8_change.log \
+	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
+	  flow/link_quiet_eco.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  $(BASE_TREE)/build/$(1)/db/8_final.odb $(BUILD)/$(1)/reports/change_cones.txt $(call view_files,$(1)) -- \
+	  $(call layout_env,$(1)) BASE_DB=$(BASE_TREE)/build/$(1)/db/8_final.odb \
+	  CHANGE_CONES=$(BUILD)/$(1)/reports/change_cones.txt $(PNR) flow/link_quiet_eco.tcl
+else
 final-$(1): eco-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
 	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
 	  flow/final.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/$(call routed_stage,$(1)).odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_STAGE=$(call routed_stage,$(1))) $(PNR) flow/final.tcl
+endif
 
 # Extraction and timing of the final layout, which a layout with shorts does not pass
 extract-$(1): final-$(1)
