@@ -438,6 +438,52 @@ things change.
   ``make check-handoff-sdc`` times each level from the packed files alone and holds its slack at
   SS and FF to sign-off's within 10 ps.
 
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 keeps the outline, the pins, the port budgets and every function of release 1.1, and
+adds one status bit and spare cells. For the chip, three things change.
+
+* **STATUS bit 6, link quiet.** The bit reads 1 when the top's L2 transmit path holds no beat or
+  flit and L2 has returned all 8 link credits (the Bidarka-ROP interface, Link quiet). It shows
+  the link as it was two cycles before, reads 0 in reset and in the first two cycles after it,
+  and can read 1 from the fourth cycle after the last credit pulse. A driver that powers L2 or
+  the backend down sets HOLD_INPUT, waits for STATUS idle, writes FLUSH, waits for FLUSH to read
+  0, and then waits for link quiet. Before 1.2 the last step had to be a guessed delay. The
+  bench's link quiet run follows that sequence with L2's credits withheld.
+* **Spare cells.** Every level carries groups of 17 spare cells and two tie cells (the
+  Bidarka-ROP plan, Spare cells): 30 groups in each slice, 23 in the writer and 34 at the top,
+  1.7%, 0.8% and 1.3% of their placed cell area. The spares show in the netlists as cells named
+  ``spare_G_*`` with inputs tied low and outputs open, and in the cells-by-class and power
+  reports as a class of their own. Unused spare flops have no clock.
+* **The top's final layout is an ECO.** The top of 1.2 is the base layout (the spares added to
+  1.1's function) with link quiet made in metal and vias on 36 of the top's spare cells. No cell
+  was added, removed, moved or resized, as sign-off's frozen check proves against the base's
+  final database. The partitions are the base's, and their views are unchanged from the base.
+
+Requesting and proving a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of function after the base layers are fixed starts as an RTL change with its test,
+like any other. Its synthesis then shows which registers are new and which registers' fan-in
+changed, against the synthesis of the base (scripts/change_cones.py), and the change's stage
+must match that list or it fails. The stage (flow/link_quiet_eco.tcl for link quiet) writes each
+changed cone as an AND of literals of base registers and partition pins, taps each literal where
+its signal comes nearest to the cone, and maps the tree onto the free spare NAND2, NOR2 and
+inverters nearest to their inputs, with spare BUFx4 (or inverter) repeaters across longer
+distances. New registers take spare flops, clocked from the leaf of a register of the same clock
+beside them. A spare's input leaves its tie net before it joins its new net, so no tie stays on
+a reconnected pin. Only the nets whose pins changed lose their wires, and the router lays them
+again, moving neighbours where it must.
+
+The result is proved by sign-off at the top. Its configuration names the base's final database
+under ``[frozen]`` and keeps the base layers, placement, ports, pins, pin order and outline, so
+any added, removed, moved or resized cell fails it. Its synthesized netlist is the new RTL's, so
+its equivalence and RTL checks prove the changed netlist against the new function, and its
+bench runs include the change's own test on the final netlists. ``make signoff`` rebuilds the
+base in a tree of the base commit's files (``BASE_COMMIT`` in the Makefile) and makes the change
+from the current files, so both rebuild from committed files.
+
 Weaknesses and open items
 -------------------------
 
