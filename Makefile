@@ -178,6 +178,12 @@ ifneq ($(filter $(1),$(CHANGE_LEVELS)),)
 # first checks which registers the new RTL's synthesis changes against the base's.
 final-$(1): synth-$(1) base-final-$(1) $(addprefix views-,$(VIEW_LEVELS_$(1)))
 	@mkdir -p $(BUILD)/$(1)/reports
+	@# The change leaves the scan chains as the base stitched them, and the base's top was built over its
+	@# own tree's partition views, which must be this tree's
+	@cp -f $(BASE_TREE)/build/$(1)/reports/scan_chains.rpt $(BUILD)/$(1)/reports/scan_chains.rpt
+	@for name in $(VIEW_LEVELS_$(1)); do for file in $$$$name.lef $$$${name}_SS.lib $$$${name}_TT.lib $$$${name}_FF.lib; do \
+	  cmp -s $(BASE_TREE)/build/$$$$name/views/$$$$file $(BUILD)/$$$$name/views/$$$$file || \
+	  { echo "change: $$$$file differs between the base tree and this one"; exit 1; }; done; done
 	@python3 scripts/change_cones.py $(BASE_TREE)/build/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v \
 	  $(BUILD)/$(1)/reports/change_cones.txt > /dev/null
 	@$(STAGE) $(BUILD)/$(1)/stamps/change $(BUILD)/$(1)/logs/8_change.log \

@@ -143,6 +143,16 @@ proc take_pin {inst pin net} {
   dict set touched [$net getName] 1
 }
 
+# Moves a base cell's pin to a new net, and both nets are routed again
+proc move_pin {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched [$old getName] 1
+  dict set touched [$net getName] 1
+}
+
 proc new_output {inst pin} {
   global serial new_nets
   set net [odb::dbNet_create [block] link_quiet_eco_[incr serial]]
@@ -168,15 +178,45 @@ proc invert {literal} {
   list [new_output $inst Y] [expr {!$inverted}] [cell_place $inst]
 }
 
-# Two literals of the same sense: NAND2 of true nets, or NOR2 of inverted ones
+# Two literals as one: NAND2 of true nets, or NOR2 of inverted ones. A literal further than the first
+# reach from the gate comes over a repeater, so that no base net gains a long branch, and an inverter
+# evens out two literals of opposite sense.
 proc combine {a b} {
+  global first_reach
+  set place [nearest_free_gate [midpoint [lindex $a 2] [lindex $b 2]]]
+  if {[distance [lindex $a 2] $place] > $first_reach} {
+    set a [repeat_to $a $place]
+  }
+  if {[distance [lindex $b 2] $place] > $first_reach} {
+    set b [repeat_to $b $place]
+  }
+  if {[lindex $a 1] != [lindex $b 1]} {
+    set b [invert $b]
+  }
   lassign $a net_a inverted place_a
   lassign $b net_b - place_b
   set kind [expr {$inverted ? "nor2x1" : "nand2x1"}]
-  set inst [free_spare $kind [midpoint $place_a $place_b]]
+  set inst [free_spare $kind $place]
   take_pin $inst A $net_a
   take_pin $inst B $net_b
   list [new_output $inst Y] [expr {!$inverted}] [cell_place $inst]
+}
+
+# Where the nearest free two-input gate stands
+proc nearest_free_gate {place} {
+  global used
+  set best $place
+  set best_distance 1e9
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_[0-9]+_(nand|nor)2x1_[0-9]+$} $name] || [dict exists $used $name]} continue
+    set spot [cell_place $inst]
+    if {[distance $spot $place] < $best_distance} {
+      set best $spot
+      set best_distance [distance $spot $place]
+    }
+  }
+  return $best
 }
 
 proc distance {a b} {
@@ -308,7 +348,11 @@ foreach line $lines {
 # The router takes its guides from here on, so the edits come after this
 global_route -start_incremental
 
-# link_quiet in a spare flop of the link corner, on the leaf of the credit counter
+# New flops take the nearest leaf of the clock tree that reaches registers through buffers alone, so no
+# clock gate stands before them
+set clock_root [[[block] findBTerm clk] getNet]
+
+# link_quiet in a spare flop of the link corner
 set link_reset [register_literal {u_core_reset_fanout.copy_n\[0\]*} 1 $link_corner]
 set link_flop [free_spare sdfhx1 $link_corner]
 set link_next [and_tree [concat $link_literals [list $link_reset]] [cell_place $link_flop]]
@@ -316,10 +360,10 @@ if {[lindex $link_next 1]} {
   set link_next [invert $link_next]
 }
 take_pin $link_flop D [lindex $link_next 0]
-take_pin $link_flop CLK [[$credits_register findITerm CLK] getNet]
+take_pin $link_flop CLK [nearest_leaf_net $clock_root [$link_flop findITerm CLK]]
 set link_quiet [list [new_output $link_flop QN] 1 [cell_place $link_flop]]
 
-# quiet_seen in a spare flop of the register block, on the leaf of the status registers
+# quiet_seen in a spare flop of the register block
 set flop [free_spare sdfhx1 $register_block]
 set link_quiet [repeat_to $link_quiet [cell_place $flop]]
 set quiet_next [and_tree [list $link_quiet $reset_literal] [cell_place $flop]]
@@ -327,7 +371,7 @@ if {[lindex $quiet_next 1]} {
   set quiet_next [invert $quiet_next]
 }
 take_pin $flop D [lindex $quiet_next 0]
-take_pin $flop CLK [[$status_register findITerm CLK] getNet]
+take_pin $flop CLK [nearest_leaf_net $clock_root [$flop findITerm CLK]]
 set quiet_seen [list [new_output $flop QN] 1 [cell_place $flop]]
 
 # Read data bit 6 gains access_busy and STATUS address and quiet_seen, ORed into its old next state
@@ -344,8 +388,28 @@ set old_inverse [new_output $inverter Y]
 set gate [free_spare nand2x1 [cell_place $read_register]]
 take_pin $gate A $old_inverse
 take_pin $gate B [lindex $status_read 0]
-$next_pin disconnect
-$next_pin connect [new_output $gate Y]
+move_pin $next_pin [new_output $gate Y]
+
+# Every spare input must now stand on its own group's tie net or on a driven net of the change
+foreach inst [[block] getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} continue
+  regexp {^spare_([0-9]+)_} [$inst getName] -> group
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+    if {[$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "link quiet ECO: [$inst getName]/[[$iterm getMTerm] getName] is open"
+    }
+    if {[string match spare_*_low_* [$net getName]]} {
+      if {[$net getName] ni [list spare_${group}_low_0 spare_${group}_low_1]} {
+        error "link quiet ECO: [$inst getName] sits on another group's tie net [$net getName]"
+      }
+    } elseif {[$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+      error "link quiet ECO: [$inst getName]/[[$iterm getMTerm] getName] sits on undriven net [$net getName]"
+    }
+  }
+}
 
 # Wires of every net whose pins changed go, and the router lays them again
 set rerouted 0
@@ -378,7 +442,7 @@ foreach name [lsort -dictionary [dict keys $used]] {
 }
 puts $report "spares_used [dict size $used]"
 puts $report "nets_new [llength $new_nets]"
-puts $report "nets_rewired [dict size $touched]"
+puts $report "nets_rewired_base [llength [lmap name [dict keys $touched] { expr {$name in $new_nets ? [continue] : $name} }]]"
 puts $report "nets_rerouted $rerouted"
 puts $report "drc_violations $violations"
 puts $report "antenna_violations $antennas"
@@ -387,4 +451,4 @@ set checks [open $report_dir/8_final_checks.txt w]
 puts $checks "drc_violations $violations"
 puts $checks "antenna_violations $antennas"
 close $checks
-puts "link quiet ECO: [dict size $used] spares, [llength $new_nets] new nets, [dict size $touched] nets rewired, $violations DRC, $antennas antenna violations"
+puts "link quiet ECO: [dict size $used] spares, [llength $new_nets] new nets, $violations DRC, $antennas antenna violations"

@@ -31,3 +31,8 @@ foreach corner {SS FF} {
 }
 close $summary
 puts [read [set handle [open $report_dir/change_paths.txt]]]
+foreach line [split [read [set handle [open $report_dir/change_paths.txt]]] \n] {
+  if {[llength $line] == 2 && [lindex $line 1] < 0} {
+    error "change paths: [lindex $line 0] is negative"
+  }
+}
