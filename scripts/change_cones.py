@@ -5,9 +5,12 @@ usage: change_cones.py BASE.v NEW.v OUT.txt
 
 For every register of the new netlist, the leaves of its D cone (register outputs, block pins and
 ports) are traced through the combinational cells and compared by register name with the base
-netlist's. OUT lists each new register and each register whose leaves changed, with the leaves
-and the polarity in which each reaches D (the parity of inverting cells on the way is not
-tracked, so the leaves are a set). It fails when the two netlists do not differ at all.
+netlist's. OUT lists each new register, each removed one, and each register whose set of leaves
+changed. It fails when the two netlists do not differ at all.
+
+Only the sets of leaves are compared, so a change of function or polarity over the same leaves
+does not show, nor does a change that reaches a clock-gate enable, a macro input or an output
+port without passing a register's D pin. Sign-off's equivalence check covers those.
 """
 
 import re
