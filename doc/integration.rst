@@ -453,13 +453,20 @@ adds one status bit and spare cells. For the chip, three things change.
   bench's link quiet run follows that sequence with L2's credits withheld.
 * **Spare cells.** Every level carries groups of 17 spare cells and two tie cells (the
   Bidarka-ROP plan, Spare cells): 30 groups in each slice, 23 in the writer and 34 at the top,
-  1.7%, 0.8% and 1.3% of their placed cell area. The spares show in the netlists as cells named
+  1.7%, 0.8% and 1.3% of the cell area placed before the tree and repair, and less of the final
+  cell area (release record). The spares show in the netlists as cells named
   ``spare_G_*`` with inputs tied low and outputs open, and in the cells-by-class and power
   reports as a class of their own. Unused spare flops have no clock.
 * **The top's final layout is an ECO.** The top of 1.2 is the base layout (the spares added to
-  1.1's function) with link quiet made in metal and vias on 36 of the top's spare cells. No cell
+  1.1's function) with link quiet made in metal and vias on 39 of the top's spare cells. No cell
   was added, removed, moved or resized, as sign-off's frozen check proves against the base's
-  final database. The partitions are the base's, and their views are unchanged from the base.
+  final layout (its DEF). The routed wires changed on M2 to M7 and the vias V1 to V6, so those
+  masks differ from the base's, and the base layers (devices, M1 and below) do not. The
+  partitions are the base's, and their views are unchanged from the base.
+* **Two registers outside the chains.** The change's two registers are spare scan flops whose
+  scan enable and scan input stay tied low, so they are not in any chain, the chains keep their
+  lengths and order, and the change's logic (39 cells) is not covered by scan test. Joining them
+  would lengthen one chain by a flop in metal and change the hand-off's chain description.
 
 Requesting and proving a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,12 +478,11 @@ must match that list or it fails. The stage (flow/link_quiet_eco.tcl for link qu
 changed cone as an AND of literals of base registers and partition pins, taps each literal where
 its signal comes nearest to the cone, and maps the tree onto the free spare NAND2, NOR2 and
 inverters nearest to their inputs, with spare BUFx4 (or inverter) repeaters across longer
-distances. New registers take spare flops, clocked from the leaf of a register of the same clock
-beside them. A spare's input leaves its tie net before it joins its new net, so no tie stays on
+distances. New registers take spare flops, clocked from the nearest ungated leaf of their clock's tree. A spare's input leaves its tie net before it joins its new net, so no tie stays on
 a reconnected pin. Only the nets whose pins changed lose their wires, and the router lays them
 again, moving neighbours where it must.
 
-The result is proved by sign-off at the top. Its configuration names the base's final database
+The result is proved by sign-off at the top. Its configuration names the base's final layout
 under ``[frozen]`` and keeps the base layers, placement, ports, pins, pin order and outline, so
 any added, removed, moved or resized cell fails it. Its synthesized netlist is the new RTL's, so
 its equivalence and RTL checks prove the changed netlist against the new function, and its

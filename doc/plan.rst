@@ -443,7 +443,11 @@ level                named units (groups)                            bin    reac
 
 Areas are in um2 and shares are of the placed cell area before the tree and repair, as the
 stage reports them, so the shares of the final layouts are a little lower (release record). The
-farthest register lies 16.5 um (slice), 20.8 um (writer) and 47.7 um (top) from a group. The
+farthest register lies 16.5 um (slice), 20.8 um (writer) and 47.7 um (top) from a group's place,
+in a straight line and before legalizing. Measured along the rows on the base's final top, the
+nearest spare NAND2 is at most 53.4 um from any register and the nearest spare flop at most
+55.1 um. A unit's further groups stand four rows from its first, so the three groups of a named
+unit form one larger cluster rather than spreading over the unit. The
 writer's output-control groups stand at the output port's registers, because at the output
 queue's own centroid they took the sites of the register files' read-address buffers and cost
 that path 40 ps.
@@ -452,17 +456,23 @@ The reach follows from the spares' own drive. A wire on M2 or M3 carries about 0
 kOhm per micron, so at SS a NAND2x1 spare within 40 um of its load adds 40 to 70 ps, and one 100
 um away 150 to 210 ps with a slew near 300 ps, against the 320 ps limit (measured in the link
 quiet ECO's trials on the base top). A fix of five spare gates within the reach then
-takes about 350 ps of the 1.0 ns cycle. Further at the top, a signal crosses on the spare
+takes about 350 ps of the 1.0 ns cycle, counted from the arrival of its inputs. A literal tapped
+on a partition's trunk net arrives late and with a slow slew (the slices' L2 valids reach the
+link corner about 1,055 ps into the 1,378 ps that their capture allows), which is why the link
+quiet change registers its flag in the corner before crossing the die. Further at the top, a signal crosses on the spare
 BUFx4s, each stage of 80 to 130 um taking 80 to 105 ps at SS, and the groups along the trunks
-and the spine (one per 60 um bin) give such a path a repeater every 130 um or less. A path made
+and the spine (one per 60 um bin) give such a path a repeater every 130 um or less. Each group
+has one BUFx4, so the top holds 34 in all, and a crossing of the die takes about six. A path made
 only of spares between registers of one leaf meets hold at FF with one gate, because the flop's
 clock-to-output and the gate together exceed the hold time and the leaf's skew. Between leaves
 whose arrivals differ by more than that, a spare buffer or inverter pair adds delay. The link
 quiet ECO's paths hold with +67 ps at FF (release record).
 
-An ECO connects a spare flop's clock pin to the leaf net of a register of the same clock
-beside it. That leaf gains one pin of under 1 fF and a few microns of wire, which moves its
-other sinks by a picosecond or two, and the flop's clock then costs what any register's does.
+An ECO connects a spare flop's clock pin to the nearest ungated leaf of the clock's tree (a net
+that reaches registers from the root through buffers alone), so no clock gate stands before the
+new register. That leaf gains one pin of under 1 fF and about 10 um of wire, which moved its
+other sinks by 1.0 to 1.7 ps in the link quiet change, and the flop's clock then costs what any
+register's does.
 
 Repeater plan
 ~~~~~~~~~~~~~
