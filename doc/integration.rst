@@ -344,9 +344,9 @@ does not rerun it. The manifest of release 1.0 is runs/release_1_0_manifest.csv.
 =============================== ==============================================================
 level                           files
 =============================== ==============================================================
-``rop_backend``,                GDS, final netlist, SPEF for SS and FF (one extraction, since
-``mask_slice``,                 the PDK has one set of extraction rules), LEF, Liberty at SS,
-``fragment_writer``             TT and FF, stand-alone SDC for func and shift at SS and FF
+``rop_backend``,                GDS, final netlist, SPEF for SS and FF (sign-off's own
+``mask_slice``,                 extraction, from 1.2 on), LEF, Liberty at SS, TT and FF,
+``fragment_writer``             stand-alone SDC for func and shift at SS and FF
 ``rop_backend`` flat timing     summary, and the setup and hold reports of func and shift at
                                 SS and FF
 =============================== ==============================================================

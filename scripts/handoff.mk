@@ -38,21 +38,25 @@ define handoff_sdc_rules
 handoff-sdc-$(1): $(if $(filter no,$(HANDOFF_REMAKE)),,extract-$(1) $(addprefix views-,$(call handoff_partitions,$(1))))
 	@$$(STAGE) $$(BUILD)/$(1)/stamps/handoff_sdc $$(BUILD)/$(1)/logs/handoff_sdc.log "$$(call handoff_sdc_files,$(1))" \
 	  scripts/handoff_sdc.tcl flow/platform.tcl $$(call func_sdc,$(1)) $$(call shift_sdc,$(1)) \
-	  $$(BUILD)/$(1)/final/$(1).v $$(BUILD)/$(1)/final/$(1).spef \
+	  $$(BUILD)/$(1)/final/$(1).v $$(call signoff_spef,$(1),SS) $$(call signoff_spef,$(1),FF) \
 	  $$(foreach name,$(call handoff_partitions,$(1)),$$(foreach corner,$$(HANDOFF_CORNERS),$$(BUILD)/$$(name)/views/$$(name)_$$(corner).lib)) -- \
 	  sh -c 'for mode in $$(HANDOFF_MODES); do for corner in $$(HANDOFF_CORNERS); do \
 	    LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_PARTITIONS="$(call handoff_partitions,$(1))" BUILD_ROOT=$$(BUILD) \
+	    HANDOFF_SPEF=$$(CHECK_BUILD)/signoff/$(1)/parasitics/$$$$corner.spef \
 	    HANDOFF_SDC_OUT=$$(call handoff_sdc_dir,$(1)) $$(HANDOFF_SDC_TIMER) scripts/handoff_sdc.tcl || exit 1; done; done'
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 
 # Files of one level, each as VIEW:COPY:SOURCE:TARGET:STAMP, with - for a file of the repository.
-# The kit has one set of extraction rules, so one extraction serves SS and FF, as it does in sign-off.
+# The SPEF of each corner is sign-off's own extraction, which the hand-off SDC stage reads and
+# stamps. The layout flow's extraction timed the top's func SS setup 19 ps below sign-off's (base of
+# release 1.2), because its data cells read 4 to 13 ps slower and its clock about 19 ps earlier.
+signoff_spef = $(CHECK_BUILD)/signoff/$(1)/parasitics/$(2).spef
 handoff_files = \
   gds:$(1)/$(1).gds:$(BUILD)/$(1)/final/$(1).gds:gds-$(1):$(BUILD)/$(1)/stamps/gds \
-  netlist:$(1)/$(1).v:$(BUILD)/$(1)/final/$(1).v:final-$(1):$(BUILD)/$(1)/stamps/final \
-  $(foreach corner,SS FF,spef_$(corner):$(1)/$(1)_$(corner).spef:$(BUILD)/$(1)/final/$(1).spef:extract-$(1):$(BUILD)/$(1)/stamps/extract) \
+  netlist:$(1)/$(1).v:$(BUILD)/$(1)/final/$(1).v:final-$(1):$(BUILD)/$(1)/stamps/$(if $(filter $(1),$(CHANGE_LEVELS)),change,final) \
+  $(foreach corner,SS FF,spef_$(corner):$(1)/$(1)_$(corner).spef:$(call signoff_spef,$(1),$(corner)):handoff-sdc-$(1):$(BUILD)/$(1)/stamps/handoff_sdc) \
   lef:$(1)/$(1).lef:$(BUILD)/$(1)/views/$(1).lef:views-$(1):$(BUILD)/$(1)/stamps/views \
   $(foreach corner,SS TT FF,liberty_$(corner):$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:views-$(1):$(BUILD)/$(1)/stamps/views) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -92,11 +96,11 @@ released-views: $(addprefix views-,$(TOP_PARTITIONS))
 # Each level and mode timed from the packed hand-off alone, the top over the partitions' views as at
 # sign-off, with setup and hold slack at SS and FF against sign-off's report of the same layouts
 HANDOFF_CHECK_OUT = $(CHECK_OUT)/handoff_sdc
-# 15 ps: the hand-off's SPEF is the layout flow's extraction, while sign-off extracts the layout
-# again with its own rules. At the top the clock tree's wires read up to 17 ps apart between the
-# two, and in a build of the 1.1 flow before its release the top's SS setup slack differed by
-# 12.2 ps, which failed a 10 ps tolerance. The partitions differed by less than 5 ps.
-HANDOFF_SDC_TOLERANCE := 15
+# 10 ps: the hand-off carries sign-off's own extraction, so what remains is the SDC's plain delays
+# against sign-off's helpers and the two timers' versions, which differed by 0.8 ps at most over all
+# 48 items in the base of release 1.2. Over the layout flow's extraction, which the hand-off carried
+# until then, the top's func SS setup read 19 ps apart, and 12.2 ps in a build before release 1.1.
+HANDOFF_SDC_TOLERANCE := 10
 handoff_check_env = LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) \
   SIGNOFF_REPORT=$(CHECK_BUILD)/signoff/$(1)/report.json HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
   HANDOFF_PARTITIONS="$(call handoff_partitions,$(1))"

@@ -11,7 +11,7 @@ if {$mode ni {func shift} || $corner ni {SS FF}} {
 }
 set source_sdc constraints/$level.$mode.sdc
 set netlist $build_root/$level/final/$level.v
-set spef $build_root/$level/final/$level.spef
+set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$build_root/$level/final/$level.spef"}]
 set out_file $out_dir/$level.$mode.$corner.sdc
 file mkdir $out_dir
 
