@@ -314,7 +314,9 @@ RTL freeze
 The RTL was frozen at commit 167bdeb, the last to change the RTL's logic (later commits changed
 only comments in rtl/), once coverage passed sign-off's bar at every level and CI ran the
 coverage check. Since then an RTL change needs
-a reason from a report, a review row or a failing test.
+a reason from a report, a review row or a failing test. The freeze was lifted once, for STATUS
+link quiet in release 1.2 (commit 92e299c, the Bidarka-ROP interface, Link quiet), which the top
+carries as a metal-only change of its base layout, and the RTL is frozen again at that commit.
 
 Pins
 ~~~~
