@@ -987,7 +987,11 @@ run                     what it drives and checks
                         register access outstanding, and an access in the first cycle
                         after
 ``test=reset_reg``      ``reg_rst_n`` alone in mid-traffic and in mid-access, and a
-                        request in the first ``reg_clk`` cycle after
+                        request in the first ``reg_clk`` cycle after. From release 1.2
+                        it runs inside the core reset's run, since the bench may hold
+                        twelve runs
+``test=link_quiet``     STATUS link quiet through the driver's power-down sequence,
+                        with L2's credits withheld and returned one at a time
 ======================= ============================================================
 
 All runs together must stay under 40 seconds, because the gate-level and mutant checks
