@@ -72,10 +72,13 @@ mask_slice,wire_length_um,236293
 rop_backend,bench_backpressure_quads,128
 rop_backend,bench_bus_latency,2
 rop_backend,bench_cycles,11319
+rop_backend,bench_flits_waiting_min,2
 rop_backend,bench_free_index_kinds,8
 rop_backend,bench_full_last_beat_fills_min,24
 rop_backend,bench_held_quads,812
 rop_backend,bench_hold_cycles,297
+rop_backend,bench_link_reads_high,71
+rop_backend,bench_link_reads_low,195
 rop_backend,bench_low_miss_quads_per_kcycle,484
 rop_backend,bench_low_miss_rate_pct,7
 rop_backend,bench_miss_quads_per_kcycle,78
