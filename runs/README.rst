@@ -69,5 +69,10 @@ the second). The trial rows of the 450 um top in top_channels.rst are scratch se
 The top's rows with n/a in setup ran the global route's repair or were stopped during it, so no figure
 before repair was kept.
 
+Release 1.2 adds spare cells at every level and makes STATUS link quiet in metal at the top. Its
+base is recorded in base_1_2.rst, with the layout builds that placed the spare groups, the change
+in link_quiet_eco.rst, and the release run in release_1_2.rst. signoff.csv holds sign-off's main
+figures, which its record check holds each run to and which its ``--record`` option writes.
+
 Pictures of each level's placement are in runs/LEVEL/place.png (``make pictures``, which draws the
 current build's placement).
