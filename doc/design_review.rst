@@ -420,3 +420,133 @@ went into the constraints, the plan and the sign-off configurations before the r
      - Reworded to say what the floorplan script does.
      - the plan, the integration notes
      - closed
+
+Review of the 1.2 spare plan and change procedure
+-------------------------------------------------
+
+Release 1.2 adds spare cells at every level (the Bidarka-ROP plan, Spare cells) and makes STATUS
+bit 6 as a metal-only change of the top (the Bidarka-ROP integration, Requesting and proving a
+metal-only change). Those sections, with the change stage and a trial of it on the base top,
+went to a reviewer who had no part in them and was given only the requirements and the changed
+sections, with three cases to work through: a fix that needs a new flop in the link corner,
+timed at SS; a new path made only of spares that must meet hold at FF; and a spare whose tie
+stays on when its input is reconnected. C0 is the change itself, and C1 to C10 are the faults
+found, each with its failing case. Each fix went into the change stage, the Makefile or the
+plan before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 12 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C0
+     - Software cannot see when a flush has reached L2. FLUSH reads 0 once every slice has
+       handed its last write-back to the top, but the last flits can still wait there for
+       link credits, so a driver that powers L2 down after a flush has to guess a delay.
+     - serious
+     - STATUS bit 6, link quiet, and the driver's power-down sequence (the Bidarka-ROP
+       interface, Link quiet), made in metal on the base top's spares.
+     - ``test=link_quiet``, sign-off's bench and gate-level checks, equiv and frozen
+     - covered. The link quiet run passes on the RTL and in sign-off's gate-level runs of the
+       final netlists, and the top's equiv and frozen checks pass (runs/release_1_2.rst).
+   * - C1
+     - A new flop's clock came from the net of one named register, not checked to be an
+       ungated leaf. In the link corner 2,368 of 2,819 registers sit behind clock gates, so
+       the plan's rule (a register of the same clock beside it) would most likely have given
+       the new register a gated clock, which loads only when that gate is enabled.
+     - serious
+     - Each new flop takes the nearest leaf that reaches registers from the clock root
+       through buffers alone, and the plan says so.
+     - equiv at the top, ``test=link_quiet`` at gate level
+     - covered. Both new flops sit on leaves that reach the clock root through buffers alone
+       (runs/link_quiet_eco.rst), and the top's equiv check and the gate-level link quiet run
+       pass (runs/release_1_2.rst).
+   * - C2
+     - A spare gate stood up to 50 um from the midpoint of its taps, so base nets gained long
+       branches: ``one_beat[0]``'s output went from 7.6 to 38.9 um and its slew from 70 to
+       176 ps, and a base path through it fell from +154.5 to +96.0 ps at SS.
+     - minor
+     - The stage finds the nearest free gate first and brings any literal further than 40 um
+       from it over a spare repeater.
+     - top sign-off slack, ``make change-paths``
+     - covered. The top's worst setup at SS stays +51.1 ps in the layout flow's report before
+       and after the change, and the change's paths keep +103.7 ps (runs/link_quiet_eco.rst).
+   * - C3
+     - The change stage ran no timing. A new flop on a leaf about 76 ps later than the
+       launching register's would miss hold at FF on the ``one_beat[0]`` path, and the stage
+       would still write its layout. ``make change-paths`` only reported.
+     - serious
+     - ``make change-paths`` fails on a negative slack at SS or FF and is a release step.
+     - release step ``change_paths``, top sign-off hold at FF
+     - covered. The release step passes with +67.9 ps of hold at FF and +103.7 ps of setup at
+       SS (runs/release_1_2.rst).
+   * - C4
+     - The read-data register's D pin was moved outside the procedure that marks nets for
+       routing, and its old net lost its wires only because a spare inverter was taken from
+       the same net. No check followed the edit. A pin left touching its tie net's old wires
+       would short, as 63 pins of the trial would have without the wires' removal.
+     - serious
+     - Every pin move marks both nets, and after the edit every spare input must be on its own
+       group's tie net or on a driven net of the change.
+     - the stage's check, sign-off's LVS and routing checks
+     - covered. The stage's check passes, and the top's LVS and routing checks pass
+       (runs/release_1_2.rst).
+   * - C5
+     - The reach is a straight line to a group's place before legalizing. Measured along the
+       rows on the final base top, the nearest spare NAND2 is up to 53.4 um from a register and
+       the nearest spare flop up to 55.1 um, against a reach of 50 um, and a unit's three
+       groups form one cluster.
+     - minor
+     - The plan gives the measured figures and the clustering. The groups stay PLACED, so a
+       later legalizing may still move a spare by a site or two.
+     - the plan's figures from the trial on the base
+     - open, as the plan states
+   * - C6
+     - The plan's budget of five spare gates in 350 ps does not fit a cone fed from a
+       partition's trunk net, which reaches the link corner about 1,055 ps into the 1,378 ps
+       that its capture allows, with a slow slew.
+     - serious
+     - The plan budgets from the inputs' arrival, and the RTL registers the flag in the link
+       corner before it crosses the die.
+     - ``make change-paths``
+     - covered. The change's worst setup path at SS starts at a slice's valid and keeps +103.7
+       ps (runs/link_quiet_eco.rst).
+   * - C7
+     - The change's two registers are not in any chain, so the change's logic is not covered
+       by scan test, and no document said so.
+     - minor
+     - The integration notes state it and what joining a chain would take.
+     - scan shift on the final netlists
+     - open, as the integration notes state
+   * - C8
+     - The change-cones check compares only sets of leaves, so a change of function over the
+       same leaves passes it, and cones that resynthesis only narrowed (12 registers of the
+       receive side, whose RTL did not change) pass silently.
+     - minor
+     - The script states its blind spots, lists every narrowed cone in change_cones.txt, and
+       sign-off's equivalence check is the proof.
+     - equiv at the top
+     - covered. The top's equiv and rtl checks pass on the changed netlist
+       (runs/release_1_2.rst).
+   * - C9
+     - The change rule copied every base report into the 1.2 report folder without
+       overwriting, so a stale chain report could survive a new base, and the base's DRC
+       reports stood beside 1.2's as if they were its own.
+     - minor
+     - Only the chain report is copied, and it is overwritten.
+     - ``make scan-shift-rop_backend``
+     - covered. Every chain of the top flushes on the changed netlist (runs/release_1_2.rst).
+   * - C10
+     - The base top is built over the base tree's partition views and 1.2's checks use this
+       tree's, which is safe only if the partitions rebuild exactly, and nothing checked it.
+     - minor
+     - The change rule compares both trees' partition views byte for byte and fails on a
+       difference.
+     - the change rule, [[rebuilt]] at every level
+     - covered. The release run's change rule found both trees' partition views equal, and
+       [[rebuilt]] passes at every level (runs/release_1_2.rst).
