@@ -32,8 +32,12 @@ sign-off then passed on the same layout, with the same figures:
     SIGNOFF PASS mask_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The top's run had passed every check but ``levels``, which reads the slice's report. Run alone
-afterwards (``--only levels``), it passed (2 of 2 items). The top's whole sign-off was not run
-again.
+afterwards (``--only levels``), it passed (2 of 2 items), and the top's whole sign-off then ran
+again at 9ef2444 on the same build, after the release 1.2 run:
+
+::
+
+    SIGNOFF PASS rop_backend: 31 passed; not applicable: frozen, antenna, faults
 
 Of the release's 18 steps, the other 15 passed: every chain of every level flushes (41 of 41 at
 the top), four-state passes at every level, flat timing, ``make targets``, the hand-off, power and

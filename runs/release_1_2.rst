@@ -103,5 +103,5 @@ buffers stay below 12,000. Every chain flushes, four-state passes, and make targ
 4.4%, 0.9% and 2.1% (3.2% in all), partition start utilization 52.6% and 52.5%, channels 11.88 um,
 boundary skew -21 to -4 ps at SS and -17 to -4 ps at FF.
 
-Not checked: the base's top was not signed off in one whole run with the slice's passing report
-(runs/base_1_2.rst), and other thread counts than four were not tried.
+Not checked: other thread counts than four were not tried. The base's top passed its whole
+sign-off at 9ef2444 after this run (runs/base_1_2.rst).
