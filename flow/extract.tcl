@@ -1,15 +1,13 @@
-# Extraction and timing at both corners of the final layout
+# Timing at both corners of the final layout, on the extraction of flow/extract_rcx.tcl
 
 source [file join [file dirname [info script]] common.tcl]
 
 open_tree_stage $db_dir/8_final.odb
 
-set final_dir $build_dir/final
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$level.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/$level.spef
+  read_spef -corner $corner $build_dir/final/$level.spef
 }
+rebase_budgets
 
 set stage 8_final
 source $flow_dir/report_timing.tcl

@@ -79,3 +79,7 @@ set spare_group {
 set spare_flavor R
 set spare_tie TIELOx1
 set spare_share_limit 3.0
+
+# Via resistances for extraction, in ohms
+# They are the platform's estimate values. V0 has none, and V9, which those leave out, takes V8's.
+set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}

@@ -1,0 +1,52 @@
+# Correlation of the layout flow's extraction, timing and wire estimates with sign-off's
+
+CORRELATION_COUNT := 50
+CORRELATION_TOLERANCE_PS := 10
+CORRELATION_SPEF_TOLERANCE_PCT := 1
+# The groups come from make repeater-groups on the same final layout
+ESTIMATE_GROUPS_CSV = $(REPEATER_OUT)/groups.csv
+
+.PHONY: correlate-extraction estimate-groups
+
+correlate-extraction: correlate-extraction-rop_backend
+
+# The flow's SPEF of a level against sign-off's, net by net
+correlate-extraction-%:
+	@mkdir -p $(BUILD)/$*/reports
+	@python3 scripts/compare_spef.py $(BUILD)/$*/final/$*.spef $(BUILD)/signoff/$*/parasitics/SS.spef \
+	  --tolerance $(CORRELATION_SPEF_TOLERANCE_PCT) > $(BUILD)/$*/reports/correlate_extraction.txt; \
+	status=$$?; cat $(BUILD)/$*/reports/correlate_extraction.txt; exit $$status
+
+# The flow's worst endpoints at SS (setup) and FF (hold) against sign-off's slack for them, and sign-off's
+# worst against the flow's slack. The layout tool times sign-off's worst endpoints from a list, since
+# they need not be among its own worst.
+correlate-timing-%:
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@python3 scripts/correlate_timing.py --level $* --build-root $(BUILD) -n $(CORRELATION_COUNT) \
+	  --write-list $(BUILD)/$*/reports/signoff_worst_endpoints.txt
+	@$(call layout_env,$*) BUILD_ROOT=$(BUILD) ENDPOINT_COUNT=$(CORRELATION_COUNT) \
+	  ENDPOINT_LIST=$(BUILD)/$*/reports/signoff_worst_endpoints.txt \
+	  $(PNR) scripts/final_endpoints.tcl > $(BUILD)/$*/logs/final_endpoints.log 2>&1 || \
+	  { echo "correlate timing $*: the flow's endpoints were not timed (log $(BUILD)/$*/logs/final_endpoints.log)"; \
+	    tail -n 5 $(BUILD)/$*/logs/final_endpoints.log; exit 1; }
+	@python3 scripts/correlate_timing.py --level $* --build-root $(BUILD) -n $(CORRELATION_COUNT) \
+	  --tolerance $(CORRELATION_TOLERANCE_PS) > $(BUILD)/$*/reports/correlate_timing.txt; \
+	status=$$?; cat $(BUILD)/$*/reports/correlate_timing.txt; exit $$status
+
+# Placement and global-route estimates of the top against its extraction, by net group, and per-layer
+# values fitted to the extraction
+ESTIMATE_OUT = $(BUILD)/rop_backend/reports/estimate
+
+estimate-groups:
+	@test -f $(ESTIMATE_GROUPS_CSV) || { echo "estimate groups: no $(ESTIMATE_GROUPS_CSV), which make repeater-groups writes"; exit 1; }
+	@mkdir -p $(ESTIMATE_OUT)
+	@for from in placement global_routing; do \
+	  $(call layout_env,rop_backend) BUILD_ROOT=$(BUILD) ESTIMATE_FROM=$$from ESTIMATE_OUT=$(ESTIMATE_OUT) \
+	    ESTIMATE_GROUPS_CSV=$(ESTIMATE_GROUPS_CSV) $(PNR) scripts/estimate_by_group.tcl > $(ESTIMATE_OUT)/$$from.log 2>&1 \
+	    || { echo "estimate groups: the $$from estimate did not run (log $(ESTIMATE_OUT)/$$from.log)"; \
+	         tail -n 5 $(ESTIMATE_OUT)/$$from.log; exit 1; }; \
+	done
+	@python3 scripts/estimate_by_group.py --nets $(ESTIMATE_OUT)/nets.csv \
+	  --extraction $(BUILD)/rop_backend/final/rop_backend.spef --placement $(ESTIMATE_OUT)/placement.spef \
+	  --global-routing $(ESTIMATE_OUT)/global_routing.spef > $(ESTIMATE_OUT)/estimate_by_group.txt; \
+	status=$$?; cat $(ESTIMATE_OUT)/estimate_by_group.txt; exit $$status
