@@ -7,11 +7,15 @@ include tools/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/correlation.mk
 
 LEVELS := mask_slice fragment_writer rop_backend
 PARTITIONS := mask_slice fragment_writer
 BUILD := build
 STAGE := flow/run_stage.sh
+
+# Extraction of the final layouts, by the extractor and rules that sign-off uses
+EXTRACT := openroad -exit -no_splash -threads $(THREADS)
 
 # Views and cells of the kit for the GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -32,32 +36,12 @@ ECO_LEVELS := $(LEVELS)
 CLEAN_LEVELS := rop_backend
 routed_stage = $(if $(filter $(1),$(CLEAN_LEVELS)),7_5_clean,$(if $(filter $(1),$(ECO_LEVELS)),7_4_eco,7_route))
 
-# Release 1.2: every level's layout is the base's, and the base is built in a tree of BASE_COMMIT's own
-# files. The top's final layout is then that base with the STATUS link-quiet change made in metal on its
-# spare cells (flow/link_quiet_eco.tcl).
-BASE_COMMIT := 9ef2444
-BASE_TREE := $(BUILD)/base/tree
-CHANGE_LEVELS := rop_backend
-
-.PHONY: base-tree
-base-tree:
-	@sh scripts/base_tree.sh $(BASE_COMMIT) $(BASE_TREE)
-
-base-final-%: base-tree
-	@$(MAKE) -C $(BASE_TREE) THREADS=$(THREADS) final-$*
-
-# Paths after the change, at both corners
-.PHONY: change-paths
-change-paths: extract-rop_backend
-	@$(call layout_env,rop_backend) $(PNR) scripts/change_paths.tcl > $(BUILD)/rop_backend/logs/change_paths.log 2>&1 || \
-	  { tail -n 20 $(BUILD)/rop_backend/logs/change_paths.log; exit 1; }
-	@cat $(BUILD)/rop_backend/reports/change_paths.txt
-
 # The top's description is design.json, each partition's designs/NAME.json
 design_json = $(if $(filter rop_backend,$(1)),design.json,designs/$(1).json)
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
 func_sdc = constraints/$(1).func.sdc
 shift_sdc = constraints/$(1).shift.sdc
+view_lefs = $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef)
 view_files = $(foreach name,$(VIEW_LEVELS_$(1)),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_SS.lib)
 flow_shared = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(LAYOUT_HOOKS)
 layout_env = env LEVEL=$(1) SDC=$(call func_sdc,$(1)) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -107,7 +91,8 @@ scan-$(1): pdn-$(1)
 place-$(1): scan-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/place $(BUILD)/$(1)/logs/5_place.log \
 	  "$(BUILD)/$(1)/db/5_place.odb $(BUILD)/$(1)/db/5_place.def $(BUILD)/$(1)/db/5_place.v" \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  flow/place.tcl flow/scan_stitch.tcl flow/repeaters.tcl flow/net_groups.tcl flow/report_place.tcl \
+	  $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/4_scan.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/place.tcl
 	@$(STAGE) $(BUILD)/$(1)/stamps/picture $(BUILD)/$(1)/logs/5_place_picture.log "$(BUILD)/$(1)/reports/5_place.png" \
@@ -173,39 +158,22 @@ ifneq ($(filter $(1),$(CLEAN_LEVELS)),)
 	  $(call layout_env,$(1)) CLEAN_FROM=7_4_eco CLEAN_TO=7_5_clean $(PNR) flow/route_clean.tcl
 endif
 
-ifneq ($(filter $(1),$(CHANGE_LEVELS)),)
-# The final layout is the base's own, built in the base tree, with the change made in metal. The stage
-# first checks which registers the new RTL's synthesis changes against the base's.
-final-$(1): synth-$(1) base-final-$(1) $(addprefix views-,$(VIEW_LEVELS_$(1)))
-	@mkdir -p $(BUILD)/$(1)/reports
-	@# The change leaves the scan chains as the base stitched them, and the base's top was built over its
-	@# own tree's partition views, which must be this tree's
-	@cp -f $(BASE_TREE)/build/$(1)/reports/scan_chains.rpt $(BUILD)/$(1)/reports/scan_chains.rpt
-	@for name in $(VIEW_LEVELS_$(1)); do for file in $$$$name.lef $$$${name}_SS.lib $$$${name}_TT.lib $$$${name}_FF.lib; do \
-	  cmp -s $(BASE_TREE)/build/$$$$name/views/$$$$file $(BUILD)/$$$$name/views/$$$$file || \
-	  { echo "change: $$$$file differs between the base tree and this one"; exit 1; }; done; done
-	@python3 scripts/change_cones.py $(BASE_TREE)/build/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v \
-	  $(BUILD)/$(1)/reports/change_cones.txt > /dev/null
-	@$(STAGE) $(BUILD)/$(1)/stamps/change $(BUILD)/$(1)/logs/8_change.log \
-	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
-	  flow/link_quiet_eco.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
-	  $(BASE_TREE)/build/$(1)/db/8_final.odb $(BUILD)/$(1)/reports/change_cones.txt $(call view_files,$(1)) -- \
-	  $(call layout_env,$(1)) BASE_DB=$(BASE_TREE)/build/$(1)/db/8_final.odb \
-	  CHANGE_CONES=$(BUILD)/$(1)/reports/change_cones.txt $(PNR) flow/link_quiet_eco.tcl
-else
 final-$(1): eco-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/final $(BUILD)/$(1)/logs/8_final.log \
 	  "$(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v" \
 	  flow/final.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/$(call routed_stage,$(1)).odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_STAGE=$(call routed_stage,$(1))) $(PNR) flow/final.tcl
-endif
 
 # Extraction and timing of the final layout, which a layout with shorts does not pass
 extract-$(1): final-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/extract $(BUILD)/$(1)/logs/8_extract.log "$(BUILD)/$(1)/final/$(1).spef" \
+	  flow/extract_rcx.tcl flow/platform.tcl $(BUILD)/$(1)/final/$(1).def $(call view_lefs,$(1)) -- \
+	  env LEVEL=$(1) PARTITIONS="$(VIEW_LEVELS_$(1))" EXTRACT_DEF=$(BUILD)/$(1)/final/$(1).def \
+	  EXTRACT_SPEF=$(BUILD)/$(1)/final/$(1).spef $(EXTRACT) flow/extract_rcx.tcl
+	@$(STAGE) $(BUILD)/$(1)/stamps/final_timing $(BUILD)/$(1)/logs/8_timing.log "$(BUILD)/$(1)/reports/8_final_setup.rpt" \
 	  flow/extract.tcl flow/report_timing.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
-	  $(BUILD)/$(1)/db/8_final.odb $(call view_files,$(1)) -- \
+	  $(BUILD)/$(1)/db/8_final.odb $(BUILD)/$(1)/final/$(1).spef $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/extract.tcl
 
 # GDS from the final DEF, with every placed cell filled from its own GDS. The kit's memories have none.

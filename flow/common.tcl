@@ -42,7 +42,21 @@ proc read_constraints {{sdc ""}} {
   set ::constraints_file [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
   read_sdc $::constraints_file
   source $platform_dir/setRC.tcl
+  level_wire_rc
   set_dont_use $dont_use_cells
+}
+
+# Wire values of a level that fits them to the extraction, in place of the platform's
+proc level_wire_rc {} {
+  global fitted_layer_rc fitted_signal_rc
+  if {[info exists fitted_layer_rc]} {
+    foreach {layer resistance capacitance} $fitted_layer_rc {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
+  if {[info exists fitted_signal_rc]} {
+    set_wire_rc -signal {*}$fitted_signal_rc
+  }
 }
 
 # The constraints again, once the wires are estimated, so that the port budgets count from the mean

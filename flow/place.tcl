@@ -119,13 +119,28 @@ if {[info procs place_level_trees] ne ""} {
 }
 global_connect
 
+# Planned repeaters, where a level has a plan
+if {[info exists plan_repeater_spacing]} {
+  source $flow_dir/repeaters.tcl
+  write_stage 5_1_repeaters
+}
+
 # Repair of slew, capacitance and fanout, then of setup
+# The chains' nets are held while repair runs here, because it downsized the drivers that the chains
+# resized and then buffered their nets, which meet every limit as planned. Later stages repair them.
+if {[info exists chain_nets]} {
+  set held_nets [lmap net $chain_nets { get_nets [$net getName] }]
+  set_dont_touch $held_nets
+}
 estimate_parasitics -placement
 repair_design
 legalize
 estimate_parasitics -placement
 repair_timing -setup
 legalize
+if {[info exists chain_nets]} {
+  unset_dont_touch $held_nets
+}
 check_placement -verbose
 
 write_stage 5_place

@@ -568,6 +568,39 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
 
+# Wire values for estimates, fitted to the extraction of the release 1.2 top (runs/correlation_1_3.rst)
+# Resistance in kohm/um and capacitance in fF/um. The platform's values price M2 and M3 at 46 and 36 ohm/um
+# against 30 and 31 extracted, and its one signal value of 32 ohm/um is the resistance of M2 and M3 on nets
+# that run three quarters on M4 to M7. Signal wires are estimated as the plan's long nets run, three
+# quarters on M4 and M6 or M5 and M7 and a quarter on M2 or M3.
+set fitted_layer_rc {
+  M2 0.02970 0.1908  M3 0.03128 0.1485  M4 0.01803 0.1916
+  M5 0.01899 0.1754  M6 0.01188 0.1935  M7 0.01250 0.1482
+}
+set fitted_signal_rc {-h_resistance 0.01864 -h_capacitance 0.1921 -v_resistance 0.01963 -v_capacitance 0.1585}
+
+# Planned repeaters (the Bidarka-ROP plan, Repeater plan), spacing in um by net group
+# The L2 groups, whose paths are the top's worst, take the delay optimum of the plan's cell. The others
+# keep 400 ps or more and take its reach at the slew aim. Scan nets get none here, because the chains
+# are ordered again behind the clock tree. The bus needs none, and the local groups get fanout trees
+# from the repair.
+set plan_repeater_cell BUFx5_ASAP7_75t_R
+set plan_repeater_spacing {
+  l2_north 150 l2_south 135
+  results_west 180 results_east 180 results_other 180 color_station 180 color_other 180
+  dispatch 180 partition_control 180 other 180
+}
+set plan_repeater_max_loads 16
+set plan_repeater_keepouts {u_bus_south.out_* u_bus_north.out_* u_color_staging.station_*}
+# A partition's port buffer (BUFx2_R) drives the first repeater within 40 um. A weak flop, inverter or
+# buffer of the top that drives a net of 50 um or more is resized, except in the local groups. Those
+# drivers took 1,700 of the 2,160 slew buffers that repair put behind the repeaters (scratch run of this
+# stage), 528 of them behind the south bus station's flops, which drive 113 um of M7 to the spine.
+set plan_repeater_block_reach 40
+set plan_resize_reach 50
+set plan_unsized_groups {west_local link_local}
+set plan_driver_sizes {SDFH 4 INV 4 BUF 4}
+
 # Repair against crosstalk
 # Crosstalk buffering of nets into and over hardened blocks is turned off, because sign-off has no
 # crosstalk terms. At global route it put 11,000 to 12,000 buffers against the slices' pins, where the

@@ -33,7 +33,6 @@ step() {
 # Layout of every level from a clean build folder, the two partitions side by side
 step layout $make -j 2 gds-mask_slice views-mask_slice gds-fragment_writer views-fragment_writer gds-rop_backend
 step extract_rop_backend $make extract-rop_backend
-step change_paths $make change-paths
 
 # Sign-off, one whole run at a time, partitions before the top
 for level in mask_slice fragment_writer rop_backend; do
