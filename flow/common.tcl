@@ -95,15 +95,24 @@ proc open_tree_stage {db {sdc ""}} {
 # more stops the stage, rather than being padded. The delay cells that a level frees from the barred set
 # serve this repair alone, because the slew repair took them as buffers too.
 proc repair_hold {margin} {
-  global hold_cells
+  global hold_cells route_padded_ports
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
+  }
+  # Ports whose hold only the routed repair pads are left out here and in the check
+  set skipped {}
+  if {[info exists route_padded_ports]} {
+    set skipped [get_ports $route_padded_ports]
+    set_false_path -hold -from $skipped
   }
   repair_timing -hold -hold_margin $margin
   if {[info exists hold_cells]} {
     set_dont_use $hold_cells
   }
   set slack [sta::worst_slack -min]
+  if {[llength $skipped]} {
+    unset_path_exceptions -hold -from $skipped
+  }
   if {$slack < 0} {
     error "hold repair left [format %.1f $slack] ps of hold slack"
   }

@@ -6,6 +6,17 @@ open_tree_stage $db_dir/$::env(ECO_FROM).odb $::env(ECO_SDC)
 hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Port budgets from the extracted clock, where the level asks for it
+# Read from the routed layout before any wire is, the budgets of the top counted from a register whose
+# clock the wires then put 50 ps off the mean arrival, and the repair padded the L2 inputs 57 ps past
+# the hold margin at FF, which their setup paid.
+if {[info exists eco_rebase_budgets] && $eco_rebase_budgets} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/db/$::env(ECO_TO)_start.spef
+  read_spef $build_dir/db/$::env(ECO_TO)_start.spef
+  rebase_budgets
+}
+
 # The hold cells of eco_repad_ports are removed before the routed repair pads those ports again,
 # because repair on estimated wires padded some far past their need at the cost of setup. The
 # writer's rop_ready input took three hold cells (86 ps at SS) and read +30.9 ps of hold at FF after

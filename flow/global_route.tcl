@@ -23,7 +23,9 @@ if {!$overflow} {
   # Extracted wires came out slower than the routed estimate, most where the slice's signals have no M6.
   # A 25 um net in its south rows reached 348 ps of slew at SS against 320 ps with a tenth kept in hand,
   # so the repair keeps a fifth.
-  repair_design -slew_margin 20
+  if {![info exists route_design_repair] || $route_design_repair} {
+    repair_design -slew_margin 20
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
   legalize

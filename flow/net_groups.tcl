@@ -159,7 +159,9 @@ proc net_group {source sink sink_pin} {
   if {$sink_pin eq "SI" || [regexp {port:scan|/scan} $ends]} {
     return scan
   }
-  if {[regexp {u_slice([0-3])/l2} $ends -> slice] && [string match *u_l2_link* $ends]} {
+  # Gates that synthesis left unnamed take their placement region's name, link_corner for the link and
+  # staging_corner for the color staging
+  if {[regexp {u_slice([0-3])/l2} $ends -> slice] && [regexp {u_l2_link|link_corner} $ends]} {
     return [expr {$slice < 2 ? "l2_north" : "l2_south"}]
   }
   if {[regexp {u_slice([0-3])/res} $source -> slice] && [string match u_result* $sink]} {
@@ -168,8 +170,8 @@ proc net_group {source sink sink_pin} {
   if {[regexp {u_result[0-3]} $ends] && [regexp {u_slice[0-3]/res|u_writer/res} $ends]} {
     return results_other
   }
-  if {[regexp {u_color_staging|u_writer/color} $ends]} {
-    if {[in_west $source] && [string match u_color_staging $sink]} {
+  if {[regexp {u_color_staging|staging_corner|u_writer/color} $ends]} {
+    if {[in_west $source] && [regexp {^(u_color_staging|staging_corner)$} $sink]} {
       return color_station
     }
     return color_other

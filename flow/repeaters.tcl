@@ -154,11 +154,11 @@ proc distance_along {path lengths x y} {
 # Places of a chain along a path, in dbu along the path and as points
 # Each repeater stands at the last place off the blocks within a spacing of the one before. Where a block
 # covers the whole stretch, it stands at the first place past the block. A place in the station rows
-# moves to the nearer edge of those rows, a row and a half clear.
+# moves to the nearer edge of those rows, plan_station_clearance beyond it.
 proc chain_places {path lengths spacing first} {
   global gcell_grid blocks stations
   set total [lindex $lengths end]
-  set clear [dbu 0.405]
+  set clear [dbu $::plan_station_clearance]
   set free {}
   for {set at $gcell_grid} {$at < $total - $gcell_grid} {incr at $gcell_grid} {
     lassign [point_at $path $lengths $at] x y
@@ -171,18 +171,29 @@ proc chain_places {path lengths spacing first} {
     }
     lappend free [list $at [list $x $y]]
   }
+  # The first repeater takes the driver's reach, and the rest divide what is left evenly, none further
+  # apart than a spacing
   set places {}
   set last 0
   set reach $first
   while {$total - $last > $reach} {
+    set stages [expr {int(ceil(($total - $last - $reach) / double($spacing))) + 1}]
+    set target [expr {$reach == $spacing ? $last + ($total - $last) / double($stages) : $last + $reach}]
     set chosen ""
+    set best ""
     foreach candidate $free {
       set at [lindex $candidate 0]
       if {$at <= $last} continue
-      if {$at <= $last + $reach || $chosen eq ""} {
+      if {$at > $last + $reach} {
+        if {$chosen eq ""} {
+          set chosen $candidate
+        }
+        break
+      }
+      if {$best eq "" || abs($at - $target) < $best} {
+        set best [expr {abs($at - $target)}]
         set chosen $candidate
       }
-      if {$at > $last + $reach} break
     }
     if {$chosen eq ""} break
     lappend places $chosen
@@ -211,6 +222,27 @@ proc stronger_master {name} {
     return ""
   }
   return $master
+}
+
+# The nearest point off the block and its halo that holds a pin, a row and a half outside
+proc off_block {x y} {
+  global blocks
+  set box [inside $blocks $x $y]
+  if {$box eq ""} {
+    return ""
+  }
+  lassign $box x0 y0 x1 y1
+  set clear [dbu 0.405]
+  set best ""
+  foreach {distance point} [list [expr {$x - $x0}] [list [expr {$x0 - $clear}] $y] [expr {$x1 - $x}] [list [expr {$x1 + $clear}] $y] \
+      [expr {$y - $y0}] [list $x [expr {$y0 - $clear}]] [expr {$y1 - $y}] [list $x [expr {$y1 + $clear}]]] {
+    if {[inside $blocks {*}$point] ne ""} continue
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $point
+    }
+  }
+  return [expr {$best eq "" ? "" : $chosen}]
 }
 
 proc sta_pin_name {iterm} {
@@ -253,6 +285,7 @@ foreach net [[block] getNets] {
 
 # Chains, built from the far end, so that each repeater takes the loads behind it and the next repeater
 set built [dict create]
+set unchained [dict create]
 set chain_nets {}
 set resized 0
 set repeaters {}
@@ -266,16 +299,31 @@ foreach candidate $candidates {
   set path [route_path $net $from [iterm_xy $far]]
   set lengths [path_lengths $path]
   set total [lindex $lengths end]
-  # A partition's port buffer reaches only the first stretch. A weak cell of the top drives the
-  # chain once resized.
+  # A partition's port buffer drives only the first stretch. Where the route's first free place lies
+  # beyond that reach, because the route crosses the block, the first repeater stands off the block's
+  # edge next to the pin. A weak cell of the top drives the chain once resized.
   set first $spacing
   set driver_inst [$driver getInst]
+  set pin_side {}
   if {[[$driver_inst getMaster] isBlock]} {
     set first [dbu $plan_repeater_block_reach]
+    set places [chain_places $path $lengths $spacing $first]
+    if {![llength $places] || [lindex $places 0 0] > $first} {
+      set point [off_block {*}$from]
+      if {$point ne ""} {
+        set pin_side [list [list 1 $point]]
+        set first $spacing
+      }
+    }
   }
-  set places [chain_places $path $lengths $spacing $first]
+  set places [concat $pin_side [chain_places $path $lengths $spacing $first]]
   set count [llength $places]
-  if {$count < 1} continue
+  if {$count < 1} {
+    puts $log [join [list [$net getName] $group [llength $loads] [format %.1f [microns $total]] 0 \
+      [format %.1f [microns $spacing]] no_free_place] ,]
+    dict incr unchained $group
+    continue
+  }
   set longest 0
   set last 0
   foreach place [concat $places [list [list $total {}]]] {
@@ -346,5 +394,8 @@ foreach net [[block] getNets] {
 puts "repeaters: $index placed on [llength $candidates] nets, $resized drivers resized"
 dict for {group count} $built {
   puts [format "repeaters: %-16s %5d" $group $count]
+}
+dict for {group count} $unchained {
+  puts [format "repeaters: %-16s %5d nets without a free place on their route" $group $count]
 }
 

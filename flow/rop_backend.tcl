@@ -569,10 +569,11 @@ set clock_layers M4-M7
 set place_density 0.45
 
 # Wire values for estimates, fitted to the extraction of the release 1.2 top (runs/correlation_1_3.rst)
-# Resistance in kohm/um and capacitance in fF/um. The platform's values price M2 and M3 at 46 and 36 ohm/um
-# against 30 and 31 extracted, and its one signal value of 32 ohm/um is the resistance of M2 and M3 on nets
-# that run three quarters on M4 to M7. Signal wires are estimated as the plan's long nets run, three
-# quarters on M4 and M6 or M5 and M7 and a quarter on M2 or M3.
+# Resistance in kohm/um and capacitance in fF/um. The platform prices M2 and M3 at 46 and 36 ohm/um against
+# 30 and 31 extracted, and every signal wire at 32 ohm/um. Placement estimates take signal wires as the
+# plan's long nets run, three quarters on M4 and M6 or on M5 and M7 and a quarter on M2 or M3. Priced at
+# what those nets read per routed um (22.7 ohm/um, 0.196 fF/um), the short nets of the west strip read
+# too slow, and setup repair behind the tree put 1,006 buffers on them.
 set fitted_layer_rc {
   M2 0.02970 0.1908  M3 0.03128 0.1485  M4 0.01803 0.1916
   M5 0.01899 0.1754  M6 0.01188 0.1935  M7 0.01250 0.1482
@@ -580,25 +581,29 @@ set fitted_layer_rc {
 set fitted_signal_rc {-h_resistance 0.01864 -h_capacitance 0.1921 -v_resistance 0.01963 -v_capacitance 0.1585}
 
 # Planned repeaters (the Bidarka-ROP plan, Repeater plan), spacing in um by net group
-# The L2 groups, whose paths are the top's worst, take the delay optimum of the plan's cell. The others
-# keep 400 ps or more and take its reach at the slew aim. Scan nets get none here, because the chains
+# The L2 and dispatch groups, whose paths are the top's worst, take the delay optimum of the plan's cell.
+# The others take its reach at the routed repair's slew aim of 224 ps (scripts/repeater_spacing.py). Scan nets get none here, because the chains
 # are ordered again behind the clock tree. The bus needs none, and the local groups get fanout trees
 # from the repair.
 set plan_repeater_cell BUFx5_ASAP7_75t_R
 set plan_repeater_spacing {
-  l2_north 150 l2_south 135
+  l2_north 155 l2_south 150
+  dispatch 150
   results_west 180 results_east 180 results_other 180 color_station 180 color_other 180
-  dispatch 180 partition_control 180 other 180
+  partition_control 180 other 180
 }
 set plan_repeater_max_loads 16
 set plan_repeater_keepouts {u_bus_south.out_* u_bus_north.out_* u_color_staging.station_*}
+# A repeater that falls in the station rows moves four rows past their edge, so that the rows next to the
+# station stay for its hold cells (um)
+set plan_station_clearance 1.08
 # A partition's port buffer (BUFx2_R) drives the first repeater within 40 um. A weak flop, inverter or
 # buffer of the top that drives a net of 50 um or more is resized, except in the local groups. Those
 # drivers took 1,700 of the 2,160 slew buffers that repair put behind the repeaters (scratch run of this
 # stage), 528 of them behind the south bus station's flops, which drive 113 um of M7 to the spine.
 set plan_repeater_block_reach 40
 set plan_resize_reach 50
-set plan_unsized_groups {west_local link_local}
+set plan_unsized_groups {west_local link_local scan}
 set plan_driver_sizes {SDFH 4 INV 4 BUF 4}
 
 # Repair against crosstalk
@@ -623,6 +628,7 @@ set hold_margin 8
 # The routed repair pads to 3 ps, because on the routed layout sign-off's hold at FF matched the flow's
 # final figure within 0.1 ps (+11.4 against +11.5 ps, at a margin of 8 ps).
 set eco_hold_margin 3
+set eco_rebase_budgets 1
 # Global route's estimate read hold at the top's input port registers worse than extraction did, and
 # its repair at the 8 ps margin left some with 76 ps of hold and 27 ps of setup after routing. At
 # global route only what misses hold is padded, and the routed repair does the rest.
@@ -636,6 +642,14 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # without it hold at FF missed by 3.8 ps in sign-off.
 set kept_port_nets {rop_valid rop_addr* rop_kind* rop_tag* rop_pix* rop_data*}
 set eco_repad_ports {rop_ready l2_rx_* rrb_in_* quad_*}
+# The same ports get no hold cells before the routed repair. Padded on estimates behind the tree, the L2
+# inputs took up to 50 ps more than they needed, and setup repair at global route then put 499 buffers
+# on and around their paths without mending them.
+set route_padded_ports $eco_repad_ports
+# Global route's slew repair is left out at the top. Its estimate read the planned chains' slews at a
+# median of 250 ps where the extraction read 157 ps, and with its 20% margin it buffered 357 to 549
+# chains that met the limit. The routed repair mends what the extraction shows.
+set route_design_repair 0
 
 # The staging gate drives its four register files itself, as its strongest cell. The tree's own leaf
 # buffers for them found room only west of the writer, 75 um away, with 507 ps of slew.

@@ -39,6 +39,12 @@ for level in mask_slice fragment_writer rop_backend; do
   step signoff_$level signoff run signoff/$level.toml -j $jobs ${RELEASE:+--release}
 done
 
+# The layout flow's extraction and timing against sign-off's, on sign-off's reports of this run
+step correlate_extraction $make correlate-extraction
+for level in mask_slice fragment_writer rop_backend; do
+  step correlate_timing_$level $make correlate-timing-$level
+done
+
 # The project's own checks
 for level in mask_slice fragment_writer rop_backend; do
   step scan_shift_$level $make scan-shift-$level

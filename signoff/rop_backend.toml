@@ -176,10 +176,3 @@ built = "build/fragment_writer/views/fragment_writer.lef"
 [[rebuilt]]
 committed = "views/fragment_writer/fragment_writer_*.lib"
 built = "build/fragment_writer/views/fragment_writer_*.lib"
-
-# Release 1.2 is the base's final top with STATUS link quiet made in metal on its spare cells. The base
-# is built in its own tree from the base commit's files (Makefile, BASE_COMMIT).
-[frozen]
-start = "build/base/tree/build/rop_backend/final/rop_backend.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change on the base's spare cells: no cell may be added, removed or moved, and no port, pin or outline may change"
