@@ -146,20 +146,25 @@ routed um (22.7 ohm/um, 0.196 fF/um) made the west strip's short paths read slow
 setup repair put 1,006 buffers on them. The partitions keep the platform's values, since their layouts
 are released as they are.
 
-On the first build with the repeater stage, the estimates against the extraction were:
+On a build of the top with the repeater stage and these values (the settings of commit 2b1118e), the
+estimates against the extraction read (``make estimate-groups``):
 
 ================= ============ ============ ============ ============
 group             C placement  C global     R placement  R global
                   ratio        route ratio  ratio        route ratio
 ================= ============ ============ ============ ============
-results_west      1.083        1.221        1.168        1.120
-l2_north          1.071        1.166        1.202        1.118
-color_station     1.020        1.140        1.119        1.162
-bus               1.365        1.022        1.205        1.049
-all nets          1.151        1.166        0.985        1.067
+results_west      1.018        1.213        1.058        1.151
+results_east      0.975        1.151        1.095        1.141
+l2_north          0.988        1.197        1.030        1.119
+l2_south          0.919        1.221        0.860        1.091
+color_station     0.937        1.098        0.937        1.172
+dispatch          1.035        1.257        1.014        1.147
+bus               1.124        1.041        1.037        1.042
+all nets          1.054        1.171        0.854        1.074
 ================= ============ ============ ============ ============
 
-Global route's estimate still reads the long groups' capacitance 12 to 25% high, which is why the top's
+The placement estimate of the long groups is now within 8% of the extraction in capacitance and 14%
+in resistance, against 24% and 70% before. Global route's estimate still reads the long groups' capacitance 10 to 26% high, which is why the top's
 global-route slew repair is left out (the Bidarka-ROP plan, Repeater plan).
 
 Checks seen to fail
