@@ -55,7 +55,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 signoff_spef = $(CHECK_BUILD)/signoff/$(1)/parasitics/$(2).spef
 handoff_files = \
   gds:$(1)/$(1).gds:$(BUILD)/$(1)/final/$(1).gds:gds-$(1):$(BUILD)/$(1)/stamps/gds \
-  netlist:$(1)/$(1).v:$(BUILD)/$(1)/final/$(1).v:final-$(1):$(BUILD)/$(1)/stamps/$(if $(filter $(1),$(CHANGE_LEVELS)),change,final) \
+  netlist:$(1)/$(1).v:$(BUILD)/$(1)/final/$(1).v:final-$(1):$(BUILD)/$(1)/stamps/final \
   $(foreach corner,SS FF,spef_$(corner):$(1)/$(1)_$(corner).spef:$(call signoff_spef,$(1),$(corner)):handoff-sdc-$(1):$(BUILD)/$(1)/stamps/handoff_sdc) \
   lef:$(1)/$(1).lef:$(BUILD)/$(1)/views/$(1).lef:views-$(1):$(BUILD)/$(1)/stamps/views \
   $(foreach corner,SS TT FF,liberty_$(corner):$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:views-$(1):$(BUILD)/$(1)/stamps/views) \
