@@ -550,3 +550,242 @@ plan before the release run.
      - the change rule, [[rebuilt]] at every level
      - covered. The release run's change rule found both trees' partition views equal, and
        [[rebuilt]] passes at every level (runs/release_1_2.rst).
+
+Review of the 1.3 repeater stage and correlation
+------------------------------------------------
+
+Release 1.3 gives the top a stage of its own for the repeaters of its long nets (the Bidarka-ROP
+plan, Repeater plan), estimates the top's wires with values fitted to the extraction, and times every
+final layout on sign-off's extractor (the run record of the timing correlation under runs/). The
+stage, the plan's repeater table and the correlation record went to a reviewer who had no part in
+them and was given the requirements, the plan and the record, with four cases to work through: a
+repeater on a net whose route leaves the straight line from driver to farthest load, a repeater in a
+channel beside the read-return bus's station flops, a trunk path whose hold at FF drops when its
+repair pairs go, and a group on which the repair still strings pairs after the stage. Rows P1 to P11
+are the faults found, each with its failing case.
+
+The cases were worked on a trial build of the top at commit bddc45b, with that commit's spacings (150
+um for the north L2 group, 135 um for the south and 180 um for the others), global route's slew
+repair at a 20% margin and no budgets set again in the routed repair. Unless a row says otherwise,
+hold figures are at FF and setup figures at SS, on sign-off's extraction of the layout named, and the
+1.2 figures come from the final layout of release 1.2, extracted again with ``flow/extract_rcx.tcl``.
+The fix column gives what the reviewer proposed. The status gives what was done, in commit 2b1118e
+unless it says otherwise, and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A chain follows its trial route, and that route often runs over a slice, in the slice's
+       M6 band along its trunk edge and on M7. Every path point inside a block or its 2 um halo
+       is refused, and the stage takes the last free point within a spacing, so a short free
+       stretch gets two repeaters and the rest gets none. ``_10715_`` (``u_slice0/res_mask[86]``
+       to ``u_result0.writer_mask[86]``, results of slices 0 and 2) has 5 free points of 174 on
+       its 348 um route. ``plan_repeater73943`` and ``plan_repeater73942`` stand 6 um apart in
+       the column channel at (219.5, 217.1) and (225.5, 217.1) um, and the second drives 243 um
+       (268 um along the route) over slice 1 to the load. The final route took the L down the
+       column channel and along the spine, where global route's repair put an INVx2 and an
+       INVx3 (``rebuffer77126`` and ``rebuffer77127`` at x = 258 and 299 um). Over the build,
+       213 of 1,599 chains have a stretch longer than their spacing (up to 268 um), and 73
+       repeaters stand within 20 um of the one before. They are dont-touch and never removed.
+       Repeaters do keep off the blocks and halos (none in the final layout) and legalizing
+       moved them 1.7 um at most.
+     - serious
+     - Find the chain's path over free gcells, with blocks and halos as obstacles and the
+       net's guides only as a preference, so that the path is the L through the channels that
+       the router takes in the end, and space the repeaters evenly along it. The stage fails a
+       chain whose longest stretch exceeds its spacing by more than a tenth. The even division
+       of commit 2b1118e gives the same two places on ``_10715_``.
+     - the placement stage of the top, with a check of the stage's report (longest stretch and
+       least distance between repeaters), then ``make repeater-groups``
+     - open. The stage still follows the trial route. Where that route leaves a slice pin over the
+       slice, P3's edge repeater now stands beside the pin, and stretches over blocks remain. The
+       final routes of the release run keep within 3 to 4% of the straight line.
+   * - P2
+     - A load off the chain's path is taken from the stage ahead of its nearest path point, and
+       no stage counts its branch. On ``_12766_`` (L2 receive bit 1 to slices 0 and 1)
+       ``plan_repeater75392`` at (388.1, 131.1) um drives the next repeater 258 um away and also
+       slice 1's ``l2_rx_data[1]`` 215 um away. Global route then put a BUFx4
+       (``rebuffer77165``) beside the repeater, a BUFx3 at (366.0, 228.0) um for the branch and
+       a BUFx2 in the spine, three repair cells on a chain of two repeaters. 28 loads stand
+       more than a spacing from their stage's driver in a straight line. Scan loads move as well. The stage took 7
+       SI pins into chains and the reorder behind the tree rewired all 7. On ``_00014_`` the
+       new SI load, ``u_dispatch0.g_entry[9].stored[41]`` at (58.7, 143.5) um, hangs off the
+       chain's last stage at (385.5, 126.8) um, 327 um back west, over three setup repair cells.
+     - minor
+     - Measure each stage as the Steiner length over its own loads, branches included, and
+       start a repeater at the branch point when a branch takes more than a quarter of the
+       spacing. Leave SI loads on the driver's own net.
+     - the placement stage, with the stage length in its report, and ``make repeater-groups``
+       behind the scan reorder
+     - open. Branches are not measured, and SI loads are still taken into chains.
+   * - P3
+     - The first repeater of a chain from a partition pin is meant to stand within 40 um, the
+       reach of the partition's BUFx2 port buffer. The pins lie on the block's edge, the route
+       leaves them inside the halo or over the slice's M6 band, and the first free point is
+       often the column channel. 704 of the 1,026 chains from partition pins have their first
+       repeater more than 40 um away (median 98 um, ``_10715_`` 98 um). Placement's repair
+       cannot reach them because the chains' nets are held, and it left 40 drivers over the
+       slew limit (``u_slice0/res_mask[22]`` first). Global route later put 222 slew and 28
+       setup repair cells behind partition pins on chained paths, on first stretches of 167 um
+       median (``load_slew79997``, a BUFx3 on ``_10715_``).
+     - minor
+     - Move a path point that lies in a halo or in the slice's band out to the nearest free row,
+       as the stage does for station rows, so that the first place lies within the block
+       reach. Hold the partition pin's first stretch to that reach in the stage's check.
+     - the placement stage, with the first stretch in its report, and no repair cell behind a
+       partition pin in ``make repeater-groups``
+     - fixed. Where the route's first free place lies beyond the port buffer's 40 um, the first
+       repeater stands just off the partition's edge beside the pin. In the release run's final top 33
+       repair buffers stand behind partition pins (make repeater-groups, runs/release_1_3.rst).
+   * - P4
+     - At placement the placement regions still exist, so an unnamed gate of the L2 corner
+       takes the unit ``link_corner``, and ``net_group`` asks for ``u_l2_link`` on L2 nets. 142
+       L2 nets, 134 of them the link's receive data to the slices' ``l2_rx`` pins, fall through
+       to partition_control and get 180 um instead of 150 or 135 um. The stage's log and report
+       give partition_control 308 repeaters, and 252 of them sit on L2 paths. These chains carry
+       most of the L2 repair: 124 cells on the 72 north chains so grouped against 50 on the 128
+       grouped right, and 69 on 70 south chains against 23 on 128. ``_12798_`` (L2 receive bit
+       33 to slices 0 and 1, 451 um between its ends and 596 um routed) has 2 planned repeaters
+       and 7 repair cells. The regions end at the clock tree, which is why ``make
+       repeater-groups`` on the final layout groups the same nets as L2.
+     - serious
+     - Map the region names to their units in ``named_unit`` (``link_corner`` to
+       ``u_l2_link``, ``staging_corner`` to ``u_color_staging``) or leave regions out of it,
+       and let the stage compare its groups with the trace of ``make repeater-groups``.
+     - the placement stage and ``make repeater-groups``, whose groups must equal the stage's
+       net for net
+     - fixed. The groups read ``link_corner`` as the link and ``staging_corner`` as the color staging
+       (``flow/net_groups.tcl``). The stage's groups were not compared net for net with ``make
+       repeater-groups``.
+   * - P5
+     - The stage's log says ``2379 placed on 1614 nets``, and its report has 1,599 rows. 15
+       candidates got no chain, no row and no resized driver, because their routes left no free
+       place short of the load. All 15 start at slice pins, and 10 of them are results of
+       slices 1 and 3 of 125 to 219 um (``_10952_``, ``u_slice1/res_mask[65]`` to
+       ``u_result1.writer_mask[65]``, 186 um, which took a BUFx3 at global route). The repair
+       put 14 cells on them.
+     - minor
+     - A candidate without a chain is written to the report with its reason, and the log
+       counts chains, not candidates.
+     - the placement stage's report against its candidates
+     - fixed. A net without a chain gets a report row (``no_free_place``) and its group a log line.
+       The release run had none.
+   * - P6
+     - Results of slices 0 and 2 keep the most repair after the stage, 289 cells on 364 chains
+       (215 slew and 74 setup repair cells, 272 of them at global route, 17 in the routed
+       repair). 107 stand behind slice pins (P3) and 32 on stretches longer than 180 um (P1).
+       The other 150 stand on stretches of 180 um or less that global route's estimate reads
+       too slow. On that estimate, before its repair, planned stages of 170 to 190 um read a
+       median slew of 250 ps (90th percentile 321 ps, 123 of 274 above the 256 ps aim of a 20%
+       margin, 29 above the 320 ps limit). Sign-off's extraction of the final layout reads 157
+       ps for the same stages (90th percentile 203 ps). The setup repair at global route also
+       strings pairs on paths that meet by far. The 132 chain ends behind its pairs had a median
+       setup slack of 347 ps on the estimate before the repair, and the least 75 ps.
+     - minor
+     - Keep the planned stages out of global route's slew repair and let the routed repair
+       decide on extracted wires. A zero margin alone is not enough, because 63 planned stages
+       read above 320 ps on the estimate. Run global route's setup repair on the cells of
+       failing paths only (a setting of the layout tool, in its hook file).
+     - the route stage and ``make repeater-groups`` (repair cells on the planned groups), with
+       ``make estimate-groups`` for the estimate's slew on planned stages
+     - fixed. Global route's slew repair is left out at the top, and in the release run its setup
+       repair inserted no buffer. Repair cells on the chained groups: runs/release_1_3.rst.
+   * - P7
+     - The planned paths into the staging register files are faster than 1.2's repair, and hold
+       repair pads them. ``u_color_staging.u_staging3.u_ram/wdata_in[15]`` needs 148.2 ps of
+       data delay from the launching clock pin, because the file's clock comes 99.4 ps after the
+       station's and its typical view holds 50 ps. In 1.2 the station flop, its inverter and an
+       INVx1 and INVx3 pair gave 198.2 ps and +63.5 ps of hold with no hold cell. In 1.3 an
+       SDFHx4, a CKINVDCx20 and ``plan_repeater75379`` give 137.5 ps, about 11 ps short, and
+       four HB1xp67 (one at global route, three in the routed repair) bring it to +58.8 ps.
+       ``wdata_in[9]`` fell from +72.8 to +36.3 ps with one hold cell. Over all 256 write-data
+       inputs the hold cells went from 238 to 506, the padded inputs from 166 to 249 and the
+       least hold from +25.2 to +22.2 ps. The trunk paths themselves keep their margin. Over the
+       1,334 chain ends that had repair pairs in 1.2, the median hold went from +194.9 to
+       +180.2 ps, and only the staging ends took new hold cells (17 against 2).
+       ``u_l2_link.station_rx_data[58]`` lost 1.2's BUFx12f and BUFx2 and fell from +94.4 to
+       +33.0 ps without padding.
+     - minor
+     - Give the color group from the station onwards neither repeaters nor resized drivers
+       where its nets are under a spacing, and pad the staging inputs once, in the routed
+       repair. There the three hold cells of ``wdata_in[15]`` added 53.7 ps where the repair's
+       own extraction was about 5 ps short of its margin.
+     - final hold at FF on the staging write inputs and their hold cell count, against 1.2's
+       238
+     - open. The staging inputs are still padded. The release run's final top has 253 hold cells
+       driving the staging files' write-data pins.
+   * - P8
+     - Holding the chains' nets in placement's repair stops its slew repair but not its sizing.
+       The stage resized 1,902 drivers to x4 (1,046 INVx1 and 856 SDFHx1, among them the 528
+       south bus station flops and 181 color station flops), and placement's setup repair then
+       changed 567 of the 573 chain drivers of the top's own cells (219 to CKINVDCx20, 227 to
+       INVx13, 64 down to INVx1 to INVx3). At the final layout 87 chain drivers are INVx2_SL,
+       and 87 repair cells stand behind such drivers. The station resize did remove the bus's
+       slew buffers (none, against 527 in 1.2), but SDFHx4 (1.674 um) in the station's 1.92 um
+       pitch fills its rows to 90 to 96%. At commit bddc45b the scan group was not among the
+       unsized groups, so scan hops' flops were resized as well.
+     - minor
+     - Hold the chain drivers' instances with their nets during placement's repair, or leave
+       their sizing to the repair and drop the stage's resize outside the stations.
+     - the placement stage, comparing the chain drivers' cells before and after its repair
+     - open. The resize stays, and the placement's setup repair may still size the chains' drivers
+       again.
+   * - P9
+     - A repeater whose path point falls in a station's rows is moved 0.405 um past the rows'
+       edge, and the legalizer then puts it in the row next to the station. A point just
+       outside the rows is not moved at all. ``plan_repeater75826`` (``_13444_``, color station
+       bit 30, whose trial route runs 150 um over the north bus station's rows) stands in the
+       row right under that station, with 14 more repeaters, and 30 repeaters stand in the row
+       right over the color station. ``plan_repeater74646`` (``_11149_``, slice 2 results bit
+       4) stood 0.04 um above the south station's rows, was not moved, and ends in the row where
+       hold repair put 262 of that station's hold cells. The south station's bits still found
+       room (939 hold cells, one or two a bit, each within 1.7 um of its flop, hold at least
+       +14.4 ps) because only 13 repeaters come near it in this build. The north and color
+       stations need no hold cells (+31.3 and +81.5 ps at least).
+     - minor
+     - Keep the station rows and two rows on each side as a placement blockage while the
+       repeaters are legalized, move every point within that band, and check the rows after
+       legalizing.
+     - the placement stage, with a count of planned repeaters within two rows of a station
+       (none), and the south station's hold cells in the final layout
+     - partly fixed. A place in the station rows moves four rows (1.08 um) past their edge. A place
+       just outside the rows is still not moved.
+   * - P10
+     - The routed repair of commit 2b1118e (not of the trial build) sets the port budgets
+       again from the layout tool's own extraction. On the trial build's final layout that
+       extraction puts the budgets' reference register's clock 20.5 ps (SS) and 19.2 ps (FF)
+       earlier than sign-off's extraction, and reads the bus inputs' hold 6.1 ps better (+20.5
+       against +14.4 ps) and the quad inputs' 2.7 ps better. The repair pads these ports to 3
+       ps, so a bus input padded to exactly that would read about -3 ps in sign-off. Without any
+       wires, as in the trial build's routed repair, the reference moves to another register
+       and the design's hold reads -45.3 ps, so the budgets do need setting again.
+     - serious
+     - Set the budgets from sign-off's extraction of the routed layout (``flow/extract_rcx.tcl``
+       on its DEF) before the repair, or keep the routed repair's hold margin on the padded
+       ports above the gap, 8 ps.
+     - the routed repair and final timing, with the port ends added to ``make
+       correlate-timing-rop_backend``
+     - open. The routed repair still pads on its own extraction. In the release run sign-off read the
+       top's hold at FF at +7.8 ps, and the flow's timing agreed with sign-off's within the
+       correlation's tolerance (runs/release_1_3.rst).
+   * - P11
+     - The spacings have no derivation that the settings follow. The plan gives 1.2's table,
+       and the settings' comment says that the groups at 180 um keep 400 ps or more. On the
+       trial build 230 of the 364 results ends of slices 0 and 2 keep less (+182.2 ps at least),
+       and 23 dispatch ends (+295.3 ps at least). ``scripts/repeater_spacing.py``, run with the fitted layer values on the trial build's layer mix, gives the
+       least delay at 150 to 175 um and the 256 ps reach at 230 to 265 um, and 180 um is
+       neither. The settings changed twice more before commit 2b1118e.
+     - minor
+     - Rewrite the plan's Repeater plan for the stage, with the spacing of each group derived
+       once from the script on a named build, and let the settings follow it.
+     - the plan's table against the settings and ``make repeater-groups``
+     - fixed. The plan derives each group's spacing with ``scripts/repeater_spacing.py`` on 1.2's
+       layer mix, and the settings follow it.

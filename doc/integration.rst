@@ -438,6 +438,33 @@ things change.
   ``make check-handoff-sdc`` times each level from the packed files alone and holds its slack at
   SS and FF to sign-off's within 10 ps.
 
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 is a new base layout of the top, with the function, outline, pins, port budgets and
+partitions of release 1.2. For the chip, five things change.
+
+* **A new base of the top.** Every mask of the top is new. The top is synthesized and built from the
+  RTL of 1.2, so STATUS link quiet is ordinary logic in the base layers rather than a change in metal
+  on spare cells, and its two registers sit in the scan chains like every other register, so the
+  change's 39 cells are now covered by scan test. A chip that taped out 1.2's top cannot take 1.3's as
+  a metal change.
+* **New spares at the top.** The top's spare groups are placed afresh as the plan places them (the
+  Bidarka-ROP plan, Spare cells), on the new placement. Their names and count follow the same rules,
+  but their places and the nets that tie them differ from 1.2's. A later change in metal works on 1.3's
+  spares with the procedure below.
+* **Repeaters built to plan.** The top's long nets carry planned BUFx5_R repeaters, named
+  ``plan_repeater*``, which the cells-by-class and power reports count as a class of their own, and
+  far fewer repair buffers (the Bidarka-ROP plan, Repeater plan).
+* **The partitions as they were.** The slice's and the writer's layouts, GDS and netlists are those of
+  1.2, byte for byte. Their timing views are written again from sign-off's extraction of the same
+  layouts, so the Liberty files under ``views/`` changed and their LEFs did not.
+* **Hand-off views.** Every file of the top in the hand-off is new: netlist, DEF, GDS, LEF, timing
+  views, SPEF and constraints. Of the partitions, only the Liberty views changed. The hand-off's SPEF
+  files come from sign-off's extractor as in 1.2, and the layout flow now extracts with the same tool,
+  so the flow's own timing of a final layout agrees with sign-off's within a few ps (the run record of
+  the timing correlation under runs/).
+
 Changes from release 1.1 to 1.2
 -------------------------------
 
@@ -486,9 +513,12 @@ The result is proved by sign-off at the top. Its configuration names the base's 
 under ``[frozen]`` and keeps the base layers, placement, ports, pins, pin order and outline, so
 any added, removed, moved or resized cell fails it. Its synthesized netlist is the new RTL's, so
 its equivalence and RTL checks prove the changed netlist against the new function, and its
-bench runs include the change's own test on the final netlists. ``make signoff`` rebuilds the
-base in a tree of the base commit's files (``BASE_COMMIT`` in the Makefile) and makes the change
-from the current files, so both rebuild from committed files.
+bench runs include the change's own test on the final netlists. In release 1.2 ``make signoff``
+rebuilt the base in a tree of the base commit's files (``BASE_COMMIT`` in that release's Makefile)
+and made the change from the current files, so both rebuilt from committed files. Release 1.2 and
+its change still build that way from their own commit (4f3d47c). Release 1.3 is a base again, so
+its Makefile builds the top directly and its sign-off configuration has no ``[frozen]`` section. A
+change on 1.3's spares brings both back, with 1.3's commit as the base commit.
 
 Weaknesses and open items
 -------------------------

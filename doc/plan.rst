@@ -481,59 +481,88 @@ Repeater plan
 
 The top's long nets are repeated with BUFx5_R, the strongest of the buffers that the repair
 places on them. They run east-west on M4 and M6 and north-south on M5 and M7, with about a
-quarter of their length on M2 and M3 near the pins. With that mix of layers a BUFx5_R stage at SS
-has its least delay per um at 125 to 185 um of wire, where the slew at the next input is about
-135 ps. The repair's slew aim of 256 ps (the Liberty limit of 320 ps less the 20% that global
-route's repair keeps in hand) would allow 185 to 225 um, so the delay optimum is the shorter and
-sets the spacing. A net needs one repeater for every whole spacing between its driver and its
-farthest load. On the layout of release 1.0 the extracted slew at the end of each repair
-buffer's wire read a median of 12% above the same model, so a stage at the planned spacing is
-extracted at about 160 to 235 ps.
+quarter of their length on M2 and M3 near the pins. With the wire values fitted to the
+extraction of the 1.2 top (runs/correlation_1_3.rst) and that mix of layers, a BUFx5_R stage at SS
+has its least delay per um at 145 to 165 um of wire, and reaches 205 to 230 um before the slew at
+the next input passes the routed repair's aim of 224 ps, the Liberty limit of 320 ps less its 30%
+(``scripts/repeater_spacing.py`` on the layer mix of each group in 1.2's final top). The L2 and
+dispatch groups, whose paths are the top's worst, are spaced at the delay optimum, 155 um (north
+L2) and 150 um. The other groups keep several hundred ps in hand and take 180 um, the reach less
+about a tenth, which is how much the model reads slews below the placement estimate.
 
-The read-return bus needs none. Each bit passes one inverter of the netlist in the spine, so each
-half is 113 um of M7. The repair after placement used to move those inverters next to the south
-station and string buffers through the column channel on paths with over 500 ps of slack, so the
-floorplan script now keeps the inverters and their wires to the north station from repair.
+The repeaters are built by a stage of their own (``flow/repeaters.tcl``), run by the placement
+stage after global placement and before any repair. It routes the placed design once to learn each
+net's path, finds the nets of each planned group by the units and partition pins that they join
+(``flow/net_groups.tcl``, the same grouping as ``make repeater-groups``), and builds a chain on every
+net whose path reaches a spacing:
 
-The table counts each group's nets as traced by ``make repeater-groups`` (the top's repeater
-record under runs/) with the length from the driver to the farthest load as median and maximum.
-Planned repeaters are counted net by net. The found columns are the top's repair buffers on the
-group's paths in release 1.0 and in the release 1.1 run (commit bae366a).
+* Repeaters stand on the net's route, never on a block or its halo. The first stands within a
+  spacing of the driver, and the rest divide the remaining route evenly, none further apart than a
+  spacing. Where a block covers a whole stretch, the repeater stands at the first free place past
+  it.
+* A partition's port buffer (BUFx2_R) drives only 40 um. Where the route leaves a partition pin
+  over the partition, so that its first free place lies further, the first repeater stands just
+  off the partition's edge beside the pin.
+* A place in the rows of the bus or color stations moves four rows past their edge, which keeps
+  the rows beside the station flops for their hold cells.
+* Each load is taken from the last repeater ahead of it on the route.
+* A weak flop, inverter or buffer of the top that drives a long net of a group is resized to x4
+  first, and so are the south bus station's flops, which drive 113 um of M7 to the spine.
 
-========================== ===== ========= ========== ======= ========= ====== ====== ======================================
-net group                  bits  length um layers     spacing planned   found  found  cause of the difference
-                                                      um      repeaters 1.0    1.1
-========================== ===== ========= ========== ======= ========= ====== ====== ======================================
-results, slices 0 and 2    367   296 (406) M6, M4     140     598       1,240  1,258  inverter pairs of the setup repair,
-                                                                                      about 75 um apart
-results, slices 1 and 3    369   184 (251) M6, M5, M7 145     357       608    593    the setup repair's inverter pairs
-results, stations onwards  228   67 (346)  M6, M4     185     8         124    130    buffers on short nets that need none
-L2, slices 0 and 1         196   415 (461) M6, M5, M7 150     361       898    782    inverter pairs, and receive data that
-                                                                                      both north slices share
-L2, slices 2 and 3         196   274 (353) M4, M6     135     271       605    582    receive data that feeds slices 2 and
-                                                                                      3 and the north station
-color, to its station      265   227 (443) M4, M6, M2 125     377       649    574    inverter pairs
-color, station onwards     405   81 (305)  M6, M4     180     46        229    237    short nets that need none
-dispatch to the slices     259   151 (318) M6, M4     135     168       600    531    inverter pairs, and short nets to the
-                                                                                      dispatch outputs
-read-return bus            528   225 (268) M7, M5     none    0         1,405  527    slew buffers on the station flops'
-                                                                                      wires to the spine
-scan                       140   149 (724) M6, M4     185     87        245    241    slew buffers on short nets
-retire, control, status    48    87 (248)  M6, M4     145     40        111    93     inverter pairs
-west strip, local          66    72 (129)  M5, M3     145     0         345    329    buffer trees on nets of many loads
-link corner, local         128   59 (99)   M4, M6     175     0         94     93     buffer trees on nets of many loads
-other                      275   72 (193)  M4, M6     145     3         12     38
-all groups                                                    2,316     7,165  6,008
-========================== ===== ========= ========== ======= ========= ====== ====== ======================================
+The read-return bus therefore needs no repeater, and the scan nets get none, because the chains are
+ordered again behind the clock tree. The local nets of the west strip and the link corner get fanout
+trees from the repair. The planned repeaters are dont-touch, so no repair resizes or removes them.
 
-Most of what is left above the plan comes from the setup repair, not from slew. After placement
-and again behind the clock tree it strings INVx2 and INVx3 pairs about 75 um apart, the delay
-optimum of those cells, on paths that have time to spare (the slice ports keep 600 ps for the
-top's wire). Limiting that repair to the cells of failing paths was tried, and left the top 472 ps
-short after placement, so the pairs stay and are counted here. The slew repair after placement
-estimates wires with the platform's average layer, on which BUFx5_R reaches 175 um rather than
-200 to 280 um on M4 to M7. The fractional hold cells no longer serve as slew buffers (292 of them
-did in 1.0).
+The repair after the stage fixes what is left, and is limited in four ways. The chains' nets are
+held while the placement's slew and setup repair run, since that repair otherwise downsized the
+resized drivers and buffered chains that met every limit. Global route's slew repair is left out at
+the top, because its estimate read the chains' slews at a median of 250 ps where the extraction read
+157 ps. The input ports whose hold the routed repair pads again get no hold cells before it, since
+padding on estimates cost their setup and drew setup repair to them. The routed repair then mends
+slew, setup and hold on extracted wires.
+
+The table counts each group's nets as traced by ``make repeater-groups``, with the length from the
+driver to the farthest load as median and maximum. The planned column is the count of the plan
+before release 1.3, one repeater for every whole spacing between a net's driver and its farthest
+load, at that plan's spacings. The 1.2 column gives the repair buffers on the group's paths in the
+release 1.2 run, and the 1.3 columns the stage's repeaters and the repair buffers left in a build of
+commit 2b1118e's settings, which the release 1.3 run reproduced (the release record).
+
+========================== ===== ========= ========== ======= ========= ====== ========= ====== ======================================
+net group                  bits  length um layers     spacing planned   found  1.3       1.3    cause of the difference
+                                                      um      repeaters 1.2    repeaters repair
+========================== ===== ========= ========== ======= ========= ====== ========= ====== ======================================
+results, slices 0 and 2    367   296 (406) M6, M4     180     598       1,124  787       142    a repeater at the slice's edge on
+                                                                                                almost every net (see below)
+results, slices 1 and 3    369   184 (251) M6, M5, M7 180     357       619    579       39     the same, on nets of mostly one
+                                                                                                spacing
+results, stations onwards  228   67 (346)  M6, M4     180     8         186    16        36     setup repair on short nets
+L2, slices 0 and 1         196   415 (461) M6, M5, M7 155     361       937    578       83     edge repeaters, and receive data that
+                                                                                                both north slices share
+L2, slices 2 and 3         196   274 (353) M4, M6     150     271       600    379       33     edge repeaters
+color, to its station      265   227 (443) M4, M6, M2 180     377       642    238       67     within 25%
+color, station onwards     405   81 (305)  M6, M4     180     46        217    56        6      within 25%
+dispatch to the slices     259   151 (318) M6, M4     150     168       610    193       63     setup repair on the dispatch outputs
+read-return bus            528   225 (268) M7, M5     none    0         527    0         1      within 25%
+scan                       140   149 (724) M6, M4     none    87        234    0         194    slew and setup repair on hops that the
+                                                                                                reorder behind the tree lengthened
+retire, control, status    48    87 (248)  M6, M4     180     40        125    64        0      status and configuration nets to the
+                                                                                                far slices, which the plan left out
+west strip, local          66    72 (129)  M5, M3     none    0         326    0         271    buffer trees on nets of many loads
+link corner, local         128   59 (99)   M4, M6     none    0         82     0         78     buffer trees on nets of many loads
+other                      275   72 (193)  M4, M6     180     3         42     1         27     repair on short nets
+all groups                                                    2,316     6,271  2,891     1,040
+========================== ===== ========= ========== ======= ========= ====== ========= ====== ======================================
+
+Together the top carries 3,931 planned repeaters and repair buffers, against 6,271 repair buffers in
+1.2 and the 3,200 aimed at for 1.3. Most of the excess over the plan is the repeater at a slice's
+edge. The trial route leaves a slice's pin over the slice, on its free upper layers, and the
+partition's port buffer cannot drive that crossing, so almost every chain from a slice pin starts
+with a repeater beside the pin. The plan, one repeater for every whole spacing of the straight line,
+counted none there. In the final layout the routes run within 3 to 4% of the straight line (1.2: 6
+to 9%), so the edge repeater stands where the router no longer crosses the slice. A path taken over
+free rows only, with the blocks as obstacles (design review, P1), would put the first repeater at
+its proper place and drop it on short nets.
 
 The L2 wires of slices 0 and 1 are long because their station stands in the link corner with the
 rest of the link, at about (395, 40) um. Moving the link's queues north does not help, because
