@@ -91,6 +91,22 @@ proc open_tree_stage {db {sdc ""}} {
   read_constraints $sdc
 }
 
+# Final stage at one corner alone, as sign-off times it. With both corners loaded, the port budgets'
+# reference register is the one nearest the mean at both, which put the top's output budgets 41 ps off
+# sign-off's at SS.
+# With def, the layout is read from the final DEF, for a timer that cannot read the layout tool's database.
+proc open_corner_stage {db corner {def ""}} {
+  set ::clock_tree_built 1
+  read_timing_views $corner
+  if {$def ne ""} {
+    read_layout_views
+    read_def $def
+  } else {
+    read_db $db
+  }
+  read_constraints
+}
+
 # Hold repair within the repair's own cap of buffers, a fifth of the cells. A hold cause that needs
 # more stops the stage, rather than being padded. The delay cells that a level frees from the barred set
 # serve this repair alone, because the slew repair took them as buffers too.

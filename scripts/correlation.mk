@@ -18,17 +18,21 @@ correlate-extraction-%:
 	status=$$?; cat $(BUILD)/$*/reports/correlate_extraction.txt; exit $$status
 
 # The flow's worst endpoints at SS (setup) and FF (hold) against sign-off's slack for them, and sign-off's
-# worst against the flow's slack. The layout tool times sign-off's worst endpoints from a list, since
+# worst against the flow's slack. Each corner is timed in a session of its own, as sign-off times it. The layout tool times sign-off's worst endpoints from a list, since
 # they need not be among its own worst.
 correlate-timing-%:
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
 	@python3 scripts/correlate_timing.py --level $* --build-root $(BUILD) -n $(CORRELATION_COUNT) \
 	  --write-list $(BUILD)/$*/reports/signoff_worst_endpoints.txt
-	@$(call layout_env,$*) BUILD_ROOT=$(BUILD) ENDPOINT_COUNT=$(CORRELATION_COUNT) \
-	  ENDPOINT_LIST=$(BUILD)/$*/reports/signoff_worst_endpoints.txt \
-	  $(PNR) scripts/final_endpoints.tcl > $(BUILD)/$*/logs/final_endpoints.log 2>&1 || \
-	  { echo "correlate timing $*: the flow's endpoints were not timed (log $(BUILD)/$*/logs/final_endpoints.log)"; \
-	    tail -n 5 $(BUILD)/$*/logs/final_endpoints.log; exit 1; }
+	@for corner in SS FF; do \
+	  $(call layout_env,$*) BUILD_ROOT=$(BUILD) ENDPOINT_CORNER=$$corner ENDPOINT_COUNT=$(CORRELATION_COUNT) \
+	    ENDPOINT_LIST=$(BUILD)/$*/reports/signoff_worst_endpoints.txt \
+	    $(EXTRACT) scripts/final_endpoints.tcl > $(BUILD)/$*/logs/final_endpoints_$$corner.log 2>&1 || \
+	    { echo "correlate timing $*: the flow's endpoints were not timed at $$corner (log $(BUILD)/$*/logs/final_endpoints_$$corner.log)"; \
+	      tail -n 5 $(BUILD)/$*/logs/final_endpoints_$$corner.log; exit 1; }; \
+	done
+	@{ cat $(BUILD)/$*/reports/final_endpoints_SS.tsv; tail -n +2 $(BUILD)/$*/reports/final_endpoints_FF.tsv; } \
+	  > $(BUILD)/$*/reports/final_endpoints.tsv
 	@python3 scripts/correlate_timing.py --level $* --build-root $(BUILD) -n $(CORRELATION_COUNT) \
 	  --tolerance $(CORRELATION_TOLERANCE_PS) > $(BUILD)/$*/reports/correlate_timing.txt; \
 	status=$$?; cat $(BUILD)/$*/reports/correlate_timing.txt; exit $$status

@@ -1,22 +1,26 @@
 # Worst setup endpoints at SS and worst hold endpoints at FF of a final layout, for the comparison with sign-off
-# usage: LEVEL=... [BUILD_ROOT=...] [ENDPOINT_COUNT=50] [ENDPOINT_SPEF=...] [ENDPOINT_LIST=...] [ENDPOINT_OUT=...],
-# run in the layout tool
+# usage: LEVEL=... ENDPOINT_CORNER=SS|FF [BUILD_ROOT=...] [ENDPOINT_COUNT=50] [ENDPOINT_SPEF=...] [ENDPOINT_LIST=...]
+# [ENDPOINT_OUT=...], run in OpenROAD once for each corner, which it times alone as sign-off does
 
 source flow/common.tcl
 
 set spef [expr {[info exists ::env(ENDPOINT_SPEF)] ? $::env(ENDPOINT_SPEF) : "$build_dir/final/$level.spef"}]
 set count [expr {[info exists ::env(ENDPOINT_COUNT)] ? $::env(ENDPOINT_COUNT) : 50}]
-set out_file [expr {[info exists ::env(ENDPOINT_OUT)] ? $::env(ENDPOINT_OUT) : "$report_dir/final_endpoints.tsv"}]
-foreach file [list $db_dir/8_final.odb $spef] {
+set session_corner $::env(ENDPOINT_CORNER)
+set out_file [expr {[info exists ::env(ENDPOINT_OUT)] ? $::env(ENDPOINT_OUT) : "$report_dir/final_endpoints_$session_corner.tsv"}]
+foreach file [list $build_dir/final/$level.def $spef] {
   if {![file exists $file]} {
     error "final endpoints: no $file"
   }
 }
 
-open_tree_stage $db_dir/8_final.odb
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+if {$session_corner ni {SS FF}} {
+  error "final endpoints: no corner SS or FF in ENDPOINT_CORNER"
 }
+# OpenROAD's timer reads the final DEF. The layout tool's timer put the reference register of the top's
+# port budgets 45 ps early at SS, so its output ends read 45 ps worse than sign-off's.
+open_corner_stage $db_dir/8_final.odb $session_corner $build_dir/final/$level.def
+read_spef $spef
 rebase_budgets
 
 # Names as sign-off writes them, without the escapes before brackets
@@ -28,7 +32,7 @@ proc slack_ps {path_end} {
   format %.3f [expr {[$path_end slack] * 1e12}]
 }
 
-set checks {setup {max SS} hold {min FF}}
+set checks [dict filter {setup {max SS} hold {min FF}} script {check setting} { expr {[lindex $setting 1] eq $session_corner} }]
 set out [open $out_file.tmp w]
 puts $out "check\tcorner\tsource\tslack_ps\tendpoint"
 
@@ -38,7 +42,7 @@ dict for {check setting} $checks {
   lassign $setting delay corner
   set worst {}
   foreach path_end [sta::find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-                      -sort_by_slack -corner $corner] {
+                      -sort_by_slack] {
     set name [endpoint_name $path_end]
     set slack [slack_ps $path_end]
     if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
@@ -63,18 +67,23 @@ if {[info exists ::env(ENDPOINT_LIST)] && $::env(ENDPOINT_LIST) ne ""} {
       error "final endpoints: unparsed line in $::env(ENDPOINT_LIST): $line"
     }
     lassign [split $line \t] check name
-    if {![dict exists $checks $check]} {
+    if {$check ni {setup hold}} {
       error "final endpoints: unknown check $check in $::env(ENDPOINT_LIST)"
     }
+    if {![dict exists $checks $check]} continue
     lassign [dict get $checks $check] delay corner
-    set pattern [string map {[ \\[ ] \\]} $name]
-    set object [expr {[string first / $name] < 0 ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+    # OpenROAD matches a macro's bus pin only by its plain name, and other pins also escaped
+    set object {}
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+      set object [expr {[string first / $name] < 0 ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+      if {[llength $object] == 1} break
+    }
     if {[llength $object] != 1} {
       puts $out "$check\t$corner\tlisted\tnone\t$name"
       continue
     }
     set path_ends [sta::find_timing_paths -to $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
-                     -sort_by_slack -corner $corner]
+                     -sort_by_slack]
     set slack none
     foreach path_end $path_ends {
       if {$slack eq "none" || [slack_ps $path_end] < $slack} {
