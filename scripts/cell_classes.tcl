@@ -10,6 +10,7 @@ proc cell_class {inst} {
   }
   switch -regexp -- $name {
     {^spare_} { return spare }
+    {^plan_repeater} { return planned_repeater }
     {^hold} { return hold_buffer }
     {^(clkbuf|clkload|cts|macro_clock_buffer|clone)} { return clock_tree }
     {^port_(in|out)_buffer} { return port_buffer }

@@ -8,11 +8,13 @@ import csv
 import re
 import sys
 
-ORDER = ["logic", "flop", "clock_tree", "tree_buffer", "hold_buffer", "repair_buffer", "port_buffer", "tap", "fill"]
+ORDER = ["logic", "flop", "clock_tree", "tree_buffer", "hold_buffer", "planned_repeater", "repair_buffer", "port_buffer",
+         "spare", "tap", "fill"]
 NAMES = {
     "logic": "logic", "flop": "flops and clock gates", "clock_tree": "clock tree",
     "tree_buffer": "scan enable tree",
-    "hold_buffer": "hold buffers", "repair_buffer": "repair buffers", "port_buffer": "port buffers",
+    "hold_buffer": "hold buffers", "planned_repeater": "planned repeaters", "repair_buffer": "repair buffers",
+    "port_buffer": "port buffers", "spare": "spare cells",
     "tap": "tap cells", "fill": "filler and decap",
 }
 

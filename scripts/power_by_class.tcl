@@ -105,7 +105,7 @@ if {[llength $unused] > 0} {
 }
 
 # Cells by class. Macros are a class of their own, and a partition's cells are counted in its own run.
-set class_order {logic flop clock_tree tree_buffer hold_buffer repair_buffer port_buffer spare tap fill macro}
+set class_order {logic flop clock_tree tree_buffer hold_buffer planned_repeater repair_buffer port_buffer spare tap fill macro}
 set members {}
 set dbu [$block getDbUnitsPerMicron]
 set partition_insts {}
@@ -173,7 +173,7 @@ set rows {}
 set total 0.0
 set leakage_mw 0.0
 set macro_mw 0.0
-set may_be_empty [expr {[llength $partitions] > 0 ? {hold_buffer} : {hold_buffer tree_buffer}}]
+set may_be_empty [expr {[llength $partitions] > 0 ? {hold_buffer} : {hold_buffer tree_buffer planned_repeater}}]
 foreach class $class_order {
   if {![dict exists $members $class]} {
     if {$class ni $may_be_empty} {
