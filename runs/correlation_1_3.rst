@@ -97,6 +97,24 @@ and timing views did change, and they are released again under ``views/``. The f
 then read +51.4 ps setup at SS and +7.2 ps hold at FF at the slice (sign-off at 1.2: +48.0 and +7.3),
 and +118.5 and +11.3 ps at the writer (sign-off: +120.5 and +8.5).
 
+The timer's port reference
+--------------------------
+
+The release 1.3 run found a second difference, in the timer. At every level the comparison failed on
+output ports alone, by up to 41.5 ps at the top and 23.7 ps at the slice, while register ends agreed
+within 0.2 ps. On the same DEF, SPEF and constraints, with one corner loaded, the layout tool's timer
+put the required time of ``l2_tx_data[125]`` at 826.3 ps and OpenROAD's at 871.5 ps (slack +104.2
+against +149.4 ps). Both choose their port budgets' reference register by sign-off's procedure, but the
+layout tool's timer takes that register's clock 45 to 60 ps earlier. Loading one corner instead of
+two did not change it.
+
+The flow's final timing for the comparison (``scripts/final_endpoints.tcl``) therefore runs in OpenROAD
+on the final DEF, each corner in a session of its own, as sign-off does, and agrees with sign-off's to
+0.00 ps on the 50 worst setup ends at SS and hold ends at FF at every level of the release. The layout
+stages still time ports with the layout tool's timer, so their budgets at the ports stand apart from
+sign-off's by that much. That is the likeliest cause of the hold padding of the top's input ports
+above their need, 45 to 57 ps at FF on the L2 inputs in trial builds, and it was not worked on.
+
 Estimates
 ---------
 
