@@ -774,7 +774,7 @@ unless it says otherwise, and the run that shows it.
      - the routed repair and final timing, with the port ends added to ``make
        correlate-timing-rop_backend``
      - open. The routed repair still pads on its own extraction. In the release run sign-off read the
-       top's hold at FF at +7.8 ps, and the flow's timing agreed with sign-off's within the
+       top's hold at FF at +7.9 ps (func) and +7.4 ps (shift), and the flow's timing agreed with sign-off's within the
        correlation's tolerance (runs/release_1_3.rst).
    * - P11
      - The spacings have no derivation that the settings follow. The plan gives 1.2's table,

@@ -104,7 +104,9 @@ Repeaters and repair buffers
 3,931 in all, against 6,271 repair buffers in 1.2 and the target of 3,200, which is missed. The table
 by group is in the plan (Repeater plan). The repair buffers left are the west strip's and link
 corner's fanout trees (271 and 78), repair on scan hops (194), the results of slices 0 and 2 (142),
-and less than 100 on each other group.
+and less than 100 on each other group. 33 repair buffers stand behind partition pins, 253 hold cells
+drive the staging files' write-data pins, every chained net found a free place, and global route's
+setup repair inserted no buffer (counted on the release's final database and logs).
 
 Four settings were tried on full builds of the top (flow figures over sign-off's extraction):
 
