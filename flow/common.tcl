@@ -36,11 +36,136 @@ proc read_layout_views {} {
   }
 }
 
+# Output budgets as sign-off times them
+# Port budgets count from the mean clock arrival at the registers (the constraints' at_mean_arrival,
+# which names the register nearest the mean as -reference_pin). Sign-off's timer counts an input's and an
+# output's budget from that register's late clock arrival for setup and its early arrival for hold. The
+# layout tool's timer does so for inputs, but times an output against the register as a capture clock: its
+# early arrival, plus the common-path credit with the launching register, for setup, and its late arrival,
+# less that credit, for hold. On the 1.3 top at SS that read l2_tx_data[125] 45.6 ps worse in setup and
+# 44 ps worse in hold than sign-off (runs/correlation_1_4.rst). In a timer without OpenSTA's inner commands,
+# which is the layout tool's, the stages therefore give each output budget as a number against the clock's
+# edge: setup against the late arrival at the slow corner of the register nearest the mean there, hold
+# against the early arrival at the fast corner of the register nearest the mean there, which are sign-off's
+# references at those corners. At the other corners the numbers stand apart from sign-off's (the fast
+# corner's setup and the slow corner's hold of outputs read better by the gap in latency), which the
+# stages accept because neither binds (release 1.3: output hold at SS +126 ps or more at every level).
+namespace eval ::port_budgets {
+  variable references {}
+  variable log {}
+}
+
+proc ::port_budgets::numbers_needed {} {
+  expr {[info commands ::sta::set_input_delay_cmd] eq ""}
+}
+
+# Early and late arrival of a clock's rising edge at a register clock pin, at a corner
+proc ::port_budgets::arrival {clock pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "port budgets: no arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  list $early $late
+}
+
+# {side {pin corner time}} of a clock: the register nearest the mean at the slow corner (setup, late
+# arrival) and at the fast one (hold, early arrival), with one corner alone for both
+proc ::port_budgets::reference {clock} {
+  variable references
+  if {[dict exists $references $clock]} {
+    return [dict get $references $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    error "port budgets: $clock reaches no register with a built tree"
+  }
+  set corners [dict keys $found]
+  if {[llength $corners] == 1} {
+    set sides [list max [lindex $corners 0] min [lindex $corners 0]]
+  } elseif {"SS" in $corners && "FF" in $corners} {
+    set sides {max SS min FF}
+  } else {
+    error "port budgets: corners $corners, where SS and FF or one corner were expected"
+  }
+  set reference {}
+  foreach {side corner} $sides {
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+    lassign [::port_budgets::arrival $clock $pin $corner] early late
+    set time [expr {$side eq "max" ? $late : $early}]
+    dict set reference $side [list $name $corner $time]
+    puts [format "port budgets: %s outputs' %s against %s at %s, %s arrival %.2f ps (mean %.2f ps)" $clock \
+            [expr {$side eq "max" ? "setup" : "hold"}] $name $corner [expr {$side eq "max" ? "late" : "early"}] $time $mean]
+  }
+  dict set references $clock $reference
+  return $reference
+}
+
+# set_output_delay as the constraints give it, with -reference_pin turned into the number above
+proc ::port_budgets::set_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [::port_budgets::original_set_output_delay {*}$args]
+  }
+  set args [lreplace $args $at [expr {$at + 1}]]
+  set clock ""
+  set sides {}
+  set flags {}
+  set positional {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    switch -- $word {
+      -clock { set clock [lindex $args [incr i]] }
+      -max - -min { lappend sides [string range $word 1 end] }
+      -rise - -fall - -add_delay { lappend flags $word }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          error "port budgets: set_output_delay with $word, which the stages do not turn into a number"
+        }
+        lappend positional $word
+      }
+    }
+  }
+  if {$clock eq "" || [llength $positional] != 2} {
+    error "port budgets: unparsed set_output_delay $args"
+  }
+  lassign $positional delay ports
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set reference [::port_budgets::reference [get_name [lindex [get_clocks $clock] 0]]]
+  foreach side $sides {
+    set time [lindex [dict get $reference $side] 2]
+    ::port_budgets::original_set_output_delay -clock $clock -$side {*}$flags [expr {$delay - $time}] $ports
+  }
+}
+
+# read_sdc with the output budgets as numbers where the timer needs them
+proc read_sdc_budgets {file} {
+  if {![::port_budgets::numbers_needed]} {
+    read_sdc $file
+    return
+  }
+  set ::port_budgets::references {}
+  rename ::set_output_delay ::port_budgets::original_set_output_delay
+  interp alias {} ::set_output_delay {} ::port_budgets::set_output_delay
+  set failed [catch {read_sdc $file} message options]
+  interp alias {} ::set_output_delay {}
+  rename ::port_budgets::original_set_output_delay ::set_output_delay
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
 # Constraints, wire values and the cells that repair may use
 proc read_constraints {{sdc ""}} {
   global platform_dir dont_use_cells
   set ::constraints_file [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
-  read_sdc $::constraints_file
+  read_sdc_budgets $::constraints_file
   source $platform_dir/setRC.tcl
   level_wire_rc
   set_dont_use $dont_use_cells
@@ -63,7 +188,7 @@ proc level_wire_rc {} {
 # arrival on those wires. Read before them, they counted from a reference register that global route's
 # estimate then clocked 47 ps after its placement estimate, and hold repair padded 1,483 top outputs.
 proc rebase_budgets {} {
-  read_sdc $::constraints_file
+  read_sdc_budgets $::constraints_file
 }
 
 proc open_stage {db} {
