@@ -10,17 +10,18 @@ proc hook_repair_settings {} {
   }
 }
 
+# Options of every hold repair
+# Hold repair also pads ends that already meet the margin, against crosstalk and variation that sign-off
+# does not count (RSZ-9495: 1,359 such ends at the 1.3 top's global route). Each stage's margin is
+# padded to and no further.
+proc hook_hold_repair_args {} {
+  return {-hold_missed_only}
+}
+
 # Routing rule violations of the finished layout, counted by the router without routing
 proc hook_drc_count {report} {
   detailed_route -check_only -output_drc $report -verbose 0
   detailed_route_num_drvs
-}
-
-# Repair on the routed layout, which extracts, repairs, reroutes the changes and undoes a round that loses
-proc hook_routed_repair {setup_margin hold_margin slew_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
-    -design_args [list -slew_margin $slew_margin]
 }
 
 # Crowded places of a placed or routed layout, by a trial route that changes nothing
