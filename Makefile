@@ -143,13 +143,15 @@ route-$(1): cts-$(1)
 eco-$(1): route-$(1)
 ifneq ($(filter $(1),$(ECO_LEVELS)),)
 	@$(STAGE) $(BUILD)/$(1)/stamps/eco_func $(BUILD)/$(1)/logs/7_3_eco_func.log "$(BUILD)/$(1)/db/7_3_eco_func.odb" \
-	  flow/eco.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
+	  flow/eco.tcl flow/extract_rcx.tcl $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/7_route.odb $(call view_files,$(1)) -- \
-	  $(call layout_env,$(1)) ECO_FROM=7_route ECO_TO=7_3_eco_func ECO_SDC=$(call func_sdc,$(1)) $(PNR) flow/eco.tcl
+	  $(call layout_env,$(1)) ECO_FROM=7_route ECO_TO=7_3_eco_func ECO_SDC=$(call func_sdc,$(1)) EXTRACT="$(EXTRACT)" \
+	  $(PNR) flow/eco.tcl
 	@$(STAGE) $(BUILD)/$(1)/stamps/eco_shift $(BUILD)/$(1)/logs/7_4_eco_shift.log "$(BUILD)/$(1)/db/7_4_eco.odb" \
-	  flow/eco.tcl $(call flow_shared,$(1)) $(call shift_sdc,$(1)) \
+	  flow/eco.tcl flow/extract_rcx.tcl $(call flow_shared,$(1)) $(call shift_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/7_3_eco_func.odb $(call view_files,$(1)) -- \
-	  $(call layout_env,$(1)) ECO_FROM=7_3_eco_func ECO_TO=7_4_eco ECO_SDC=$(call shift_sdc,$(1)) $(PNR) flow/eco.tcl
+	  $(call layout_env,$(1)) ECO_FROM=7_3_eco_func ECO_TO=7_4_eco ECO_SDC=$(call shift_sdc,$(1)) EXTRACT="$(EXTRACT)" \
+	  $(PNR) flow/eco.tcl
 endif
 ifneq ($(filter $(1),$(CLEAN_LEVELS)),)
 	@$(STAGE) $(BUILD)/$(1)/stamps/route_clean $(BUILD)/$(1)/logs/7_5_clean.log "$(BUILD)/$(1)/db/7_5_clean.odb" \

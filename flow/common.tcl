@@ -236,23 +236,35 @@ proc open_corner_stage {db corner {def ""}} {
 # more stops the stage, rather than being padded. The delay cells that a level frees from the barred set
 # serve this repair alone, because the slew repair took them as buffers too.
 proc repair_hold {margin} {
-  global hold_cells route_padded_ports
+  global hold_cells route_padded_ports route_padded_pins
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
   }
-  # Ports whose hold only the routed repair pads are left out here and in the check
+  # Ports and macro pins whose hold only the routed repair pads are left out here and in the check
   set skipped {}
   if {[info exists route_padded_ports]} {
     set skipped [get_ports $route_padded_ports]
     set_false_path -hold -from $skipped
   }
-  repair_timing -hold -hold_margin $margin
+  set skipped_pins {}
+  if {[info exists route_padded_pins]} {
+    set skipped_pins [get_pins $route_padded_pins]
+    if {![llength $skipped_pins]} {
+      error "repair_hold: route_padded_pins match no pin"
+    }
+    set_false_path -hold -to $skipped_pins
+    puts "repair_hold: [llength $skipped_pins] pins left to the routed repair"
+  }
+  repair_timing -hold -hold_margin $margin {*}[hook hold_repair_args]
   if {[info exists hold_cells]} {
     set_dont_use $hold_cells
   }
   set slack [sta::worst_slack -min]
   if {[llength $skipped]} {
     unset_path_exceptions -hold -from $skipped
+  }
+  if {[llength $skipped_pins]} {
+    unset_path_exceptions -hold -to $skipped_pins
   }
   if {$slack < 0} {
     error "hold repair left [format %.1f $slack] ps of hold slack"

@@ -2,19 +2,28 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_tree_stage $db_dir/$::env(ECO_FROM).odb $::env(ECO_SDC)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_tree_stage $db_dir/$from.odb $::env(ECO_SDC)
 hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Port budgets from the extracted clock, where the level asks for it
-# Read from the routed layout before any wire is, the budgets of the top counted from a register whose
-# clock the wires then put 50 ps off the mean arrival, and the repair padded the L2 inputs 57 ps past
-# the hold margin at FF, which their setup paid.
-if {[info exists eco_rebase_budgets] && $eco_rebase_budgets} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/db/$::env(ECO_TO)_start.spef
-  read_spef $build_dir/db/$::env(ECO_TO)_start.spef
+# Sign-off's extraction of the session's layout
+# The layout tool's own extractor put the top's budget reference register about 20 ps early and read
+# the bus inputs' hold 6 ps better than sign-off, so a port padded to a 3 ps margin read -3 ps there
+# (the design review, P10). Each round therefore writes the layout's DEF, extracts it as sign-off does,
+# and sets the budgets again from that. Nets that the repair changes are estimated.
+proc signoff_parasitics {name} {
+  global db_dir flow_dir build_root level partition_names
+  set def $db_dir/$name.def
+  set spef $db_dir/$name.spef
+  write_def $def
+  exec env LEVEL=$level BUILD_ROOT=$build_root PARTITIONS=$partition_names EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    {*}$::env(EXTRACT) $flow_dir/extract_rcx.tcl > $db_dir/$name.extract.log 2>@1
+  estimate_parasitics -placement
+  read_spef $spef
   rebase_budgets
+  file delete $def
 }
 
 # The hold cells of eco_repad_ports are removed before the routed repair pads those ports again,
@@ -49,6 +58,7 @@ if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
     global_route -start_incremental
     remove_buffers {*}$padding
     global_route -end_incremental
+    detailed_route -output_drc $report_dir/${to}_route_0.rpt -verbose 1
   }
 }
 
@@ -57,16 +67,76 @@ if {[info exists eco_repad_ports] && $::env(ECO_SDC) eq $::env(SDC)} {
 # an ECO that kept no slew margin, and 0.344 ns after one that kept 15% (runs of the 500 x 250 um top),
 # so the repair keeps 30% in hand.
 set eco_slew_margin 30
-# The delay cells that a level frees for hold repair serve the routed repair too, whose hold padding
-# would otherwise take two or three buffers where one delay cell does.
-if {[info exists hold_cells]} {
-  unset_dont_use $hold_cells
+set setup_aim [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+
+proc limit_violations {} {
+  set count 0
+  foreach kind {slew capacitance} {
+    incr count [sta::max_${kind}_violation_count]
+  }
+  return $count
 }
-required_hook routed_repair [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] \
-  $eco_hold_margin $eco_slew_margin
-if {[info exists hold_cells]} {
-  set_dont_use $hold_cells
+
+proc report_round {name} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set limits [limit_violations]
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $name $setup $hold $limits]
+  list $setup $hold $limits
+}
+
+# Hold repair of the routed layout, which pads the ports that earlier stages leave to it
+proc repair_hold_routed {margin} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}[hook hold_repair_args]
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
+}
+
+# Rounds of repair, each routed and extracted again
+# Only new and resized cells move when the round is legalized, since the rest keep their wires.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  signoff_parasitics ${to}_round$round
+  lassign [report_round "round $round, before repair"] setup hold limits
+  if {$round > 1 && $setup >= 0 && $hold >= 0 && $limits == 0} {
+    break
+  }
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $setup_aim
+  repair_hold_routed $eco_hold_margin
+
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco round $round: [expr {[llength [[block] getInsts]] - [dict size $before]}] cells added"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/${to}_route_$round.rpt -verbose 1
+}
+if {$round > $rounds} {
+  signoff_parasitics ${to}_final
+  report_round "after $rounds rounds"
 }
 check_placement -verbose
 
-write_stage $::env(ECO_TO)
+write_stage $to

@@ -625,10 +625,9 @@ set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
 set hold_margin 8
-# The routed repair pads to 3 ps, because on the routed layout sign-off's hold at FF matched the flow's
-# final figure within 0.1 ps (+11.4 against +11.5 ps, at a margin of 8 ps).
+# The routed repair pads to 3 ps on sign-off's extraction, which covers the 2 ps by which the stages'
+# budget reference register can stand apart from sign-off's.
 set eco_hold_margin 3
-set eco_rebase_budgets 1
 # Global route's estimate read hold at the top's input port registers worse than extraction did, and
 # its repair at the 8 ps margin left some with 76 ps of hold and 27 ps of setup after routing. At
 # global route only what misses hold is padded, and the routed repair does the rest.
@@ -646,6 +645,10 @@ set eco_repad_ports {rop_ready l2_rx_* rrb_in_* quad_*}
 # inputs took up to 50 ps more than they needed, and setup repair at global route then put 499 buffers
 # on and around their paths without mending them.
 set route_padded_ports $eco_repad_ports
+# The staging register files' write inputs are padded once, in the routed repair. Padded behind the tree
+# and again after routing, they took 253 hold cells in release 1.3 where 1.2 had 238 (the design review,
+# P7).
+set route_padded_pins {u_color_staging.u_staging*.u_ram/wdata_in*}
 # Global route's slew repair is left out at the top. Its estimate read the planned chains' slews at a
 # median of 250 ps where the extraction read 157 ps, and with its 20% margin it buffered 357 to 549
 # chains that met the limit. The routed repair mends what the extraction shows.
