@@ -98,10 +98,12 @@ set place_density 0.62
 # The slew aim at the slow corner keeps register clock pins under 60 ps at the typical one.
 set clock_max_skew 30
 set clock_max_slew 70
-# Setup repair keeps 100 ps, because the writer signed off with 91 ps of setup slack at SS and keeps it
-# within 5 ps. The scan hops of the ordered chains load some flops' outputs with longer wires than a chain
-# by place did, which took the status outputs' paths to 67 ps at a margin of 10 ps.
-set setup_margin 100
+# Setup repair keeps 120 ps, because release 1.3 signed off with 120.5 ps of setup slack at SS and keeps
+# it within 5 ps. 1.3 aimed at 100 ps, and its routed repair rebuffered rop_ready's read-address paths to
+# 120 ps. The routed repair on sign-off's extraction only resized them, to 114.1 ps at an aim of 120. The
+# scan hops of the ordered chains load some flops' outputs with longer wires than a chain by place did,
+# which took the status outputs' paths to 67 ps at a margin of 10 ps.
+set setup_margin 120
 
 # Hold repair
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so every repair
