@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack of the worst endpoints in the layout flow's final timing against sign-off's."""
+"""Slack of the worst endpoints in the layout flow's timing against sign-off's, all of them or the port ends."""
 
 import argparse
 import math
@@ -16,8 +16,8 @@ class TimingError(Exception):
     pass
 
 
-def read_signoff(path, delay):
-    """Worst slack in ps of every endpoint of one delay kind"""
+def read_signoff(path, delay, starts=None):
+    """Worst slack in ps of every endpoint of one delay kind, and into starts the startpoint of its worst row"""
     slacks = {}
     worst = None
     ended = False
@@ -44,8 +44,12 @@ def read_signoff(path, delay):
                     continue
                 slack = parse_float(fields[4], where) * 1000.0
                 endpoint = fields[5]
+                if starts is not None and not fields[6]:
+                    raise TimingError(f"{where}: slack row without a startpoint: {line.strip()[:80]}")
                 if endpoint not in slacks or slack < slacks[endpoint]:
                     slacks[endpoint] = slack
+                    if starts is not None:
+                        starts[endpoint] = fields[6]
     if not ended:
         raise TimingError(f"{path}: no end row, the file is cut short")
     if not slacks:
@@ -57,6 +61,24 @@ def read_signoff(path, delay):
         raise TimingError(f"{path}: least {delay} slack read is {min(slacks.values()):.3f} ps, "
                           f"the worst row gives {worst:.3f} ps")
     return slacks
+
+
+# Kinds of port end, each compared in lists of its own: an output port has no '/' in its name
+PORT_KINDS = (("outputs", "output ends"), ("inputs", "ends from inputs"))
+
+
+def port_kind(endpoint):
+    return "outputs" if "/" not in endpoint else "inputs"
+
+
+def port_ends(slacks, starts):
+    """Endpoints that are output ports or whose worst path starts at an input port (names without a '/')"""
+    return {endpoint: slack for endpoint, slack in slacks.items()
+            if "/" not in endpoint or "/" not in starts[endpoint]}
+
+
+def of_kind(slacks, kind):
+    return {endpoint: slack for endpoint, slack in slacks.items() if port_kind(endpoint) == kind}
 
 
 def parse_float(text, where):
@@ -94,10 +116,12 @@ def read_flow(path):
     return worst, listed
 
 
-def compare(check, corner, count, tolerance, flow_worst, flow_listed, signoff):
-    """Prints both tables of one check; returns the largest difference and the problems found"""
+def compare(check, corner, count, tolerance, flow_worst, flow_listed, signoff, signoff_all=None, noun="endpoints"):
+    """Prints both tables of one check; returns the largest difference, its endpoint and the problems found.
+    The flow's ends are looked up in signoff_all where given, sign-off's own list comes from signoff."""
     problems = []
     differences = []
+    lookup = signoff if signoff_all is None else signoff_all
     flow_order = sorted(flow_worst, key=flow_worst.get)[:count]
     signoff_order = sorted(signoff, key=signoff.get)[:count]
     width = max(len(endpoint) for endpoint in flow_order + signoff_order + ["endpoint"])
@@ -107,21 +131,21 @@ def compare(check, corner, count, tolerance, flow_worst, flow_listed, signoff):
             print(f"  {endpoint:{width}s} {fmt(flow):>9s} {fmt(reference):>9s} {'missing':>9s}")
             return
         difference = flow - reference
-        differences.append(abs(difference))
+        differences.append((abs(difference), endpoint))
         mark = " *" if abs(difference) > tolerance else ""
         print(f"  {endpoint:{width}s} {flow:9.2f} {reference:9.2f} {difference:+9.2f}{mark}")
 
     if len(flow_order) < min(count, len(signoff)):
-        problems.append(f"{check}: the flow's list holds {len(flow_order)} endpoints, fewer than {count}")
-    print(f"\n{check} at {corner}, the flow's {len(flow_order)} worst endpoints (ps)")
+        problems.append(f"{check}: the flow's list holds {len(flow_order)} {noun}, fewer than {count}")
+    print(f"\n{check} at {corner}, the flow's {len(flow_order)} worst {noun} (ps)")
     print(f"  {'endpoint':{width}s} {'flow':>9s} {'sign-off':>9s} {'diff':>9s}")
     for endpoint in flow_order:
-        reference = signoff.get(endpoint)
+        reference = lookup.get(endpoint)
         if reference is None:
             problems.append(f"{check}: {endpoint} is not in sign-off's report")
         row(endpoint, flow_worst[endpoint], reference)
 
-    print(f"\n{check} at {corner}, sign-off's {len(signoff_order)} worst endpoints (ps)")
+    print(f"\n{check} at {corner}, sign-off's {len(signoff_order)} worst {noun} (ps)")
     print(f"  {'endpoint':{width}s} {'flow':>9s} {'sign-off':>9s} {'diff':>9s}")
     for endpoint in signoff_order:
         flow = flow_listed.get(endpoint, flow_worst.get(endpoint))
@@ -129,8 +153,8 @@ def compare(check, corner, count, tolerance, flow_worst, flow_listed, signoff):
             problems.append(f"{check}: the flow gives no slack for {endpoint}")
         row(endpoint, flow, signoff[endpoint])
 
-    largest = max(differences) if differences else float("nan")
-    return largest, problems
+    largest, largest_endpoint = max(differences) if differences else (float("nan"), None)
+    return largest, largest_endpoint, problems
 
 
 def fmt(value):
@@ -141,16 +165,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--build-root", default=os.environ.get("BUILD_ROOT", "build"))
-    parser.add_argument("--flow", help="the flow's endpoint TSV (default BUILD_ROOT/LEVEL/reports/final_endpoints.tsv)")
-    parser.add_argument("--signoff", help="sign-off's functional timing folder (default BUILD_ROOT/signoff/LEVEL/timing/func)")
+    parser.add_argument("--flow", help="the flow's endpoint TSV (default BUILD_ROOT/LEVEL/reports/final_endpoints.tsv, "
+                        "with --ports BUILD_ROOT/LEVEL/reports/port_endpoints_MODE.tsv); {mode} stands for the mode")
+    parser.add_argument("--signoff", help="sign-off's timing folder of the mode (default BUILD_ROOT/signoff/LEVEL/timing/MODE); "
+                        "{mode} stands for the mode")
+    parser.add_argument("--ports", action="store_true",
+                        help="compare the port ends alone: output ports, and ends whose worst path starts at an input port")
+    parser.add_argument("--mode", action="append", choices=("func", "shift"),
+                        help="mode of sign-off's timing, repeated for several with --ports (default func)")
     parser.add_argument("-n", "--count", type=int, default=50)
     parser.add_argument("--tolerance", type=float, default=10.0, help="in ps (default 10)")
     parser.add_argument("--write-list", metavar="FILE",
                         help="only write sign-off's worst endpoints to FILE, for the layout tool to time")
     args = parser.parse_args()
+    modes = args.mode or ["func"]
+    if len(modes) != len(set(modes)):
+        parser.error("a mode is given twice")
+    if len(modes) > 1 and (not args.ports or args.write_list):
+        parser.error("several modes are compared only with --ports and without --write-list")
+    if args.ports:
+        return compare_ports(args, modes)
+    return compare_all(args, modes[0])
 
+
+def compare_all(args, mode):
     flow_path = args.flow or f"{args.build_root}/{args.level}/reports/final_endpoints.tsv"
-    signoff_dir = args.signoff or f"{args.build_root}/signoff/{args.level}/timing/func"
+    signoff_dir = (args.signoff or f"{args.build_root}/signoff/{args.level}/timing/{{mode}}").format(mode=mode)
 
     try:
         signoff = {check: read_signoff(f"{signoff_dir}/{corner}/sta.tsv", delay) for check, corner, delay in CHECKS}
@@ -172,8 +212,8 @@ def main():
     problems = []
     results = []
     for check, corner, _ in CHECKS:
-        largest, found = compare(check, corner, args.count, args.tolerance,
-                                 flow_worst[check], flow_listed[check], signoff[check])
+        largest, _, found = compare(check, corner, args.count, args.tolerance,
+                                    flow_worst[check], flow_listed[check], signoff[check])
         problems += found
         results.append((check, corner, largest))
 
@@ -189,6 +229,80 @@ def main():
         print(f"correlate timing {args.level}: FAIL")
         return 1
     print(f"correlate timing {args.level}: PASS")
+    return 0
+
+
+def compare_ports(args, modes):
+    """Port ends of every mode; sign-off's whole report stays the reference for the flow's own list,
+    since an end that starts at a port in one timer can start at a register in the other"""
+    signoff = {}
+    flow = {}
+    paths = {}
+    try:
+        for mode in modes:
+            flow_path = (args.flow or f"{args.build_root}/{args.level}/reports/port_endpoints_{{mode}}.tsv").format(mode=mode)
+            signoff_dir = (args.signoff or f"{args.build_root}/signoff/{args.level}/timing/{{mode}}").format(mode=mode)
+            paths[mode] = (flow_path, signoff_dir)
+            for check, corner, delay in CHECKS:
+                starts = {}
+                slacks = read_signoff(f"{signoff_dir}/{corner}/sta.tsv", delay, starts)
+                ports = port_ends(slacks, starts)
+                for kind, noun in PORT_KINDS:
+                    if not of_kind(ports, kind):
+                        raise TimingError(f"{signoff_dir}/{corner}/sta.tsv: no {delay} slack row of the {noun}")
+                signoff[mode, check] = (slacks, ports)
+        if args.write_list:
+            with open(args.write_list, "w") as out:
+                for check, _, _ in CHECKS:
+                    for kind, _ in PORT_KINDS:
+                        ports = of_kind(signoff[modes[0], check][1], kind)
+                        for endpoint in sorted(ports, key=ports.get)[:args.count]:
+                            out.write(f"{check}\t{endpoint}\n")
+            print(f"correlate ports: sign-off's {args.count} worst setup and hold ends of outputs and of inputs "
+                  f"in {modes[0]} in {args.write_list}")
+            return 0
+        for mode in modes:
+            flow[mode] = read_flow(paths[mode][0])
+    except (TimingError, OSError) as error:
+        print(f"correlate ports: ERROR {error}")
+        return 1
+
+    print(f"Port ends of {args.level}: outputs, and ends whose worst path starts at an input")
+    print(f"flow minus sign-off, tolerance {args.tolerance:g} ps, * beyond it")
+    problems = []
+    results = []
+    for mode in modes:
+        flow_path, signoff_dir = paths[mode]
+        flow_worst, flow_listed = flow[mode]
+        print(f"\n== {mode}")
+        print(f"flow:     {flow_path}")
+        print(f"sign-off: {signoff_dir}/{{SS,FF}}/sta.tsv")
+        for check, corner, _ in CHECKS:
+            slacks, ports = signoff[mode, check]
+            kinds = []
+            for kind, noun in PORT_KINDS:
+                largest, endpoint, found = compare(check, corner, args.count, args.tolerance,
+                                                   of_kind(flow_worst[check], kind), flow_listed[check],
+                                                   of_kind(ports, kind), slacks, noun)
+                problems += [f"{mode} {problem}" for problem in found]
+                kinds.append((noun, largest, endpoint))
+            results.append((mode, check, corner, kinds))
+
+    print()
+    for mode, check, corner, kinds in results:
+        values = [value for _, value, _ in kinds]
+        largest = float("nan") if any(math.isnan(value) for value in values) else max(values)
+        verdict = "PASS" if largest <= args.tolerance else "FAIL"
+        parts = ", ".join(f"{noun} {value:.2f} ps ({endpoint or 'none compared'})" for noun, value, endpoint in kinds)
+        print(f"{mode} {check} at {corner}: largest difference {largest:.2f} ps, {verdict}; {parts}")
+        if verdict == "FAIL":
+            problems.append(f"{mode} {check}: {largest:.2f} ps beyond {args.tolerance:g} ps")
+    for problem in problems:
+        print(f"  {problem}")
+    if problems:
+        print(f"correlate ports {args.level}: FAIL")
+        return 1
+    print(f"correlate ports {args.level}: PASS")
     return 0
 
 

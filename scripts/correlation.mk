@@ -37,6 +37,37 @@ correlate-timing-%:
 	  --tolerance $(CORRELATION_TOLERANCE_PS) > $(BUILD)/$*/reports/correlate_timing.txt; \
 	status=$$?; cat $(BUILD)/$*/reports/correlate_timing.txt; exit $$status
 
+# Port ends of the routed repair's layout in the layout stages' own timing, both corners loaded as the
+# repair loads them, against sign-off's in each mode: setup at SS, hold at FF. The layout is extracted
+# by sign-off's extractor from a DEF of its own. Sign-off times the final layout, which adds fill and,
+# at the top, follows the clean stage's reroute, so a difference that these explain is reported all the same.
+port_layout = $(BUILD)/$(1)/db/$(call routed_stage,$(1))
+port_log = $(BUILD)/$(1)/logs/correlate_ports_$(2).log
+
+correlate-ports-%:
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@rm -f $(BUILD)/$*/reports/port_endpoints_func.tsv $(BUILD)/$*/reports/port_endpoints_shift.tsv
+	@env DEF_FROM=$(call port_layout,$*).odb DEF_TO=$(call port_layout,$*).def $(PNR) scripts/write_def.tcl \
+	  > $(call port_log,$*,def) 2>&1 || \
+	  { echo "correlate ports $*: no DEF of $(call port_layout,$*).odb (log $(call port_log,$*,def))"; \
+	    tail -n 5 $(call port_log,$*,def); exit 1; }
+	@env LEVEL=$* BUILD_ROOT=$(BUILD) PARTITIONS="$(VIEW_LEVELS_$*)" EXTRACT_DEF=$(call port_layout,$*).def \
+	  EXTRACT_SPEF=$(call port_layout,$*).spef $(EXTRACT) flow/extract_rcx.tcl > $(call port_log,$*,extract) 2>&1 || \
+	  { echo "correlate ports $*: the routed layout was not extracted (log $(call port_log,$*,extract))"; \
+	    tail -n 5 $(call port_log,$*,extract); exit 1; }
+	@$(foreach mode,func shift, \
+	  python3 scripts/correlate_timing.py --ports --mode $(mode) --level $* --build-root $(BUILD) -n $(CORRELATION_COUNT) \
+	    --write-list $(BUILD)/$*/reports/signoff_port_ends_$(mode).txt || exit 1; \
+	  $(call layout_env,$*) BUILD_ROOT=$(BUILD) PORT_STAGE=$(call routed_stage,$*) PORT_SDC=$(call $(mode)_sdc,$*) \
+	    PORT_SPEF=$(call port_layout,$*).spef PORT_COUNT=$(CORRELATION_COUNT) \
+	    PORT_LIST=$(BUILD)/$*/reports/signoff_port_ends_$(mode).txt PORT_OUT=$(BUILD)/$*/reports/port_endpoints_$(mode).tsv \
+	    $(PNR) scripts/port_endpoints.tcl > $(call port_log,$*,$(mode)) 2>&1 || \
+	    { echo "correlate ports $*: the port ends were not timed in $(mode) (log $(call port_log,$*,$(mode)))"; \
+	      tail -n 5 $(call port_log,$*,$(mode)); exit 1; };)
+	@python3 scripts/correlate_timing.py --ports --mode func --mode shift --level $* --build-root $(BUILD) \
+	  -n $(CORRELATION_COUNT) --tolerance $(CORRELATION_TOLERANCE_PS) > $(BUILD)/$*/reports/correlate_ports.txt; \
+	status=$$?; cat $(BUILD)/$*/reports/correlate_ports.txt; exit $$status
+
 # Placement and global-route estimates of the top against its extraction, by net group, and per-layer
 # values fitted to the extraction
 ESTIMATE_OUT = $(BUILD)/rop_backend/reports/estimate

@@ -44,6 +44,9 @@ step correlate_extraction $make correlate-extraction
 for level in mask_slice fragment_writer rop_backend; do
   step correlate_timing_$level $make correlate-timing-$level
 done
+for level in mask_slice fragment_writer rop_backend; do
+  step correlate_ports_$level $make correlate-ports-$level
+done
 
 # The project's own checks
 for level in mask_slice fragment_writer rop_backend; do
