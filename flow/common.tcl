@@ -232,43 +232,74 @@ proc open_corner_stage {db corner {def ""}} {
   read_constraints
 }
 
+# Ports and macro pins whose hold only the routed repair pads
+# Their hold paths are false while a stage behind the tree repairs, setup repair included, because that
+# repairs hold again where the tree has skew on purpose (the top's clock_pin_offsets). At the 1.3 top's
+# global route it padded 3,134 port bits there, which the routed repair then took off again.
+proc defer_padding {} {
+  global route_padded_ports route_padded_pins
+  set ports {}
+  if {[info exists route_padded_ports]} {
+    set ports [get_ports $route_padded_ports]
+    set_false_path -hold -from $ports
+  }
+  set pins {}
+  if {[info exists route_padded_pins]} {
+    set pins [get_pins $route_padded_pins]
+    if {![llength $pins]} {
+      error "defer_padding: route_padded_pins match no pin"
+    }
+    set_false_path -hold -to $pins
+  }
+  puts "hold of [llength $ports] ports and [llength $pins] macro pins left to the routed repair"
+  list $ports $pins
+}
+
+proc end_deferral {deferred} {
+  lassign $deferred ports pins
+  if {[llength $ports]} {
+    unset_path_exceptions -hold -from $ports
+  }
+  if {[llength $pins]} {
+    unset_path_exceptions -hold -to $pins
+  }
+}
+
 # Hold repair within the repair's own cap of buffers, a fifth of the cells. A hold cause that needs
 # more stops the stage, rather than being padded. The delay cells that a level frees from the barred set
 # serve this repair alone, because the slew repair took them as buffers too.
-proc repair_hold {margin} {
-  global hold_cells route_padded_ports route_padded_pins
+proc padded_hold {margin} {
+  global hold_cells
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
-  }
-  # Ports and macro pins whose hold only the routed repair pads are left out here and in the check
-  set skipped {}
-  if {[info exists route_padded_ports]} {
-    set skipped [get_ports $route_padded_ports]
-    set_false_path -hold -from $skipped
-  }
-  set skipped_pins {}
-  if {[info exists route_padded_pins]} {
-    set skipped_pins [get_pins $route_padded_pins]
-    if {![llength $skipped_pins]} {
-      error "repair_hold: route_padded_pins match no pin"
-    }
-    set_false_path -hold -to $skipped_pins
-    puts "repair_hold: [llength $skipped_pins] pins left to the routed repair"
   }
   repair_timing -hold -hold_margin $margin {*}[hook hold_repair_args]
   if {[info exists hold_cells]} {
     set_dont_use $hold_cells
   }
-  set slack [sta::worst_slack -min]
-  if {[llength $skipped]} {
-    unset_path_exceptions -hold -from $skipped
-  }
-  if {[llength $skipped_pins]} {
-    unset_path_exceptions -hold -to $skipped_pins
-  }
+  sta::worst_slack -min
+}
+
+proc check_hold {slack} {
   if {$slack < 0} {
     error "hold repair left [format %.1f $slack] ps of hold slack"
   }
+}
+
+proc repair_hold {margin} {
+  set deferred [defer_padding]
+  set slack [padded_hold $margin]
+  end_deferral $deferred
+  check_hold $slack
+}
+
+# Setup and then hold behind the tree. Setup repair's own hold pass keeps the stage's hold margin.
+proc repair_setup_hold {setup_margin hold_margin} {
+  set deferred [defer_padding]
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin {*}[hook hold_repair_args]
+  set slack [padded_hold $hold_margin]
+  end_deferral $deferred
+  check_hold $slack
 }
 
 proc block {} {

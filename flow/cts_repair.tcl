@@ -13,8 +13,7 @@ order_scan_chains 5.0 [expr {[info exists scan_in_minimum] ? $scan_in_minimum : 
 
 estimate_parasitics -placement
 rebase_budgets
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_setup_hold $setup_margin $hold_margin
 legalize
 check_placement -verbose
 

@@ -26,8 +26,7 @@ if {!$overflow} {
   if {![info exists route_design_repair] || $route_design_repair} {
     repair_design -slew_margin 20
   }
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+  repair_setup_hold $setup_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
   legalize
   global_route -end_incremental
 }
