@@ -214,6 +214,9 @@ if {$stage eq "final"} {
   set counts {}
   set hop_counts {}
   set macro_counts {}
+  # Where the buffers stand, by the first of these that one of their ends falls into
+  set places {port_register staging_write bus_station scan}
+  set place_counts {}
   set mixed 0
   set buffers 0
   foreach inst [$block getInsts] {
@@ -240,6 +243,9 @@ if {$stage eq "final"} {
           macro {
             dict set ends macro 1
             dict set ends macro_master [[$load getMaster] getName] 1
+            if {[string match u_color_staging.* [$load getName]] && [string match wdata_in* $pin]} {
+              dict set ends staging_write 1
+            }
           }
           partition { dict set ends partition 1 }
           gate { dict set ends clock_gate 1 }
@@ -249,6 +255,9 @@ if {$stage eq "final"} {
               dict set ends hop [hop_kind $load [scan_source $iterm]] 1
             } elseif {$pin eq "D"} {
               dict set ends [expr {[dict exists $port_registers $load] ? "port_register" : "internal_register"}] 1
+              if {[regexp {^u_bus_(north|south)\.} [$load getName]]} {
+                dict set ends bus_station 1
+              }
             } else {
               dict set ends other 1
             }
@@ -264,6 +273,8 @@ if {$stage eq "final"} {
       incr mixed
     }
     dict incr counts [lindex $found 0]
+    set place [lmap kind $places { expr {[dict exists $ends $kind] ? $kind : [continue]} }]
+    dict incr place_counts [expr {[llength $place] ? [lindex $place 0] : "other"}]
     if {[lindex $found 0] eq "scan"} {
       foreach hop [dict keys [dict get $ends hop]] {
         dict incr hop_counts $hop
@@ -287,6 +298,33 @@ if {$stage eq "final"} {
   puts $report "Macro padding by macro"
   foreach master [lsort [dict keys $macro_counts]] {
     puts $report [format "%-18s %7d" $master [dict get $macro_counts $master]]
+  }
+  # Hold cells in line ahead of each staging file's write-data pin, walked back from the pin through
+  # single-load hold cells
+  set in_line 0
+  set padded_pins 0
+  foreach inst [$block getInsts] {
+    if {![string match u_color_staging.* [$inst getName]] || [master_kind [$inst getMaster]] ne "macro"} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match wdata_in* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      set count 0
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+        incr count
+        set net [[lindex [lmap input [[$driver getInst] getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+      }
+      incr in_line $count
+      if {$count} {
+        incr padded_pins
+      }
+    }
+  }
+  puts $report "Staging files' write-data pins: $padded_pins driven by a hold cell, $in_line hold cells in line ahead of them"
+  puts $report "Hold buffers by where they pad (input port registers, staging files' write-data pins, bus station registers, scan hops, other)"
+  foreach place [concat $places other] {
+    puts $report [format "%-18s %7d" $place [expr {[dict exists $place_counts $place] ? [dict get $place_counts $place] : 0}]]
   }
 }
 
