@@ -648,6 +648,16 @@ only for what its own port registers need beyond the minimum, and flat timing at
 shift) is what proves hold across the boundary, because the minimums rest on the top's layout.
 ``make port-min-delays`` repeats the measurement on the current layout.
 
+Sign-off counts an input's and an output's budget from the reference register's late clock
+arrival for setup and its early arrival for hold. The layout tool's timer reads inputs the same
+way but takes an output's reference register as a capture clock, which put the 1.3 top's outputs
+45 ps worse in setup at SS than sign-off. The layout stages therefore give output budgets as
+numbers against the clock edge, from the late arrival at SS and the early arrival at FF of the
+registers that sign-off picks at those corners, and set them again after the tree and after each
+extraction. The routed repair times and repairs on sign-off's own extraction of its layout.
+``make correlate-ports-LEVEL`` holds the stages' view of the port ends to within 10 ps of
+sign-off's (the run record of port budgets and the routed repair, release 1.4).
+
 The outside delay is the top's, except at ports that run straight to a top pin of the same
 name. There the top-level budget at that pin lies beyond the top (the chip's 400 ps for
 ``rop_``, and the tester's 5,000 ps for the scan ports), and the top keeps the rest for its
