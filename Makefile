@@ -91,7 +91,7 @@ scan-$(1): pdn-$(1)
 place-$(1): scan-$(1)
 	@$(STAGE) $(BUILD)/$(1)/stamps/place $(BUILD)/$(1)/logs/5_place.log \
 	  "$(BUILD)/$(1)/db/5_place.odb $(BUILD)/$(1)/db/5_place.def $(BUILD)/$(1)/db/5_place.v" \
-	  flow/place.tcl flow/scan_stitch.tcl flow/repeaters.tcl flow/net_groups.tcl flow/report_place.tcl \
+	  flow/place.tcl flow/scan_stitch.tcl flow/repeaters.tcl flow/net_groups.tcl scripts/repeater_chains.py flow/report_place.tcl \
 	  $(call flow_shared,$(1)) $(call func_sdc,$(1)) \
 	  $(BUILD)/$(1)/db/4_scan.odb $(call view_files,$(1)) -- \
 	  $(call layout_env,$(1)) $(PNR) flow/place.tcl

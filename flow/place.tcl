@@ -126,11 +126,14 @@ if {[info exists plan_repeater_spacing]} {
 }
 
 # Repair of slew, capacitance and fanout, then of setup
-# The chains' nets are held while repair runs here, because it downsized the drivers that the chains
-# resized and then buffered their nets, which meet every limit as planned. Later stages repair them.
+# The chains' nets and drivers are held while repair runs here, because it sized the drivers that the
+# chains resized again and buffered nets that meet every limit as planned. Later stages repair them.
 if {[info exists chain_nets]} {
   set held_nets [lmap net $chain_nets { get_nets [$net getName] }]
+  set held_drivers [lmap inst $chain_drivers { get_cells [$inst getName] }]
+  set driver_cells [lmap inst $chain_drivers { [$inst getMaster] getName }]
   set_dont_touch $held_nets
+  set_dont_touch $held_drivers
 }
 estimate_parasitics -placement
 repair_design
@@ -140,6 +143,31 @@ repair_timing -setup
 legalize
 if {[info exists chain_nets]} {
   unset_dont_touch $held_nets
+  unset_dont_touch $held_drivers
+  set changed 0
+  foreach inst $chain_drivers cell $driver_cells {
+    if {[[$inst getMaster] getName] ne $cell} {
+      incr changed
+    }
+  }
+  puts "repeaters: $changed of [llength $chain_drivers] chain drivers sized again by the placement's repair"
+
+  # Station rows clear of repeaters once the station flops are legal
+  set near_stations 0
+  foreach band [station_bands $plan_repeater_station_rows] {
+    lassign $band x0 y0 x1 y1
+    foreach name $repeaters {
+      set box [[[block] findInst $name] getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr near_stations
+        puts "repeaters: $name stands within $plan_repeater_station_rows rows of a station row at [microns [$box xMin]] [microns [$box yMin]]"
+      }
+    }
+  }
+  puts "repeaters: $near_stations within $plan_repeater_station_rows rows of a station row"
+  if {$near_stations} {
+    error "repeaters: $near_stations planned repeaters stand within $plan_repeater_station_rows rows of a station row"
+  }
 }
 check_placement -verbose
 

@@ -1,14 +1,12 @@
-# Planned repeaters of the top's long nets (the Bidarka-ROP plan, Repeater plan)
-# Sourced by the placement stage after global placement, before any repair. Each net of a planned group
-# gets a chain of repeaters along its trial global route, evenly spaced, and each load is taken from the
-# last repeater ahead of it on that route.
+# Planned repeaters of the top's long nets (the Bidarka-ROP plan, Repeater plan), sourced by the placement
+# stage after global placement
 
 source $flow_dir/net_groups.tcl
 
 # Trial route
-# The routes serve only to find each net's path. Global routing after the clock tree replaces them.
+# The routes serve only as a preference for each net's path. Global routing after the clock tree
+# replaces them.
 global_route -allow_congestion
-set gcell_grid 2000
 
 # Hardened blocks and macros with their halos, in dbu
 proc block_boxes {} {
@@ -24,9 +22,10 @@ proc block_boxes {} {
   return $boxes
 }
 
-# Rows of the station flops, one box for each pattern, in dbu
-proc station_boxes {} {
+# Rows of the station flops and as many rows' height around them as given, one box for each pattern, in dbu
+proc station_bands {count} {
   global plan_repeater_keepouts
+  set rows [expr {$count * [[[lindex [[block] getRows] 0] getSite] getHeight]}]
   set boxes {}
   foreach pattern $plan_repeater_keepouts {
     set found 0
@@ -46,161 +45,9 @@ proc station_boxes {} {
     if {!$found} {
       error "repeaters: keep-out pattern $pattern matches no cell"
     }
-    lappend boxes [list $x0 $y0 $x1 $y1]
+    lappend boxes [list [expr {$x0 - $rows}] [expr {$y0 - $rows}] [expr {$x1 + $rows}] [expr {$y1 + $rows}]]
   }
   return $boxes
-}
-
-proc inside {boxes x y} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $box
-    }
-  }
-  return ""
-}
-
-# Path of a net from one point to another over its guides, as a list of grid cell centres
-# Each guide box marks the cells that it covers. A breadth-first search from the driver's cell to the far
-# load's cell then follows the route. Without a connected route the path is an L, east-west first.
-proc route_path {net from to} {
-  global gcell_grid
-  set cells [dict create]
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set i [expr {[$box xMin] / $gcell_grid}]} {$i <= [$box xMax] / $gcell_grid} {incr i} {
-      for {set j [expr {[$box yMin] / $gcell_grid}]} {$j <= [$box yMax] / $gcell_grid} {incr j} {
-        dict set cells $i,$j 1
-      }
-    }
-  }
-  lassign $from fx fy
-  lassign $to tx ty
-  set start [expr {$fx / $gcell_grid}],[expr {$fy / $gcell_grid}]
-  set goal [expr {$tx / $gcell_grid}],[expr {$ty / $gcell_grid}]
-  set found 0
-  if {[dict exists $cells $start] && [dict exists $cells $goal]} {
-    set parent [dict create $start ""]
-    set queue [list $start]
-    while {[llength $queue]} {
-      set queue [lassign $queue cell]
-      if {$cell eq $goal} {
-        set found 1
-        break
-      }
-      lassign [split $cell ,] i j
-      foreach next [list [expr {$i + 1}],$j [expr {$i - 1}],$j $i,[expr {$j + 1}] $i,[expr {$j - 1}]] {
-        if {[dict exists $cells $next] && ![dict exists $parent $next]} {
-          dict set parent $next $cell
-          lappend queue $next
-        }
-      }
-    }
-  }
-  if {!$found} {
-    return [list [list $fx $fy] [list $tx $fy] [list $tx $ty]]
-  }
-  set path {}
-  for {set cell $goal} {$cell ne ""} {set cell [dict get $parent $cell]} {
-    lassign [split $cell ,] i j
-    set path [linsert $path 0 [list [expr {$i * $gcell_grid + $gcell_grid / 2}] [expr {$j * $gcell_grid + $gcell_grid / 2}]]]
-  }
-  lset path 0 $from
-  lset path end $to
-  return $path
-}
-
-# Cumulative lengths along a path
-proc path_lengths {path} {
-  set lengths {0}
-  set total 0
-  for {set k 1} {$k < [llength $path]} {incr k} {
-    lassign [lindex $path [expr {$k - 1}]] x0 y0
-    lassign [lindex $path $k] x1 y1
-    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
-    lappend lengths $total
-  }
-  return $lengths
-}
-
-proc point_at {path lengths distance} {
-  for {set k 1} {$k < [llength $path]} {incr k} {
-    if {[lindex $lengths $k] >= $distance} break
-  }
-  set k [expr {min($k, [llength $path] - 1)}]
-  lassign [lindex $path [expr {$k - 1}]] x0 y0
-  lassign [lindex $path $k] x1 y1
-  set step [expr {[lindex $lengths $k] - [lindex $lengths [expr {$k - 1}]]}]
-  set share [expr {$step > 0 ? ($distance - [lindex $lengths [expr {$k - 1}]]) / double($step) : 0.0}]
-  list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
-}
-
-# Distance along the path of the path point nearest to a load
-proc distance_along {path lengths x y} {
-  set best ""
-  set at 0
-  foreach point $path length $lengths {
-    lassign $point px py
-    set gap [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $gap < $best} {
-      set best $gap
-      set at $length
-    }
-  }
-  return $at
-}
-
-# Places of a chain along a path, in dbu along the path and as points
-# Each repeater stands at the last place off the blocks within a spacing of the one before. Where a block
-# covers the whole stretch, it stands at the first place past the block. A place in the station rows
-# moves to the nearer edge of those rows, plan_station_clearance beyond it.
-proc chain_places {path lengths spacing first} {
-  global gcell_grid blocks stations
-  set total [lindex $lengths end]
-  set clear [dbu $::plan_station_clearance]
-  set free {}
-  for {set at $gcell_grid} {$at < $total - $gcell_grid} {incr at $gcell_grid} {
-    lassign [point_at $path $lengths $at] x y
-    if {[inside $blocks $x $y] ne ""} continue
-    set box [inside $stations $x $y]
-    if {$box ne ""} {
-      lassign $box x0 y0 x1 y1
-      set y [expr {$y - $y0 < $y1 - $y ? $y0 - $clear : $y1 + $clear}]
-      if {[inside $blocks $x $y] ne ""} continue
-    }
-    lappend free [list $at [list $x $y]]
-  }
-  # The first repeater takes the driver's reach, and the rest divide what is left evenly, none further
-  # apart than a spacing
-  set places {}
-  set last 0
-  set reach $first
-  while {$total - $last > $reach} {
-    set stages [expr {int(ceil(($total - $last - $reach) / double($spacing))) + 1}]
-    set target [expr {$reach == $spacing ? $last + ($total - $last) / double($stages) : $last + $reach}]
-    set chosen ""
-    set best ""
-    foreach candidate $free {
-      set at [lindex $candidate 0]
-      if {$at <= $last} continue
-      if {$at > $last + $reach} {
-        if {$chosen eq ""} {
-          set chosen $candidate
-        }
-        break
-      }
-      if {$best eq "" || abs($at - $target) < $best} {
-        set best [expr {abs($at - $target)}]
-        set chosen $candidate
-      }
-    }
-    if {$chosen eq ""} break
-    lappend places $chosen
-    set last [lindex $chosen 0]
-    set reach $spacing
-  }
-  return $places
 }
 
 # The drive of a chain's first stage, the plan's repeater or as near as the cell's kind allows. Only the
@@ -224,25 +71,16 @@ proc stronger_master {name} {
   return $master
 }
 
-# The nearest point off the block and its halo that holds a pin, a row and a half outside
-proc off_block {x y} {
-  global blocks
-  set box [inside $blocks $x $y]
-  if {$box eq ""} {
-    return ""
+proc resize_driver {inst} {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    return 0
   }
-  lassign $box x0 y0 x1 y1
-  set clear [dbu 0.405]
-  set best ""
-  foreach {distance point} [list [expr {$x - $x0}] [list [expr {$x0 - $clear}] $y] [expr {$x1 - $x}] [list [expr {$x1 + $clear}] $y] \
-      [expr {$y - $y0}] [list $x [expr {$y0 - $clear}]] [expr {$y1 - $y}] [list $x [expr {$y1 + $clear}]]] {
-    if {[inside $blocks {*}$point] ne ""} continue
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set chosen $point
-    }
+  set stronger [stronger_master [[$inst getMaster] getName]]
+  if {$stronger eq ""} {
+    return 0
   }
-  return [expr {$best eq "" ? "" : $chosen}]
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  return 1
 }
 
 proc sta_pin_name {iterm} {
@@ -250,15 +88,31 @@ proc sta_pin_name {iterm} {
 }
 
 # Nets of the planned groups
+# Scan-in loads stay on the driver's own net and count for no chain, because the scan reorder behind the
+# clock tree rewires them.
 set blocks [block_boxes]
-set stations [station_boxes]
-set candidates {}
+# The station flops are legalized after the repeaters and then spread by up to two rows each way, so the
+# repeaters keep two rows further off
+set bands [station_bands [expr {$plan_repeater_station_rows + 2}]]
+set die [[block] getDieArea]
+set chain_input $report_dir/5_repeaters_nets.txt
+set input [open $chain_input w]
+puts $input "grid [dbu $plan_repeater_gcell] [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach box $blocks {
+  puts $input "block $box"
+}
+foreach box $bands {
+  puts $input "band $box"
+}
+set candidates [dict create]
 set sized {}
 foreach net [[block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : [continue]}
+  }]
   if {![llength $loads] || [llength $loads] > $plan_repeater_max_loads} continue
   lassign [iterm_xy $driver] dx dy
   set far ""
@@ -274,113 +128,98 @@ foreach net [[block] getNets] {
   if {[microns $farthest] < $plan_resize_reach} continue
   set group [net_group [end_unit $driver back] [end_unit $far ahead] [[$far getMTerm] getName]]
   if {$group in $plan_unsized_groups} continue
-  set spacing [expr {[dict exists $plan_repeater_spacing $group] ? [dict get $plan_repeater_spacing $group] : "none"}]
-  set reach [expr {[[[$driver getInst] getMaster] isBlock] ? $plan_repeater_block_reach : $spacing}]
-  if {$spacing ne "none" && [microns $farthest] >= $reach} {
-    lappend candidates [list $net $driver $far $loads $group]
-  } else {
+  if {![dict exists $plan_repeater_spacing $group]} {
     lappend sized [$driver getInst]
-  }
-}
-
-# Chains, built from the far end, so that each repeater takes the loads behind it and the next repeater
-set built [dict create]
-set unchained [dict create]
-set chain_nets {}
-set resized 0
-set repeaters {}
-set index 0
-set log [open $report_dir/5_repeaters.csv w]
-puts $log "net,group,loads,path_um,repeaters,spacing_um,longest_um"
-foreach candidate $candidates {
-  lassign $candidate net driver far loads group
-  set spacing [dbu [dict get $plan_repeater_spacing $group]]
-  set from [iterm_xy $driver]
-  set path [route_path $net $from [iterm_xy $far]]
-  set lengths [path_lengths $path]
-  set total [lindex $lengths end]
-  # A partition's port buffer drives only the first stretch. Where the route's first free place lies
-  # beyond that reach, because the route crosses the block, the first repeater stands off the block's
-  # edge next to the pin. A weak cell of the top drives the chain once resized.
-  set first $spacing
-  set driver_inst [$driver getInst]
-  set pin_side {}
-  if {[[$driver_inst getMaster] isBlock]} {
-    set first [dbu $plan_repeater_block_reach]
-    set places [chain_places $path $lengths $spacing $first]
-    if {![llength $places] || [lindex $places 0 0] > $first} {
-      set point [off_block {*}$from]
-      if {$point ne ""} {
-        set pin_side [list [list 1 $point]]
-        set first $spacing
-      }
-    }
-  }
-  set places [concat $pin_side [chain_places $path $lengths $spacing $first]]
-  set count [llength $places]
-  if {$count < 1} {
-    puts $log [join [list [$net getName] $group [llength $loads] [format %.1f [microns $total]] 0 \
-      [format %.1f [microns $spacing]] no_free_place] ,]
-    dict incr unchained $group
     continue
   }
-  set longest 0
-  set last 0
-  foreach place [concat $places [list [list $total {}]]] {
-    set longest [expr {max($longest, [lindex $place 0] - $last)}]
-    set last [lindex $place 0]
-  }
-
-  set taps [lrepeat [expr {$count + 1}] {}]
+  # Only a partition's port buffer is held to the block reach. The staging register files drive their
+  # short reads to the writer themselves.
+  set spacing [dict get $plan_repeater_spacing $group]
+  set driver_master [[$driver getInst] getMaster]
+  set reach [expr {[$driver_master getName] in $partition_names ? $plan_repeater_block_reach : $spacing}]
+  dict set candidates [$net getName] [list $net $driver $group]
+  puts $input "net [$net getName] $group [dbu $spacing] [dbu $reach] [iterm_xy $driver]"
   foreach iterm $loads {
-    set at [distance_along $path $lengths {*}[iterm_xy $iterm]]
-    set stage 0
-    foreach place $places {
-      if {[lindex $place 0] < $at} {
-        incr stage
-      }
-    }
-    lset taps $stage [concat [lindex $taps $stage] [list [sta_pin_name $iterm]]]
+    puts $input "load [sta_pin_name $iterm] [iterm_xy $iterm]"
   }
-
-  if {![[$driver_inst getMaster] isBlock] && ![$driver_inst isDoNotTouch]} {
-    set stronger [stronger_master [[$driver_inst getMaster] getName]]
-    if {$stronger ne ""} {
-      $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
-      incr resized
-    }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $input "guide [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
-
-  lappend chain_nets $net
-  set next ""
-  for {set k $count} {$k >= 1} {incr k -1} {
-    set pins [lindex $taps $k]
-    if {$next ne ""} {
-      lappend pins $next
-    }
-    if {![llength $pins]} continue
-    lassign [lindex $places [expr {$k - 1}] 1] x y
-    set buffer [insert_buffer -buffer_cell $plan_repeater_cell -load_pins [get_pins $pins] \
-      -location [list [microns $x] [microns $y]] -buffer_name plan_repeater -net_name plan_net]
-    lappend repeaters [$buffer getName]
-    lappend chain_nets [[[[block] findInst [$buffer getName]] findITerm Y] getNet]
-    set next "[$buffer getName]/A"
-    incr index
-    dict incr built $group
-  }
-  puts $log [join [list [$net getName] $group [llength $loads] [format %.1f [microns $total]] $count \
-    [format %.1f [microns $spacing]] [format %.1f [microns $longest]]] ,]
 }
-close $log
+close $input
+foreach net [[block] getNets] {
+  $net clearGuides
+}
 
-# Drivers of the groups' nets that are long but shorter than a spacing
-foreach inst $sized {
-  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-  set stronger [stronger_master [[$inst getMaster] getName]]
-  if {$stronger ne ""} {
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    incr resized
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set chain_plan $report_dir/5_repeaters_plan.txt
+set start [clock milliseconds]
+exec python3 $flow_dir/../scripts/repeater_chains.py plan $chain_input $chain_plan --row $row_height
+puts "repeaters: [dict size $candidates] nets planned in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+
+# Chains, far stages first, so that each repeater takes the loads behind it and the next repeater
+set built [dict create]
+set chains 0
+set chain_nets {}
+set chain_drivers {}
+set resized 0
+set repeaters {}
+set placed_names [dict create]
+set master [[ord::get_db] findMaster $plan_repeater_cell]
+set half_width [expr {[$master getWidth] / 2}]
+set half_height [expr {[$master getHeight] / 2}]
+set planned 0
+set plan [open $chain_plan]
+while {[gets $plan line] >= 0} {
+  set fields [split $line]
+  if {[lindex $fields 0] eq "net"} {
+    incr planned
+    lassign [lrange $fields 1 end] name group - - - - count
+    lassign [dict get $candidates $name] net driver
+    set names [dict create]
+    if {$count == 0} {
+      # Color nets from the station onwards keep their own drive under a spacing, since their write
+      # inputs of the staging files need the delay for hold
+      if {$group ne "color_other"} {
+        lappend sized [$driver getInst]
+      }
+      continue
+    }
+    incr chains
+    lappend chain_nets $net
+    set driver_inst [$driver getInst]
+    if {![[$driver_inst getMaster] isBlock] && ![$driver_inst isDoNotTouch]} {
+      incr resized [resize_driver $driver_inst]
+      lappend chain_drivers $driver_inst
+    }
+    continue
   }
+  if {$count == 0} continue
+  lassign $fields - index x y
+  if {$index == 0} continue
+  set pins {}
+  foreach target [lrange $fields 5 end] {
+    lappend pins [expr {[string index $target 0] eq "@" ? "[dict get $names [string range $target 1 end]]/A" : $target}]
+  }
+  set buffer [insert_buffer -buffer_cell $plan_repeater_cell -load_pins [get_pins $pins] \
+    -location [list [microns [expr {$x - $half_width}]] [microns [expr {$y - $half_height}]]] \
+    -buffer_name plan_repeater -net_name plan_net]
+  set buffer_name [$buffer getName]
+  dict set names $index $buffer_name
+  dict set placed_names $buffer_name [list $name $index]
+  lappend repeaters $buffer_name
+  lappend chain_nets [[[[block] findInst $buffer_name] findITerm Y] getNet]
+  dict incr built $group
+}
+close $plan
+if {$planned != [dict size $candidates]} {
+  error "repeaters: the plan holds $planned of [dict size $candidates] nets"
+}
+
+# Drivers of the groups' nets that are long but need no repeater
+foreach inst $sized {
+  incr resized [resize_driver $inst]
 }
 
 # Repair resizes and removes no planned repeater
@@ -388,14 +227,55 @@ foreach name $repeaters {
   set_dont_touch [get_cells $name]
 }
 
-foreach net [[block] getNets] {
-  $net clearGuides
+# Legal places for the repeaters alone
+# Every other cell stands fixed meanwhile, and the station bands are blocked, so that the rows beside
+# the station flops stay free for their hold cells. The repeaters then stay fixed, because the
+# placement's own legalizing would move them back into the bands.
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed_names [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
 }
-puts "repeaters: $index placed on [llength $candidates] nets, $resized drivers resized"
+set blockages [lmap box $bands { odb::dbBlockage_create [block] {*}$box }]
+legalize
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Checks of the legal places: stages within their spacing, and the station bands clear
+set chain_places $report_dir/5_repeaters_places.txt
+set places [open $chain_places w]
+set near_stations 0
+foreach name $repeaters {
+  set inst [[block] findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts $places "[dict get $placed_names $name] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  foreach band $bands {
+    lassign $band x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr near_stations
+      puts "repeaters: $name stands in a station band at [microns [$box xMin]] [microns [$box yMin]]"
+    }
+  }
+}
+close $places
+if {[catch {exec python3 $flow_dir/../scripts/repeater_chains.py check $chain_plan $chain_places $report_dir/5_repeaters.csv} message]} {
+  puts $message
+  error "repeaters: chains over their spacing or reach, or the check did not run"
+}
+puts $message
+puts "repeaters: $near_stations in the station bands"
+if {$near_stations} {
+  error "repeaters: $near_stations planned repeaters stand in the station bands"
+}
+
+puts "repeaters: [llength $repeaters] placed on $chains chains, $resized drivers resized"
 dict for {group count} $built {
   puts [format "repeaters: %-16s %5d" $group $count]
 }
-dict for {group count} $unchained {
-  puts [format "repeaters: %-16s %5d nets without a free place on their route" $group $count]
-}
-

@@ -594,9 +594,10 @@ set plan_repeater_spacing {
 }
 set plan_repeater_max_loads 16
 set plan_repeater_keepouts {u_bus_south.out_* u_bus_north.out_* u_color_staging.station_*}
-# A repeater that falls in the station rows moves four rows past their edge, so that the rows next to the
-# station stay for its hold cells (um)
-set plan_station_clearance 1.08
+# Repeaters keep off the station rows and two rows on each side, which stay for the stations' hold cells.
+# Chains are found over 4 um gcells, which leave the channels between the blocks' halos two free cells wide.
+set plan_repeater_station_rows 2
+set plan_repeater_gcell 4.0
 # A partition's port buffer (BUFx2_R) drives the first repeater within 40 um. A weak flop, inverter or
 # buffer of the top that drives a net of 50 um or more is resized, except in the local groups. Those
 # drivers took 1,700 of the 2,160 slew buffers that repair put behind the repeaters (scratch run of this
