@@ -491,35 +491,47 @@ L2) and 150 um. The other groups keep several hundred ps in hand and take 180 um
 about a tenth, which is how much the model reads slews below the placement estimate.
 
 The repeaters are built by a stage of their own (``flow/repeaters.tcl``), run by the placement
-stage after global placement and before any repair. It routes the placed design once to learn each
-net's path, finds the nets of each planned group by the units and partition pins that they join
-(``flow/net_groups.tcl``, the same grouping as ``make repeater-groups``), and builds a chain on every
-net whose path reaches a spacing:
+stage after global placement and before any repair. It finds the nets of each planned group by the
+units and partition pins that they join (``flow/net_groups.tcl``, the same grouping as ``make
+repeater-groups``), and plans a chain on every such net of 50 um or more (``scripts/repeater_chains.py``):
 
-* Repeaters stand on the net's route, never on a block or its halo. The first stands within a
-  spacing of the driver, and the rest divide the remaining route evenly, none further apart than a
-  spacing. Where a block covers a whole stretch, the repeater stands at the first free place past
-  it.
-* A partition's port buffer (BUFx2_R) drives only 40 um. Where the route leaves a partition pin
-  over the partition, so that its first free place lies further, the first repeater stands just
-  off the partition's edge beside the pin.
-* A place in the rows of the bus or color stations moves four rows past their edge, which keeps
-  the rows beside the station flops for their hold cells.
-* Each load is taken from the last repeater ahead of it on the route.
-* A weak flop, inverter or buffer of the top that drives a long net of a group is resized to x4
-  first, and so are the south bus station's flops, which drive 113 um of M7 to the spine.
+* The net's tree is searched over 4 um gcells. The blocks and their 2 um halos are obstacles, and the
+  gcells of a trial global route are a little cheaper than the others, so the tree follows the trial
+  route wherever it runs free and otherwise takes the L or Z through the column channels, the spine
+  and the trunks that the router takes in the end. The trunk runs to the farthest load, and every
+  other load joins the tree by its own cheapest path.
+* A stage is the wire that one driver or repeater drives, measured as its length over the tree up to
+  the next repeaters, branches included. No stage may pass the group's spacing, and a partition's
+  port buffer (BUFx2_R) drives only 40 um. Where a branch takes more than a quarter of a spacing, a
+  repeater stands at the branch point. Of all placements with the fewest repeaters the stage takes the
+  one with the shortest longest stage, so the repeaters stand evenly along the tree.
+* Scan-in loads stay on the driver's own net and count for no stage, because the scan chains are
+  ordered again behind the clock tree.
+* The rows of the bus and color stations and two rows on each side are kept for the stations' hold
+  cells. A repeater that falls there moves out of the band, the repeaters are legalized with the band
+  blocked and then stay fixed.
+* A weak flop, inverter or buffer of the top that drives a chain, or a long net of a group, is resized
+  to x4, and so are the south bus station's flops, which drive 113 um of M7 to the spine. The color
+  group from the station onwards keeps its own drivers where its nets need no repeater, because the
+  staging files' write inputs need that delay for hold.
 
-The read-return bus therefore needs no repeater, and the scan nets get none, because the chains are
-ordered again behind the clock tree. The local nets of the west strip and the link corner get fanout
-trees from the repair. The planned repeaters are dont-touch, so no repair resizes or removes them.
+After legalizing, the stage measures every stage again at the repeaters' legal places and stops on a
+stage longer than its spacing by more than a tenth, or a first stage longer than 44 um behind a
+partition pin. Its report (``5_repeaters.csv``) gives each chain's first and longest stage and the
+least distance between its repeaters. The placement stage stops if a repeater stands within two rows
+of a station row once the station flops are legal.
 
-The repair after the stage fixes what is left, and is limited in four ways. The chains' nets are
-held while the placement's slew and setup repair run, since that repair otherwise downsized the
-resized drivers and buffered chains that met every limit. Global route's slew repair is left out at
-the top, because its estimate read the chains' slews at a median of 250 ps where the extraction read
-157 ps. The input ports whose hold the routed repair pads again get no hold cells before it, since
-padding on estimates cost their setup and drew setup repair to them. The routed repair then mends
-slew, setup and hold on extracted wires.
+The read-return bus therefore needs no repeater, and the scan nets get none. The local nets of the west
+strip and the link corner get fanout trees from the repair. The planned repeaters are dont-touch, so
+no repair resizes or removes them.
+
+The repair after the stage fixes what is left, and is limited in four ways. The chains' nets and
+drivers are held while the placement's slew and setup repair run, since that repair otherwise sized
+the drivers again and buffered chains that met every limit. Global
+route's slew repair is left out at the top, because its estimate read the chains' slews at a median of
+250 ps where the extraction read 157 ps. The input ports whose hold the routed repair pads again get
+no hold cells before it, since padding on estimates cost their setup and drew setup repair to them. The
+routed repair then mends slew, setup and hold on extracted wires.
 
 The table counts each group's nets as traced by ``make repeater-groups``, with the length from the
 driver to the farthest load as median and maximum. The planned column is the count of the plan
