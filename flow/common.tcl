@@ -294,9 +294,9 @@ proc repair_hold {margin} {
 }
 
 # Setup and then hold behind the tree. Setup repair's own hold pass keeps the stage's hold margin.
-proc repair_setup_hold {setup_margin hold_margin} {
+proc repair_setup_hold {setup_margin hold_margin args} {
   set deferred [defer_padding]
-  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin {*}[hook hold_repair_args]
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin {*}[hook hold_repair_args] {*}$args
   set slack [padded_hold $hold_margin]
   end_deferral $deferred
   check_hold $slack

@@ -13,7 +13,7 @@ order_scan_chains 5.0 [expr {[info exists scan_in_minimum] ? $scan_in_minimum : 
 
 estimate_parasitics -placement
 rebase_budgets
-repair_setup_hold $setup_margin $hold_margin
+repair_setup_hold $setup_margin $hold_margin {*}[expr {[info exists tree_setup_repair_args] ? $tree_setup_repair_args : {}}]
 legalize
 check_placement -verbose
 

@@ -626,9 +626,15 @@ set clock_max_skew 30
 set clock_max_slew 70
 set setup_margin 10
 set hold_margin 8
-# The routed repair pads to 3 ps on sign-off's extraction, which covers the 2 ps by which the stages'
-# budget reference register can stand apart from sign-off's.
-set eco_hold_margin 3
+# The routed repair pads to 5 ps on sign-off's extraction. Sign-off's timer read hold up to 3.7 ps below
+# the layout tool's on the same extraction: 0.9 ps from the budgets' reference register and 2.6 ps from an
+# AO32x1 arc at an input port, and 2.8 ps from the staging files' clock buffer, where a margin of 3 ps left
+# a write-data pin at +0.46 ps (runs/correlation_1_4.rst).
+set eco_hold_margin 5
+# The routed repair keeps 92 ps of setup, because release 1.3 signed off with +86.8 ps at SS and the top
+# keeps that within 5 ps. The stages before it keep 10 ps, and the register block's 32-bit counters,
+# whose first bit is clocked 68 ps after the last, then came out at +77.1 ps.
+set eco_setup_margin 92
 # Global route's estimate read hold at the top's input port registers worse than extraction did, and
 # its repair at the 8 ps margin left some with 76 ps of hold and 27 ps of setup after routing. At
 # global route only what misses hold is padded, and the routed repair does the rest.
@@ -654,6 +660,10 @@ set route_padded_pins {u_color_staging.u_staging*.u_ram/wdata_in*}
 # median of 250 ps where the extraction read 157 ps, and with its 20% margin it buffered 357 to 549
 # chains that met the limit. The routed repair mends what the extraction shows.
 set route_design_repair 0
+# Setup repair behind the tree only resizes. The scan hops that the reorder lengthens miss there (-231 ps
+# at SS), and sizing alone met them (+35.7 ps), but the repair then buffered the whole design for slack
+# it already had and put 551 buffers on chains with 300 ps or more to spare.
+set tree_setup_repair_args {-sequence {size vt_swap swap}}
 
 # The staging gate drives its four register files itself, as its strongest cell. The tree's own leaf
 # buffers for them found room only west of the writer, 75 um away, with 507 ps of slew.
