@@ -42,8 +42,8 @@ proc read_layout_views {} {
 # output's budget from that register's late clock arrival for setup and its early arrival for hold. The
 # layout tool's timer does so for inputs, but times an output against the register as a capture clock: its
 # early arrival, plus the common-path credit with the launching register, for setup, and its late arrival,
-# less that credit, for hold. On the 1.3 top at SS that read l2_tx_data[125] 45.6 ps worse in setup and
-# 44 ps worse in hold than sign-off (runs/correlation_1_4.rst). In a timer without OpenSTA's inner commands,
+# less that credit, for hold. On the 1.3 top that read l2_tx_data[125] 45.2 ps worse in setup at SS and
+# 24.7 ps worse in hold at FF than sign-off (runs/correlation_1_4.rst). In a timer without OpenSTA's inner commands,
 # which is the layout tool's, the stages therefore give each output budget as a number against the clock's
 # edge: setup against the late arrival at the slow corner of the register nearest the mean there, hold
 # against the early arrival at the fast corner of the register nearest the mean there, which are sign-off's

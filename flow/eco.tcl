@@ -135,7 +135,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 if {$round > $rounds} {
   signoff_parasitics ${to}_final
-  report_round "after $rounds rounds"
+  lassign [report_round "after $rounds rounds"] setup hold limits
+  if {$setup < 0 || $hold < 0} {
+    error "eco: setup or hold still fails after $rounds rounds"
+  }
 }
 check_placement -verbose
 
