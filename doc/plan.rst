@@ -525,13 +525,15 @@ The read-return bus therefore needs no repeater, and the scan nets get none. The
 strip and the link corner get fanout trees from the repair. The planned repeaters are dont-touch, so
 no repair resizes or removes them.
 
-The repair after the stage fixes what is left, and is limited in four ways. The chains' nets and
+The repair after the stage fixes what is left, and is limited in five ways. The chains' nets and
 drivers are held while the placement's slew and setup repair run, since that repair otherwise sized
-the drivers again and buffered chains that met every limit. Global
-route's slew repair is left out at the top, because its estimate read the chains' slews at a median of
-250 ps where the extraction read 157 ps. The input ports whose hold the routed repair pads again get
-no hold cells before it, since padding on estimates cost their setup and drew setup repair to them. The
-routed repair then mends slew, setup and hold on extracted wires.
+the drivers again and buffered chains that met every limit. Setup repair behind the tree only resizes
+cells, because the buffering that followed its sizing put 551 to 617 buffers on chains that had 300 ps
+or more to spare. Global route's slew repair is left out at the top, because its estimate read the
+chains' slews at a median of 250 ps where the extraction read 157 ps. The input ports and the staging
+files' write inputs whose hold the routed repair pads get no hold cells before it, since padding on
+estimates cost their setup and drew setup repair to them. The routed repair then mends slew, setup
+and hold on sign-off's extraction of the routed layout.
 
 The table counts each group's nets as traced by ``make repeater-groups``, with the length from the
 driver to the farthest load as median and maximum. The planned column is the count of the plan
