@@ -13,6 +13,19 @@ set to $::env(CLEAN_TO)
 open_tree_stage $db_dir/$from.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Cut markers of a report, as {layer x0 y0 x1 y1} in um
+proc cut_markers {report} {
+  set markers {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (V[0-9]+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $markers
+}
+
 # Signal nets named by the markers of a report of the router's checker
 proc marked_nets {report} {
   set nets {}
@@ -50,6 +63,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   puts "route clean: routing [llength $nets] nets again: [join [lmap net $nets { $net getName }] {, }]"
+  # From the second round, a cut that the router put back at the same place is kept out of a box around
+  # its marker while the net is routed again. On the 1.4 top one net kept two V6 cuts of its own too close
+  # through three rounds of routing it again.
+  set blocked {}
+  if {$round > 1} {
+    foreach marker [cut_markers $report] {
+      lassign $marker name x0 y0 x1 y1
+      set layer [[[ord::get_db] getTech] findLayer $name]
+      lappend blocked [odb::dbObstruction_create [block] $layer \
+        [dbu [expr {$x0 - 0.1}]] [dbu [expr {$y0 - 0.1}]] [dbu [expr {$x1 + 0.1}]] [dbu [expr {$y1 + 0.1}]]]
+    }
+    puts "route clean: [llength $blocked] cut markers kept clear"
+  }
   global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
@@ -59,6 +85,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -end_incremental
   detailed_route -output_drc $report_dir/7_5_clean_route_$round.rpt -verbose 1
+  foreach obstruction $blocked {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 if {$round > $rounds} {
   set count [required_hook drc_count $report_dir/7_5_clean_drc_final.rpt]
