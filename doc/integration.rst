@@ -438,6 +438,30 @@ things change.
   ``make check-handoff-sdc`` times each level from the packed files alone and holds its slack at
   SS and FF to sign-off's within 10 ps.
 
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 keeps the function, outline, pins and port budgets of release 1.3. Every level is laid out
+again, because the layout stages now read the port budgets as sign-off does and repair the routed
+layout on sign-off's extraction (the run record of port budgets and the routed repair, release 1.4).
+For the chip, four things change.
+
+* **New layouts of the partitions.** The slice and the writer are rebuilt with the 1.4 stages. Their
+  pins, LEFs and port budgets are unchanged, and their Liberty views under ``views/`` are new. Both
+  carry far fewer hold cells (slice 502 against 927, writer 1,234 against 2,835), and the writer keeps
+  120 ps of setup in every stage so that its sign-off slack stays at 1.3's.
+* **A new top.** Every mask of the top is new. Its repeater chains run through the channels around
+  the blocks rather than over them, the stations' rows and two rows on each side are free of
+  repeaters, and the top has about 60% fewer hold cells. A chip that taped out 1.3's top cannot take
+  1.4's as a metal change. The spare groups follow the same rules on the new placement.
+* **Hold at the ports.** The top's input ports and the staging files' write inputs are padded once,
+  in the routed repair, to 5 ps on sign-off's extraction. A chip that times the top with its hand-off
+  views sees the same port slacks as sign-off, within the few ps that the release record gives.
+* **Hand-off views.** Every file of the top in the hand-off is new (netlist, DEF, GDS, LEF, timing
+  views, SPEF and constraints), and so are the partitions' netlists, DEFs, GDS, SPEF and Liberty
+  views. The partitions' LEFs are unchanged. The manifest of the release lists every file with its
+  checksum (runs/release_1_4_manifest.csv).
+
 Changes from release 1.2 to 1.3
 -------------------------------
 
