@@ -127,3 +127,10 @@ skew on purpose. At the 1.4 top's first global route that pass padded 3,831 ends
 those ports aside. The ports and staging inputs that only the routed repair pads are now set aside for
 the whole of each repair behind the tree, setup repair included, and setup repair's hold pass keeps
 the stage's hold margin.
+
+The release 1.4 run (commit c0718e5) gave the largest differences of the step on the 1.4 layouts:
+top 5.09 ps setup (outputs, a near tie of reference registers) and 1.56 ps hold, writer 4.35 and 0.26
+ps, slice 11.42 and 0.19 ps. The slice's 11.42 ps is the OA332x1 arc above, on
+``u_scoreboard.g_entry[32].count[2]`` from ``rst_n``, and fails the step (signoff/pending). The top's
+routed repair padded to 5 ps and sign-off read its hold at FF at +3.2 ps, on a staging write-data pin
+whose clock buffer the two timers time 2.8 to 3.1 ps apart (the design review, Q6).
