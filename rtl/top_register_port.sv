@@ -43,9 +43,11 @@ module top_register_port (
   // its way through the synchronizer, so no request starts in the first two cycles after reset.
   assign settled = settle == 2'd2;
 
+  // A request starts while the core is in reset as in any other cycle. The core ignores it until it
+  // leaves reset, and by then its synchronizer holds it, so the core performs it in the first cycle.
   // An acknowledge that arrives while the core is in reset is ignored, and a request still up is
   // performed again once the core is running.
-  assign start = reg_req && !reg_ack && !request && !acknowledge_seen && settled && core_running;
+  assign start = reg_req && !reg_ack && !request && !acknowledge_seen && settled;
   assign complete = request && acknowledge_seen && core_running;
 
   always_ff @(posedge reg_clk) begin
