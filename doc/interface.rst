@@ -77,8 +77,8 @@ Order
 The backend behaves as if it took the accepted quads one at a time in acceptance order:
 mask words, render-output writes and their order are those of that sequential machine.
 The one exception is the path chosen under a change of FORCE_EXPANDED (see CTRL). Timing
-beyond the figures on this page, the interleaving of different slices' messages on the L2
-link and the choice of scoreboard entries are free.
+beyond the figures on this page, the interleaving of different slices' messages within
+the L2 link's round-robin turns and the choice of scoreboard entries are free.
 
 Slices and the mask cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,9 +230,10 @@ A fill request is the header alone. A write-back and fill data each carry four d
 after the header, flit ``k`` being bits ``[128*k +: 128]`` of the 512-bit line. The line
 holds the tile's four mask words, quad ``q`` at ``[128*q +: 128]``. No flit of another
 message is sent between the flits of one message, although l2_tx_valid may be low between
-them. The messages of one slice leave in the order that the slice made them, and the
-slices take turns message by message. With one fill outstanding per slice, at most four
-fill requests are outstanding on the link.
+them. A slice's write-backs leave in the order that it made them, and a fill request can
+leave ahead of a waiting write-back of another tile. The top serves the slices round robin
+at message boundaries. With one fill outstanding per slice, at most four fill requests are
+outstanding on the link.
 
 The backend routes fill data by the slice field of its header and takes it as the answer to
 that slice's outstanding request, without checking the tile field. L2 must therefore
@@ -283,7 +284,8 @@ port              dir width reset   meaning
 ================= === ===== ======= =======================================================
 reg_req           in  1     ignored request, held until reg_ack rises
 reg_write         in  1     ignored 1 write, 0 read, held with reg_req
-reg_addr          in  12    ignored byte address. Bits [1:0] are ignored.
+reg_addr          in  12    ignored byte address, held with reg_req. Bits [1:0] are
+                                    ignored.
 reg_wdata         in  32    ignored write data, held with reg_req
 reg_ack           out 1     0       the access is done, held until reg_req falls
 reg_rdata         out 32    0       read data, valid while reg_ack is high after a read
@@ -403,16 +405,18 @@ while FLUSH reads 1 starts another flush. The bits act on traffic in flight as f
   gets there, which is after reg_req rises and before reg_ack rises. It does not cover a quad
   accepted after reg_ack rises, and a quad still waiting in the top's queues may fall on
   either side. Each slice finishes its covered quads (a held one waits for its
-  acknowledges), writes back each dirty line exactly once in set order, and only then goes
-  on with later quads. The lines stay valid and become clean. L2 then holds the mask words
-  of all tiles with all covered quads merged, until later quads change them. To flush all
-  accepted quads, set HOLD_INPUT and wait for STATUS idle first.
+  acknowledges), writes back each dirty line exactly once in set order, way 0 before way 1,
+  and only then goes on with later quads. The lines stay valid and become clean. L2 then
+  holds the mask words of all tiles with all covered quads merged, until later quads change
+  them. To flush all accepted quads, set HOLD_INPUT and wait for STATUS idle first.
 
 FLUSH reads 0 once all slices have handed their last write-back to the link. The last flits
 can still wait in the top for link credits, so L2 is complete only when the link has gone
 quiet, which STATUS bit 6 shows. A FLUSH write while a flush is running makes each slice flush again after its
 current flush, or widens one that has not yet started, and FLUSH reads 1 until that is done
-too.
+too. A slice's flush starts once the results of all quads that it covers have left the
+slice and their mask writes are done. A FLUSH request that reaches the slice before then
+widens it.
 
 Each counter counts its event two or three cycles after it happens. MISSES and WRITEBACKS
 count in the slice, before the message appears on l2_tx, and a write-back can wait there
@@ -550,10 +554,11 @@ after reg_rst_n rises.
      - quad_ready is high in the first cycle, so a quad offered then is accepted. A quad
        offered earlier waits for it.
    * - register access, after rst_n
-     - A request that waited across the reset is performed in the first cycle. A read
-       returns reset values, and STATUS reads 0 because its idle bit is set only from the
-       third cycle. A write acts as in any other cycle, so setting HOLD_INPUT still lets
-       quads be accepted in the first two cycles.
+     - A request that a ``reg_clk`` edge sampled while rst_n was low is performed in the
+       first cycle. One sampled later is performed after the core leaves reset, like any
+       other. A read returns reset values, and STATUS reads 0 because its idle bit is set
+       only from the third cycle. A write acts as in any other cycle, so setting HOLD_INPUT
+       still lets quads be accepted in the first two cycles.
    * - retire, after rst_n
      - Ignored, because no entry has an unretired write.
    * - L2 flit or credit, after rst_n
@@ -607,7 +612,8 @@ or resource go as follows.
      - The acknowledge is never lost. The held quad can leave at the earliest in the cycle
        after the acknowledge that releases it reaches the scoreboard, so its write is
        offered at the earliest 13 cycles after that acknowledge, or 14 when the quad waited
-       for a free entry.
+       for a free entry. An acknowledge that reaches the scoreboard in the cycle of a quad's
+       check releases the quad from the next cycle, and that cycle counts as held.
    * - acknowledge and new write of one entry
      - Both are counted in the same cycle, and the entry stays with its tile.
    * - acknowledge for an unused entry
@@ -668,8 +674,10 @@ l2_rx_valid       in  1     ignored a 64-bit beat from L2
 l2_rx_data        in  64    ignored
 l2_rx_credit      out 1     0       one pulse per beat, sent once the fill has been
                                     written. 9 credits after reset.
-cfg_flush         in  1     ignored one-cycle pulse: write back every dirty line
-cfg_force_exp     in  1     ignored level: FORCE_EXPANDED
+cfg_flush         in  1     ignored one-cycle pulse: write back every dirty line. It covers
+                                    the quads dispatched up to and including its cycle.
+cfg_force_exp     in  1     ignored level: FORCE_EXPANDED. A result takes the level from
+                                    two cycles before its res_valid cycle.
 stat_flush_busy   out 1     0       level
 stat_fill_wait    out 1     0       level: a miss waits on its fill
 stat_idle         out 1     0       level: no quad, result, fill, write-back or flush in

@@ -138,16 +138,41 @@ slot order. A miss also holds the slots of all later quads, and with 64 slots th
 stop about 64 cycles after the miss. Misses in several slices overlap and add up, so the rate
 that the specification states for a given miss rate is the measured one:
 
-============================ ==================== ===================================
-traffic                      miss rate            quads per 1,000 cycles
-============================ ==================== ===================================
-working set resident         0                    1,000
-resident set plus new tiles  7%                   484
-1,536 random tiles           62%                  78
-============================ ==================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 22 12 12
 
-These figures come from the testbench's workload and miss runs (the commit that last
-changed this table), with the L2 model answering 20 cycles after a request. More slots or
+   * - traffic
+     - resident set
+     - new tiles
+     - coverage of each pixel
+     - miss rate
+     - quads per 1,000 cycles
+   * - working set resident
+     - 128 tiles (16 x 8), warmed up, in rasterizer order of 2 x 2 tile blocks
+     - none
+     - 75% of quads fully covered, 20% with each pixel full at 70% and empty at 10%, 5% with
+       each pixel empty at 50%, partial otherwise
+     - 0
+     - 1,000
+   * - resident set plus new tiles
+     - 128 tiles, warmed up, taken in turn
+     - 5% of quads, each to a tile never used before
+     - full at 60%, empty at 10%, partial otherwise
+     - 7%
+     - 484
+   * - 1,536 random tiles
+     - none
+     - every quad to a tile drawn at random from 1,536 tiles never used before
+     - full at 40%, empty at 10%, partial otherwise
+     - 62%
+     - 78
+
+In every row a quad is offered in every cycle at a random quad position, rop_ready stays
+high and each write is acknowledged 20 to 60 cycles after it is taken. L2 answers 20 cycles
+after a request in the middle row and 24 to 40 cycles after it in the other two. The figures
+come from the testbench's workload run (first row, over a 4,000-cycle window) and miss run
+(3,000 and 2,400 quads), as recorded by the top's sign-off in release 1.4. More slots or
 hit-under-miss in the slice would raise the middle row, and neither is planned.
 
 Floorplan
@@ -785,10 +810,8 @@ that at least two of that clock's edges fall clearly inside it and each receivin
 sees it. ``reg_clk`` is the slowest, which gives 15 ns for both resets.
 
 The core reset reaches each partition as a synchronous ``rst_n``, registered in the top and
-given the same 0.40 ns and 0.60 ns split as a data port. A partition may register it once
-more before fanning it out. That partition then leaves reset one or two cycles after the
-top, which is harmless, because the first transfer into a partition comes at least three
-cycles after ``quad_ready`` rises. The read-return bus stations are not reset.
+given the same 0.40 ns and 0.60 ns split as a data port. Each partition acts on its
+``rst_n`` at the edge that samples it. The read-return bus stations are not reset.
 
 Power
 -----
