@@ -1590,6 +1590,8 @@ module rop_backend_tb;
     bit          done;
     realtime     released;
     int          waited;
+    longint      accepts_before;
+    longint      accepts_at_ack;
 
     set_ctrl(CTRL_FORCE_EXPANDED);
     write_register(ADDR_SCRATCH, 32'h1234_5678);
@@ -1704,6 +1706,73 @@ module rop_backend_tb;
       expect_register(ADDR_SCRATCH, 32'h0, "SCRATCH after a write acknowledged during the core reset");
     else
       expect_register(ADDR_SCRATCH, 32'hCAFE_0003, "SCRATCH after a write performed after the core reset");
+
+    // requests raised in the reset and held across the release, with a quad offered in every
+    // cycle from the first. The quads are queued once the core is in reset and away from a clk
+    // edge, so that none is taken before the reset and no draw meets a model's draw at an edge.
+    fork
+      core_reset(61.3);
+      begin
+        wait (!rst_n);
+        repeat (16)
+          @(posedge clk);
+        #(0.25 * period_ns);
+        for (int i = 0; i < 64; i++)
+          send(pool[random_below(pool.size())], 2'(random_below(4)), random_coverage(40, 15));
+        u_reg.start(0, ADDR_QUADS, 32'h0);
+      end
+    join
+    accepts_before = accepted_total;
+    u_reg.wait_ack(value, done);
+    accepts_at_ack = accepted_total;
+    u_reg.finish();
+    note($sformatf("QUADS read across a core reset returned %h, %0d quads accepted by its acknowledge",
+                   value, accepts_at_ack - accepts_before));
+    if (u_reg.request_time >= core_released_at)
+      fail("QUADS read across a core reset was first sampled after rst_n rose, so the case does not hold");
+    if (accepts_at_ack == accepts_before)
+      fail("no quad accepted before the QUADS read across a core reset was acknowledged, so the case does not hold");
+    if (!done)
+      fail("QUADS read across a core reset was not acknowledged");
+    else if (value !== 32'h0)
+      fail($sformatf("QUADS read across a core reset returned %h with quads offered from the first cycle, not 0",
+                     value));
+    drain("traffic after a QUADS read across a core reset");
+
+    // HOLD_INPUT written the same way lets in at most the quads of the first two cycles
+    fork
+      core_reset(58.9);
+      begin
+        wait (!rst_n);
+        repeat (16)
+          @(posedge clk);
+        #(0.25 * period_ns);
+        for (int i = 0; i < 64; i++)
+          send(pool[random_below(pool.size())], 2'(random_below(4)), random_coverage(40, 15));
+        u_reg.start(1, ADDR_CTRL, CTRL_HOLD_INPUT);
+      end
+    join
+    accepts_before = accepted_total;
+    u_reg.wait_ack(value, done);
+    u_reg.finish();
+    ctrl_value = CTRL_HOLD_INPUT;
+    if (u_reg.request_time >= core_released_at)
+      fail("CTRL write across a core reset was first sampled after rst_n rose, so the case does not hold");
+    if (!done)
+      fail("CTRL write across a core reset was not acknowledged");
+    expect_register(ADDR_CTRL, CTRL_HOLD_INPUT, "CTRL.HOLD_INPUT written across a core reset");
+    run_cycles(100);
+    note($sformatf("%0d quads accepted after a HOLD_INPUT write across a core reset",
+                   accepted_total - accepts_before));
+    if (accepted_total - accepts_before > 2)
+      fail($sformatf("%0d quads accepted after a HOLD_INPUT write across a core reset, at most 2 allowed",
+                     accepted_total - accepts_before));
+    if (accepted_total == accepts_before)
+      fail("no quad accepted after a HOLD_INPUT write across a core reset, with one offered from the first cycle");
+    if (source.size() == 0)
+      fail("no quad left to offer while HOLD_INPUT was set");
+    set_ctrl(32'h0);
+    drain("HOLD_INPUT cleared after the core reset");
 
     // traffic again, then the whole state
     for (int i = 0; i < 600; i++)
