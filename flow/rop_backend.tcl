@@ -154,10 +154,14 @@ set region_fanout_limit 40
 # the spine it doubled the overflow at global route, and placed freely it sat against slice 0's pins,
 # where repair packed 860 slew buffers in front of it (scratch run of the 500 x 250 um outline).
 set region_exceptions {u_color_staging.station_}
+# The core reset's copies drive gates of every unit, so their nets cast no vote. Two gates of the link's
+# transmit logic on reset copy 0 went to the west strip, 330 um from their unit, and placement read
+# -1.6 ns on the link's credit paths (first layout of the register-port fix).
+set region_broadcast_drivers {u_core_reset_fanout.}
 
 # Unit of every standard cell, by name or else by its neighbours on nets of moderate fanout
 proc cell_units {} {
-  global region_units region_fanout_limit region_exceptions
+  global region_units region_fanout_limit region_exceptions region_broadcast_drivers
   set units {}
   set free {}
   foreach inst [[block] getInsts] {
@@ -193,6 +197,17 @@ proc cell_units {} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set neighbours [$net getITerms]
         if {[llength $neighbours] > $region_fanout_limit} continue
+        set broadcast 0
+        foreach other $neighbours {
+          if {[$other isOutputSignal]} {
+            foreach prefix $region_broadcast_drivers {
+              if {[string match $prefix* [[$other getInst] getName]]} {
+                set broadcast 1
+              }
+            }
+          }
+        }
+        if {$broadcast} continue
         foreach other $neighbours {
           set name [[$other getInst] getName]
           if {[dict exists $units $name]} {
