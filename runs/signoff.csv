@@ -95,16 +95,16 @@ rop_backend,bench_victim_behind_miss,3
 rop_backend,bench_window_end_ns,7028
 rop_backend,bench_window_fills,0
 rop_backend,bench_window_start_ns,3028
-rop_backend,cell_area_um2,5972.29
+rop_backend,cell_area_um2,6014
 rop_backend,core_area_um2,124117
 rop_backend,die_area_um2,125000
 rop_backend,excepted_endpoints,332
 rop_backend,exceptions,19
-rop_backend,hold_slack_ns,0.003174
+rop_backend,hold_slack_ns,0.005498
 rop_backend,max_delays_ns,1
 rop_backend,period_ns,1
-rop_backend,power_mw,224.905
+rop_backend,power_mw,225.118
 rop_backend,setup_slack_ns,0
-rop_backend,synth_cells,19836
-rop_backend,timed_endpoints,47443
-rop_backend,wire_length_um,936785
+rop_backend,synth_cells,19798
+rop_backend,timed_endpoints,47447
+rop_backend,wire_length_um,934912
