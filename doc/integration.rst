@@ -261,8 +261,8 @@ pin            synchronized in  synchronizer              reaches
 ``rst_n``      ``clk``          ``u_core_reset``, then    the top's core logic and, as a
                                 six registered copies in  registered synchronous ``rst_n``,
                                 ``u_core_reset_fanout``   each of the five partitions
-``rst_n``      ``reg_clk``      ``u_core_reset_seen``     the register port, which holds its
-                                                          requests while the core is in reset
+``rst_n``      ``reg_clk``      ``u_core_reset_seen``     the register port, which takes no
+                                                          acknowledge while the core is in reset
 ``reg_rst_n``  ``reg_clk``      ``u_port_reset``          the register port
 ============== ================ ========================= ======================================
 
@@ -394,8 +394,8 @@ unfinished route                     and -35.1 ps at FF in shift, writer boundar
 Rate and latency
 ----------------
 
-These figures come from the testbench runs within the whole sign-off runs (runs/signoff.csv),
-with the L2 model answering 20 cycles after a request reaches it.
+These figures come from the testbench runs within the whole sign-off runs (runs/signoff.csv).
+The Bidarka-ROP plan (Throughput) gives the workload and L2 delay behind each rate.
 
 ================================================ ============ ============
 figure                                           limit        measured
@@ -438,6 +438,27 @@ things change.
   ``make check-handoff-sdc`` times each level from the packed files alone and holds its slack at
   SS and FF to sign-off's within 10 ps.
 
+Changes from release 1.4 to 1.5
+-------------------------------
+
+Release 1.5 mends one fault of the register port and keeps the outline, pins, port budgets,
+registers and partitions of release 1.4. For the chip, three things change.
+
+* **Register access across a core reset.** A register request that a ``reg_clk`` edge sampled
+  while ``rst_n`` was low is now performed in the first cycle after the core leaves reset, as the
+  Bidarka-ROP interface (First cycle after a reset) states. In 1.4 it was performed two to three
+  ``reg_clk`` periods and three ``clk`` cycles after the release, so a counter read then counted
+  the first quads, and a HOLD_INPUT write let 11 to 23 quads in where at most two may enter.
+* **A new top.** The top is synthesized from the changed RTL and laid out again with the 1.4
+  stages, and every mask of the top is new. A chip that taped out 1.4's top cannot take 1.5's as a
+  metal change. The partitions are those of 1.4, with the same views, GDS and netlists.
+* **Hand-off views.** Every file of the top in the hand-off is new, and the partitions' files are
+  those of 1.4.
+
+The interface also states more exactly eleven behaviours that it left to the reader (the order of
+a slice's messages on the L2 link, the ways of a set in a flush, when a flush starts, and others).
+None of them changes the design.
+
 Changes from release 1.3 to 1.4
 -------------------------------
 
@@ -459,8 +480,8 @@ For the chip, four things change.
   views sees the same port slacks as sign-off, within the few ps that the release record gives.
 * **Hand-off views.** Every file of the top in the hand-off is new (netlist, DEF, GDS, LEF, timing
   views, SPEF and constraints), and so are the partitions' netlists, DEFs, GDS, SPEF and Liberty
-  views. The partitions' LEFs are unchanged. The manifest of the release lists every file with its
-  checksum (runs/release_1_4_manifest.csv).
+  views. The partitions' LEFs are unchanged. The hand-off steps did not run in the 1.4 release, so
+  it has no manifest (runs/release_1_4.rst).
 
 Changes from release 1.2 to 1.3
 -------------------------------

@@ -339,9 +339,12 @@ RTL freeze
 The RTL was frozen at commit 167bdeb, the last to change the RTL's logic (later commits changed
 only comments in rtl/), once coverage passed sign-off's bar at every level and CI ran the
 coverage check. Since then an RTL change needs
-a reason from a report, a review row or a failing test. The freeze was lifted once, for STATUS
-link quiet in release 1.2 (commit 92e299c, the Bidarka-ROP interface, Link quiet), which the top
-carries as a metal-only change of its base layout, and the RTL is frozen again at that commit.
+a reason from a report, a review row or a failing test. The freeze has been lifted twice. The
+first time was for STATUS link quiet in release 1.2 (commit 92e299c, the Bidarka-ROP interface,
+Link quiet), which 1.2 carried as a metal-only change of its base layout and 1.3 built into the
+base. The second was for a register request that waits across a core reset, which the port
+performed 10 to 20 cycles after the first cycle (commit 9d2a76a, the Bidarka-ROP interface,
+First cycle after a reset), and the RTL is frozen again at that commit.
 
 Pins
 ~~~~
@@ -1061,7 +1064,7 @@ run                     what it drives and checks
                         FORCE_EXPANDED
 ``test=reset_core``     ``rst_n`` alone in mid-traffic with credits, acknowledges and a
                         register access outstanding, and an access in the first cycle
-                        after
+                        after, also one raised in the reset and held across it
 ``test=reset_reg``      ``reg_rst_n`` alone in mid-traffic and in mid-access, and a
                         request in the first ``reg_clk`` cycle after. From release 1.2
                         it runs inside the core reset's run, since the bench may hold
