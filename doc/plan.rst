@@ -156,8 +156,8 @@ that the specification states for a given miss rate is the measured one:
      - 0
      - 1,000
    * - resident set plus new tiles
-     - 128 tiles, warmed up, taken in turn
-     - 5% of quads, each to a tile never used before
+     - 128 random tiles, warmed up, taken in turn
+     - 5% of quads, each to a random tile never used before
      - full at 60%, empty at 10%, partial otherwise
      - 7%
      - 484
@@ -168,12 +168,16 @@ that the specification states for a given miss rate is the measured one:
      - 62%
      - 78
 
-In every row a quad is offered in every cycle at a random quad position, rop_ready stays
-high and each write is acknowledged 20 to 60 cycles after it is taken. L2 answers 20 cycles
-after a request in the middle row and 24 to 40 cycles after it in the other two. The figures
-come from the testbench's workload run (first row, over a 4,000-cycle window) and miss run
-(3,000 and 2,400 quads), as recorded by the top's sign-off in release 1.4. More slots or
-hit-under-miss in the slice would raise the middle row, and neither is planned.
+In every row a quad is offered in every cycle at a random quad position, rop_ready stays high
+and each write is acknowledged 20 to 60 cycles after it is taken. L2 answers 20 cycles after a
+request in the middle row and 24 to 40 cycles after it in the other two. The figures come from
+the testbench's workload run (first row, over a 4,000-cycle window) and miss run (3,000 and
+2,400 quads) at seed 1, as recorded by the top's sign-off in release 1.4. The middle row's miss
+rate depends on how many of its resident tiles share a set of one slice, since those evict each
+other on every turn: seeds 1 to 8 of the miss run in Verilator missed on 4% to 10% of the
+middle row's quads and took 363 to 634 quads per 1,000 cycles, and the row's figures are seed
+1's, which missed on 7%. More slots or hit-under-miss in the slice would raise the middle row,
+and neither is planned.
 
 Floorplan
 ---------
